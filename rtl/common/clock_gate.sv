@@ -1,0 +1,25 @@
+// =====================================================================
+// clock_gate.sv
+// Integrated clock gate wrapper
+// =====================================================================
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
+
+`default_nettype wire
