@@ -1,0 +1,67 @@
+# =====================================================================
+# synth.tcl
+# Synthesis of one level from the flow's variables
+# =====================================================================
+
+proc flow_var { name { default "" } } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] ne "" } {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+set_thread_count [flow_var NUM_CORES 1]
+
+# ---------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------
+
+# Standard cells ahead of the macros, since the first library sets the
+# units (ps and fF).
+read_liberty {*}$::env(SLOW_LIB_FILES)
+set_dont_use [concat $::env(DONT_USE_CELLS) [flow_var SYNTH_DONT_USE_CELLS]]
+read_lef $::env(TECH_LEF) $::env(SC_LEF) {*}[flow_var ADDITIONAL_LEFS]
+flow_source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_tie_cells -per_port -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT)
+set_port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
+
+# ---------------------------------------------------------------------
+# Registers
+# ---------------------------------------------------------------------
+
+# Every register of the RTL keeps a flip-flop of its own name and
+# polarity, so that the sign-off checks can pair it with the source.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+if { [flow_var SYNTH_CLOCK_GATE_CELL] ne "" } {
+  unset_dont_use [flow_var SYNTH_CLOCK_GATE_CELL]
+  set_clock_gating -cells [flow_var SYNTH_CLOCK_GATE_CELL] \
+    -min_bits [flow_var SYNTH_CLOCK_GATE_MIN_BITS 8]
+}
+
+# ---------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------
+
+read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(VERILOG_FILES)
+
+# The constraints may source the sign-off helper from its own folder.
+read_sdc -read_dir [flow_var SDC_HELPER_DIR [file dirname $::env(SDC_FILE)]] $::env(SDC_FILE)
+
+synthesize -effort high
+
+# ---------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------
+
+write_netlist $results/1_2_yosys.v
+report_results > $reports/synth_results.txt
+report_cell_usage > $reports/synth_stat.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
+report_checks -path_count 20 > $reports/synth_paths.txt

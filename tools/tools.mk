@@ -1,0 +1,25 @@
+# =====================================================================
+# tools.mk
+# Tool commands and their own settings for the flow
+# =====================================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# ---------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------
+
+# The flow's make runs the synthesis script in its own environment,
+# through its target for an interactive Yosys.
+SYNTH_SCRIPT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))synth.tcl)
+SYNTH_TOOL_VARS  = YOSYS_EXE=$(GATESYN) RUN_YOSYS_ARGS=$(SYNTH_SCRIPT)
+SYNTH_TARGET     = run-yosys
+
+# ---------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------
+
+PNR_TOOL_VARS    = OPENROAD_EXE=$(shell command -v $(LAYPNR))
