@@ -1,0 +1,240 @@
+.. =====================================================================
+.. design_review.rst
+.. Review findings on the architecture and their cover
+.. =====================================================================
+
+=================================
+Scratchpad Gateway: Design Review
+=================================
+
+1 Scope
+=======
+
+The architecture of the gateway was reviewed before design work, from the
+requirements and the architecture alone, by working concrete cases through
+it: ordinary operation, limits and mode changes, and the budgets. Every
+finding below was shown with a failing case, and the architecture was changed
+before the Specification was written. The area and outline arithmetic, the
+address split, both read latencies, the read-modify-write merge, the
+arbiter's share under loaded writes, the read-return credits, B after
+landing, the clamps in shift mode, the pin pitches, the M6 reservation, the
+scan chain lengths and the cell total were worked through as well and found
+sound. Architecture changes made later get the same review and a row here.
+
+2 Findings
+==========
+
+Each finding is listed in the following table with its cover. Testbench cases
+are named as run and case of the Gateway Testbench: Plan, section 2. A finding
+stays open until every test or run that covers it exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - The fence counted beats when they were issued to the slices. A W beat
+       accepted ahead of its AW, a beat waiting in ingress for credits, or a
+       response beat queued behind an AXI beat was not in the count, so
+       ``fence_ack`` came about 10 cycles before the data landed and a core
+       read after it returned the old word. Posted core writes waiting in a
+       core skid were not covered at all.
+     - high
+     - W beats are accepted only for a held AW. Every write on every port is
+       marked with the fence epoch at acceptance and counted per epoch until
+       it lands. ``fence_req`` switches the epoch, and the acknowledge waits
+       for the old epoch in the top and in every slice.
+     - ``fence/fence_w_before_aw``, ``fence/fence_last_beat``,
+       ``fence/fence_continuous``, ``fence/fence_core_skid``,
+       ``ports/w_before_aw``. Murphi message and pipeline models, with each
+       counterexample kept as a bench case.
+     - open
+   * - DR-2
+     - The gateway slot of a bank always chose a queued read. A stream of
+       single-beat reads to one bank took every gateway slot, so that bank's
+       write buffer never drained, B and the fence never came, and the
+       distributor stopped after WB_DEPTH beats.
+     - high
+     - Round robin in every bank over core port 0, core port 1, the gateway
+       read and the write-buffer head, so no requester waits more than three
+       grants.
+     - ``stalls/single_bank_reads``, with its bound on the longest wait.
+       Liveness in the Murphi pipeline model.
+     - open
+   * - DR-3
+     - One shared inbound lane per slice gave AXI writes and response beats
+       half the lane each when both ran. The peak workload then reached at
+       most 28 of 32 SRAM accesses a cycle, and the IR figure rested on a
+       lighter load than required.
+     - high
+     - Separate AXI and response write lanes into every slice. When both
+       beats target one bank, they are issued in alternate cycles.
+     - ``workload/peak`` prints SRAM accesses a cycle.
+       ``throughput/response_stream``.
+     - open
+   * - DR-4
+     - The response stream had no tag, last flag or strobes. The ordering
+       table could not track response tags, and a partial fetch (96 bytes)
+       overwrote the neighbouring words of its last line.
+     - high
+     - ``rsp_tag``, ``rsp_last`` and ``rsp_strb`` on the stream. The table
+       tracks 64 tags and reports each completion on ``rsp_done_*`` once all
+       its beats have landed. Partial lanes use read-modify-write.
+     - ``ports/rsp_partial_line``, ``ports/rsp_interleaved``,
+       ``fence/tag_after_fence``.
+     - open
+   * - DR-5
+     - A loss of power-good in mid-traffic isolated the slices with beats in
+       the write buffers and a read half returned. B, RLAST and the fence
+       never came, a later power-down waited for an empty table forever, and
+       the lost credits left a bank without any after power-up.
+     - high
+     - The top retires everything in flight with errors and acknowledges the
+       fence. Every credit counter is reloaded when slice reset is released.
+       The unknown window before isolation is bounded in the Specification,
+       section 6.3.
+     - ``power_loss/loss_mid_burst``, ``power_loss/loss_credits``,
+       ``power_loss/after_loss``.
+     - open
+   * - DR-6
+     - Power-up did not wait for the rail to go down. A power-up 50 ns after
+       a power-down saw the old power-good still high and released isolation
+       onto a rail that the regulator was about to remove.
+     - medium
+     - Four-phase handshake with the regulator. OFF is reached only once the
+       synchronized power-good is low, with a timeout, and power-up is
+       accepted only in OFF.
+     - ``power_cycle/slow_regulator``, ``power_cycle/timeouts``.
+     - open
+   * - DR-7
+     - After ``rst_n`` fell, the registered ready outputs and the slice reset
+       followed one or two edges later, so a port accepted a transfer while
+       its logic was in reset and a core read was lost.
+     - medium
+     - The internal reset gates every ready and valid output, isolation and
+       slice reset in the cycle in which it asserts (synchronized as in
+       DR-18).
+     - ``resets/core_reset_traffic``, ``resets/core_reset_first``,
+       ``resets/apb_reset_traffic``, ``resets/apb_reset_first``.
+     - open
+   * - DR-8
+     - One isolation enable at the west end had to reach slice 7's south
+       clamps, about 590 um away, within the 400 ps core output budget. It
+       needed about 860 ps against 570 ps, a slack near -290 ps. The slice
+       reset and clock enable had the same problem.
+     - high
+     - Per-slice isolation, reset and clock-enable registers beside each
+       slice's clamps and clock gate, loaded one cycle ahead by the
+       sequencer.
+     - Placed timing of the clamp-enable and slice-control arcs at the slow
+       corner. ``power_cycle/down_up`` and the four-state power-cycle
+       simulation of the netlist.
+     - open
+   * - DR-9
+     - VDD_SW carries most of the current, 2.1 to 2.6 W/mm2 over the slices,
+       while three rails shared one 50 um bump grid and the M8 and M9 straps
+       equally. Scaled from the kit's 1.3% at 1.6 W/mm2, the top's drop on
+       VDD_SW came to about 3 to 3.6% against a share of 1.8%.
+     - high
+     - The budget is split 2.0% to the top and 0.4% to each slice. Over the
+       slices the bumps and the M8 and M9 straps favour VDD_SW and VSS, with
+       VDD on the north row, and sources lie across each bump's pad. A
+       grid-only IR run at the floorplan stage fixes the straps.
+     - Sign-off IR check at both levels. The floorplan IR run and its record
+       in runs/.
+     - open
+   * - DR-10
+     - ``s_axi_rready`` had to reach the enables of about 1,040 R skid flops
+       across 470 um within 420 ps, a slack of about +20 ps at best and
+       negative away from the centre. A response capture with an enable had
+       the same problem.
+     - medium
+     - The first response stage captures every cycle, like W. The R skid
+       has a copy of its control flops in every lane, so a port input
+       drives one flop in each lane.
+     - Placed timing of the ``s_axi_rready``, ``s_axi_wvalid`` and
+       ``rsp_valid`` paths at the slow corner.
+     - open
+   * - DR-11
+     - An unconditional first W stage behind a two-entry skid with
+       registered ready lost a beat when the distributor stalled in
+       mid-burst, so the burst came up one beat short and its B never came.
+     - medium
+     - Three-entry skids behind the unconditional first stages.
+     - ``stalls/w_stall``, ``stalls/rsp_stall``.
+     - open
+   * - DR-12
+     - A response stream aimed at one bank is limited by the credit loop of
+       about six cycles, 0.67 to 0.8 beats a cycle at WB_DEPTH 4, against a
+       claim of one beat a cycle.
+     - medium
+     - None in the design, because the rate follows from the write-buffer
+       depth. The Specification states the loop length and the single-bank
+       rate (section 4.2), and the one-beat target applies to sequences that
+       rotate through the banks.
+     - ``workload/single_bank_stream`` prints the single-bank rate.
+     - open
+   * - DR-13
+     - Clamping a core port's ready without also blocking its valid let a
+       slice take requests that the core still held during power-down and
+       power-up. A read was then answered twice, and the power-down hung.
+     - high
+     - Each core valid into a slice is gated by the same registered signal
+       that clamps its ready, from the start of power-down until isolation
+       is released.
+     - ``power_cycle/down_core_read_held``, with the bench's check of one
+       response for each accepted read.
+     - open
+   * - DR-14
+     - Scan shift drove the rail-off request through the sequencer's flops,
+       so a shift pattern could remove VDD_SW in the middle of a test.
+     - high
+     - ``test_mode`` forces ``pwr_sw_off_req`` low after its last flop.
+     - Scan shift simulation through all 40 chains, with a check that the
+       request stays low. ``bist/test_mode_rail``.
+     - open
+   * - DR-15
+     - A power-down could isolate the slices while an accepted AR had not yet
+       been issued, or while a write burst had been only partly received.
+     - high
+     - Only new bursts and new tags are refused after the command, and open
+       ones complete. The drain condition includes no open burst or tag and
+       empty ingress registers.
+     - ``power_cycle/down_ar_last``, ``power_cycle/down_write_open``.
+     - open
+   * - DR-16
+     - After a loss of power-good neither power command brought the block
+       back, and stale landing-queue entries would have been matched against
+       later credits.
+     - high
+     - The retirement clears the landing queues, epoch counts and read state,
+       raises the rail request and enters OFF once power-good is low.
+     - ``power_loss/loss_mid_burst``, ``power_loss/loss_in_drain``,
+       ``power_loss/loss_credits``, ``power_loss/after_loss``.
+     - open
+   * - DR-17
+     - The sequencer state and the rail request after a core reset were not
+       defined.
+     - medium
+     - Reset enters UP_WAIT with the request low, and the sequencer powers
+       the slices up by itself with the ports held off. The settle count
+       restarts whenever power-good falls. SRAM contents survive while the
+       rail stays on.
+     - ``resets/core_reset_power_up``, ``resets/core_reset_off``,
+       ``power_loss/settle_glitch``.
+     - open
+   * - DR-18
+     - An asynchronous assertion of the internal reset changed handshake
+       outputs inside the neighbours' setup windows.
+     - medium
+     - ``rst_n`` is synchronized on both edges, and the synchronized reset
+       gates the ports, isolation and slice reset at a clock edge.
+     - ``resets/core_reset_traffic``. The four-state reset simulation of the
+       netlist, with no control output unknown after reset.
+     - open
