@@ -158,6 +158,8 @@ Ports                                   Delay outside the block, in and out
 ``s_axi_*``, ``rsp_*``                  550 ps
 ``core_*``, ``fence_*``                 400 ps
 ``apb_p*``                              4 ns
+``scan_in``, ``scan_out``, in shift     4 ns of the 10 ns shift period
+``rst_n``, ``apb_rst_n``, in shift      4 ns
 ``pwr_sw_off_req``, ``pwr_sw_good``     asynchronous, synchronized inside
 ======================================= ======================================
 

@@ -671,11 +671,11 @@ gives the resulting split.
 Path            Outside Top     Gate    Slice   Slice constraint
 =============== ======= ======= ======= ======= =============================
 core inputs     400 ps  80 ps           490 ps  input delay 480 ps
-``core_valid``  400 ps  80 ps   25 ps   465 ps  input delay 505 ps
-core outputs    400 ps  80 ps   25 ps   465 ps  output delay 505 ps
+``core_valid``  400 ps  80 ps   30 ps   460 ps  input delay 510 ps
+core outputs    400 ps  80 ps   30 ps   460 ps  output delay 510 ps
 =============== ======= ======= ======= ======= =============================
 
-The clamp and the valid gate are each taken as 25 ps at the slow corner, an
+The clamp and the valid gate are each taken as 30 ps at the slow corner, an
 estimate to be replaced by the placed figure. A slice port delay is the
 outside and top shares together, so that with its own 30 ps of uncertainty
 the slice is left exactly its share.
@@ -708,6 +708,18 @@ slice to the centre and back (about 410 um) and the AND of eight heads. The
 lane registers, credit counters and per-slice control registers sit in the
 strips directly above or below their slice, so the other crossings are short.
 
+10.3 Scan shift
+---------------
+
+Scan shift runs at 10 ns, and the chip's scan routing and tester take 4 ns on
+each side of a chain, as an input delay on ``scan_in`` and an output delay on
+``scan_out``. That leaves the gateway 5,970 ps after uncertainty. The top's
+scan wire from the east edge across the row to a slice takes about 400 ps,
+and a slice's ``scan_out`` also passes its clamp (30 ps), so the slice is
+constrained with an input delay of 4,400 ps on ``scan_in`` and an output
+delay of 4,430 ps on ``scan_out``. In shift mode ``rst_n`` and ``apb_rst_n``
+bypass their synchronizers and are timed as inputs with the same 4 ns.
+
 11 Figures from the Runs
 ========================
 
@@ -739,7 +751,7 @@ Static IR drop, top, VDD            at most 2.0%          not yet measured
 Static IR drop, top, VDD_SW         at most 2.0%          not yet measured
 Static IR drop, slice, VDD_SW       at most 0.4%          not yet measured
 Top port buffer and wire            80 ps (estimate)      not yet measured
-Clamp and valid gate                25 ps (estimate)      not yet measured
+Clamp and valid gate                30 ps (estimate)      not yet measured
 Clock insertion delay, slice        not set               not yet measured
 Clock insertion delay, top          not set               not yet measured
 Longest scan chain, slice           not set               not yet measured
