@@ -398,9 +398,9 @@ the sticky error LOSS is set and everything in flight is retired with errors.
 The landing queues, epoch counts and read state are then cleared, slice reset
 is asserted, the rail request is raised and OFF is entered once power-good is
 low. The slice outputs can be unknown for at most
-five cycles between the fall of ``pwr_sw_good`` and isolation: up to one cycle
-to the first sampling edge, two synchronizer stages, the sequencer state and
-the per-slice isolation register. The states, their codes and the behaviour at
+five cycles between the fall of ``pwr_sw_good`` and isolation. These are up to
+one cycle to the first sampling edge, two synchronizer stages, the sequencer
+state and the per-slice isolation register. The states, their codes and the behaviour at
 the ports in each are given in the Interface Reference, section 9.
 
 6.4 Power estimate
@@ -431,9 +431,9 @@ the slices (0.073 mm2) 2.1 to 2.6 W/mm2.
 Static drop is limited to 3% on each rail at 1.25 times the peak power.
 Static drop is linear in current, so this is 3% / 1.25 = 2.4% at the peak
 workload, which is where the sign-off run measures it. The drop from the bumps
-to a slice's pins and the drop inside the slice add, so the 2.4% is shared:
-2.0% to the top, from the bumps through M9, M8 and M7 to the slice pins and
-to the top's own cells, and 0.4% to each slice, from its M6 pins to its
+to a slice's pins and the drop inside the slice add, so the 2.4% is shared
+out. The top gets 2.0%, from the bumps through M9, M8 and M7 to the slice pins
+and to the top's own cells, and each slice gets 0.4%, from its M6 pins to its
 cells. A slice's own drop is expected near 0.3%. Every IR figure that counts
 SRAM current is an estimate.
 
@@ -617,7 +617,7 @@ Each slice carries M1 and M2 rails under M5 and M6 straps, and its M6 straps
 are its supply pins. The top's M7 straps land on those pins, and M8 and M9
 carry all three supplies interleaved. VSS carries the return of both supplies
 and VDD_SW about 95% of the supply current (section 6.4), so over the slices
-the M8 and M9 straps are shared in proportion: VSS and VDD_SW take almost all
+the M8 and M9 straps are shared in proportion. VSS and VDD_SW take almost all
 of them, and VDD a minority sized to feed the south strip and the channels.
 The strap widths and pitches are fixed by a grid-only IR run at the floorplan
 stage, with the SRAM current marked as an estimate, before placement.
@@ -688,8 +688,9 @@ after uncertainty is split between the two levels. Every slice output is
 registered, so the slice needs only its clock-to-output time and an output
 buffer, and is given 150 ps. A gateway-side input reaches a lane register, a
 queue pointer or the fence logic of the slice, and is given 300 ps. The slice
-reset is the exception: its register sits in the strip beside the pin, while
-inside the slice it fans out to every flop, so the slice gets 800 ps of it.
+reset is different, because its register sits in the strip beside the pin
+while inside the slice it fans out to every flop, so the slice gets 800 ps of
+it.
 The following table gives the resulting split.
 
 =================== ======= ======= ==========================================
