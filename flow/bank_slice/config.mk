@@ -1,0 +1,67 @@
+# =====================================================================
+# config.mk
+# Flow settings of the bank slice
+# =====================================================================
+
+export DESIGN_NAME          = bank_slice
+export PLATFORM             = asap7
+export FLOW_COMMON          = $(abspath $(DESIGN_DIR)/../common)
+
+# ---------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------
+
+export ASAP7_USE_VT         = LVT RVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The Q-output and set/reset flops have no scan twin, and no register
+# uses the falling-edge scan flop. The platform assigns this list after
+# reading this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
+                                 DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# Scan flops come from the scan swap after the floorplan.
+export SYNTH_DONT_USE_CELLS = SDFH*
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+# 54 x 168 um, the slice of the gateway's floorplan. The core keeps 10
+# sites and 2 rows from the die edge, clear of the pins.
+export DIE_AREA             = 0 0 54.0 168.0
+export CORE_AREA            = 0.54 0.54 53.46 167.4
+
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(DESIGN_DIR)/reserve_m6.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/scan_swap.tcl
+
+# Of every 75 M6 tracks (4.8 um), the first 25 stay free for the top.
+export M6_RESERVE           = 25 75
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.55
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_V          = M5
+export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6

@@ -1,0 +1,80 @@
+# =====================================================================
+# flow.mk
+# Synthesis and layout targets of each level
+# =====================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= $(CURDIR)/build
+
+# Every layout run uses four threads, so that runs repeat exactly.
+FLOW_THREADS := 4
+
+# ---------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------
+
+bank_slice_SOURCES   = rtl/common/gateway_pkg.sv \
+                       $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                       $(wildcard rtl/slice/*.sv)
+bank_slice_SDC      ?= constraints/bank_slice_func.sdc
+bank_slice_FLOORPLAN = flow/bank_slice/macros.tcl flow/bank_slice/pdn.tcl \
+                       flow/bank_slice/reserve_m6.tcl flow/bank_slice/scan_swap.tcl \
+                       flow/common/scan.tcl
+bank_slice_PLACE     = flow/bank_slice/pins.tcl flow/bank_slice/scan_stitch.tcl \
+                       flow/common/scan.tcl
+
+# ---------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------
+
+# $(call flow_make,LEVEL) runs the flow's make on one level.
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $($(1)_SOURCES))" \
+  SDC_FILE=$(abspath $($(1)_SDC))
+
+# Each stage leaves its database, and a stage runs again only when its
+# input database or its own scripts change.
+define flow_level
+$(1)_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_REPORTS = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+$(1)_LOGS    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flow/$(1)/config.mk
+	mkdir -p $$($(1)_LOGS)
+	$$(call flow_make,$(1)) $$(SYNTH_TOOL_VARS) $$(SYNTH_TARGET) > $$($(1)_LOGS)/1_2_yosys.log 2>&1 \
+	  || { tail -n 30 $$($(1)_LOGS)/1_2_yosys.log; exit 1; }
+	grep -h "FLOW-040" $$($(1)_LOGS)/1_2_yosys.log
+	echo "source $(CURDIR)/flow/$(1)/layout.sdc" > $$($(1)_RESULTS)/1_2_yosys.sdc
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v flow/$(1)/layout.sdc
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-1_synth
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.mk $$($(1)_FLOORPLAN)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-floorplan
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-place
+
+$$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) 3_place.odb.def
+	mv $$($(1)_RESULTS)/3_place.odb.def $$@
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-place-$(1) image-place-$(1)
+synth-$(1): $$($(1)_RESULTS)/1_synth.odb
+floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+place-$(1): $$($(1)_RESULTS)/3_place.odb
+
+# Timing, area and scan figures of the placed design, for runs/.
+report-place-$(1): $$($(1)_RESULTS)/3_place.odb
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_report run
+
+# A picture of the placed design.
+image-place-$(1): $$($(1)_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< \
+	  LAYOUT_IMAGE=$$($(1)_REPORTS)/3_place.png RUN_LOG_NAME_STEM=3_image run
+endef
+
+$(eval $(call flow_level,bank_slice))
