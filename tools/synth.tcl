@@ -51,8 +51,12 @@ if { [flow_var SYNTH_CLOCK_GATE_CELL] ne "" } {
 
 read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(VERILOG_FILES)
 
-# The constraints may source the sign-off helper from its own folder.
-read_sdc -read_dir [flow_var SDC_HELPER_DIR [file dirname $::env(SDC_FILE)]] $::env(SDC_FILE)
+# The constraints source the sign-off command's helper from its folder.
+set sdc_folders {}
+if { [flow_var SDC_HELPER_DIR] ne "" } {
+  set sdc_folders [list -read_dir [flow_var SDC_HELPER_DIR]]
+}
+read_sdc {*}$sdc_folders $::env(SDC_FILE)
 
 synthesize -effort high
 

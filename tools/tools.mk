@@ -15,8 +15,13 @@ EQCHECK ?= eqcheck
 # The flow's make runs the synthesis script in its own environment,
 # through its target for an interactive Yosys.
 SYNTH_SCRIPT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))synth.tcl)
-SYNTH_TOOL_VARS  = YOSYS_EXE=$(GATESYN) RUN_YOSYS_ARGS=$(SYNTH_SCRIPT)
+SYNTH_TOOL_VARS  = YOSYS_EXE=$(GATESYN) RUN_YOSYS_ARGS=$(SYNTH_SCRIPT) \
+                   SDC_HELPER_DIR=$(SDC_HELPER_DIR)
 SYNTH_TARGET     = run-yosys
+
+# The constraints source the sign-off command's helper, which lies
+# outside the folders that synthesis lets an SDC read.
+SDC_HELPER_DIR  ?= /opt/signoff
 
 # ---------------------------------------------------------------------
 # Layout
