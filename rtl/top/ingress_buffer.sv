@@ -1,0 +1,140 @@
+// =====================================================================
+// ingress_buffer.sv
+// First stage and three-entry skid with registered ready
+// =====================================================================
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module ingress_buffer #(
+  parameter int WIDTH  = 8,
+  parameter bit BYPASS = 1'b0
+) (
+  input  wire              clk,
+  input  wire              reset_n,
+
+  input  wire              in_valid,
+  input  wire  [WIDTH-1:0] in_data,
+  output wire              in_ready,
+  output wire              in_accept,
+  input  wire              allow,
+
+  output wire              head_valid,
+  output wire  [WIDTH-1:0] head_data,
+  input  wire              pop,
+
+  output wire              empty
+);
+
+  localparam int DEPTH = 3;
+
+  logic             stage_valid_q;
+  logic [WIDTH-1:0] stage_data_q;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
+  logic [1:0]       write_q;
+  logic [1:0]       read_q;
+  logic [1:0]       count_q;
+  logic [1:0]       count_d;
+  logic             ready_q;
+  logic             push;
+  logic             take;
+  logic             bypass_pop;
+  logic [WIDTH-1:0] skid_head;
+
+  // ---------------------------------------------------------------------
+  // First stage
+  // ---------------------------------------------------------------------
+  // The data flops capture the port in every cycle, with no enable, so
+  // that the port drives them directly.
+  assign in_accept = in_valid & ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= in_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data_q <= in_data;
+  end
+
+  // ---------------------------------------------------------------------
+  // Skid entries
+  // ---------------------------------------------------------------------
+  always_comb begin
+    unique case (read_q)
+      2'd1:    skid_head = entry_q[1];
+      2'd2:    skid_head = entry_q[2];
+      default: skid_head = entry_q[0];
+    endcase
+  end
+
+  generate
+    if (BYPASS) begin : g_bypass
+      assign bypass_pop = pop & (count_q == 2'd0);
+      assign head_valid = (count_q != 2'd0) | stage_valid_q;
+      assign head_data  = (count_q != 2'd0) ? skid_head : stage_data_q;
+    end else begin : g_registered
+      assign bypass_pop = 1'b0;
+      assign head_valid = (count_q != 2'd0);
+      assign head_data  = skid_head;
+    end
+  endgenerate
+
+  assign push    = stage_valid_q & ~bypass_pop;
+  assign take    = pop & ~bypass_pop;
+  assign count_d = count_q + {1'b0, push} - {1'b0, take};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_q <= '0;
+      read_q  <= '0;
+      count_q <= '0;
+    end else begin
+      count_q <= count_d;
+      if (push) begin
+        write_q <= (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
+      end
+      if (take) begin
+        read_q <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_q[write_q] <= stage_data_q;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Registered ready
+  // ---------------------------------------------------------------------
+  // A beat accepted while ready is high reaches the skid two edges later,
+  // so ready stays high only while the skid can take the first stage, the
+  // beat accepted now and one more.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= allow && ({1'b0, count_d} + {2'b00, in_accept} <= 3'd2);
+    end
+  end
+
+  assign in_ready = ready_q & reset_n;
+  assign empty    = ~stage_valid_q & (count_q == 2'd0);
+
+  // ---------------------------------------------------------------------
+  // Invariants
+  // ---------------------------------------------------------------------
+  skid_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+    !(push && count_q == 2'd3 && !take));
+
+  pop_empty : assert property (@(posedge clk) disable iff (!reset_n)
+    !(pop && !head_valid));
+
+endmodule
+
+`default_nettype wire
