@@ -71,9 +71,10 @@ Unit                    Function
 ``beat_distributor``    issues each beat on the AXI or the response write
                         lane of every slice once all eight slices hold a
                         write credit for its bank
-``read_gather``         pops the eight read return queues together and
-                        forms the R beat in a two-entry skid register with
-                        a copy of its control flops in every lane
+``read_gather``         a three-entry buffer in every lane that pops its
+                        own slice's read return queue, and the R beat
+                        formed once every lane holds a word, with a copy
+                        of the beat control in every lane
 ``ordering_table``      write and read bursts and response tags in flight,
                         landing queues, B and tag completion, R ID and
                         RLAST, fence epochs and the SLVERR cases
@@ -160,11 +161,13 @@ its last beat has been accepted and all its beats have landed.
 The ordering table issues one read command a cycle for the oldest read burst
 that has beats left, to all eight slices at once, provided every slice has a
 free entry in its read return queue. The slice allocates the entry in command
-order, reads its word of the line and fills the entry. The read gather pops
-all eight queues together when every head is valid and the R skid has room,
-and returns one read credit to each slice. The following table gives the
-stages of the first beat without conflict, in edges after the AR is
-accepted.
+order, reads its word of the line and fills the entry. Each lane of the read
+gather pops its own slice's queue into a three-entry lane buffer whenever it
+has room, so a pop never depends on another slice. The R beat is formed one
+cycle after every lane holds a word, and each lane keeps its own copy of that
+decision, so ``s_axi_rready`` drives only a few flops in each lane. The
+following table gives the stages of the first beat without conflict, in edges
+after the AR is accepted.
 
 ===== ============================================================
 Edge  Stage
@@ -174,15 +177,16 @@ Edge  Stage
 2     slice read command register
 3     SRAM address captured
 4     data written into the slice read return queue
-5     R skid register, first ``s_axi_rvalid``
+5     popped into the lane buffer
+6     R beat formed, first ``s_axi_rvalid``
 ===== ============================================================
 
-The first beat is therefore valid 5 cycles after acceptance against the limit
-of 8 (Interface Reference, section 5.3). A read credit taken at edge 1 comes
-back with the pop at edge 5 and can be used at edge 6, so the read loop is
+The first beat is therefore valid 6 cycles after acceptance against the limit
+of 8 (Interface Reference, section 5.3). A slice's queue entry taken at edge 1
+is freed by the pop at edge 5 and can be used at edge 6, so the read loop is
 five cycles long. The RQ_DEPTH entries of 8 cover that loop with three to
-spare, so reads run at one beat a cycle and the R channel can stall without
-loss.
+spare, so reads run at one beat a cycle, and the lane buffers and queues
+absorb a stalled R channel without loss.
 
 3.4 Core access
 ---------------
@@ -702,12 +706,15 @@ gateway inputs      300 ps  670 ps  input delay 670 ps
 slice ``rst_n``     800 ps  170 ps  input delay 170 ps
 =================== ======= ======= ==========================================
 
-The longest path through the top runs from the read return queue heads of
-all eight slices to ``gw_rq_pop`` of every slice in the same cycle. It leaves
-the top 970 - 150 - 300 = 520 ps for the clamp, the wire from the farthest
-slice to the centre and back (about 410 um) and the AND of eight heads. The
-lane registers, credit counters and per-slice control registers sit in the
-strips directly above or below their slice, so the other crossings are short.
+Every crossing of a slice edge runs between the slice and the strip directly
+above or below it, where the lane registers, lane buffers, credit counters and
+per-slice control registers sit, so these paths are short. The only signal
+that enters a slice from the top and depends on a slice output in the same
+cycle is ``gw_rq_pop``, and it depends on its own lane alone. It has
+970 - 150 - 300 = 520 ps for the clamp and the lane's room check. The paths
+that span the die, such as the AND of the eight lane states that forms an R
+beat and the check of all eight slices' credits for a bank, run from register
+to register inside the top with the whole 970 ps.
 
 10.3 Scan shift
 ---------------
@@ -743,7 +750,7 @@ Duplex write and read beats a cycle 1.0 each              not yet measured
 Response beats a cycle              1.0                   not yet measured
 Single-bank response beats a cycle  0.67                  not yet measured
 Core read latency                   3 (limit 5)           not yet measured
-Remote read latency                 5 (limit 8)           not yet measured
+Remote read latency                 6 (limit 8)           not yet measured
 SRAM accesses a cycle, peak run     32                    not yet measured
 Peak power, SRAMs                   96 mW (estimate)      not yet measured
 Peak power, logic                   60 to 100 mW          not yet measured
