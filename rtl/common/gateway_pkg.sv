@@ -6,6 +6,8 @@
 `timescale 1ns / 1ps
 `default_nettype none
 
+// Each unit uses only some of these constants.
+/* verilator lint_off UNUSEDPARAM */
 package gateway_pkg;
 
   // ---------------------------------------------------------------------
@@ -48,5 +50,6 @@ package gateway_pkg;
   localparam int SCAN_CHAINS    = 40;
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */
 
 `default_nettype wire

@@ -11,12 +11,12 @@ package sram_fault_pkg;
   // An empty instance name disables the fault. The name is matched as a
   // part of the macro's hierarchical path, for example
   // "u_slice_3.g_bank[2]", after '/' is read as '.' and escapes are dropped.
-  string fault_instance = "";
-  int    fault_bit      = 0;
-  bit    fault_value    = 1'b0;
-  int    fault_row      = -1;
+  string    fault_instance = "";
+  bit [5:0] fault_bit      = 6'd0;
+  bit       fault_value    = 1'b0;
+  int       fault_row      = -1;
 
-  function automatic void inject(string bank_path, int bit_index, bit stuck_value, int row = -1);
+  function automatic void inject(string bank_path, bit [5:0] bit_index, bit stuck_value, int row = -1);
     fault_instance = bank_path;
     fault_bit      = bit_index;
     fault_value    = stuck_value;
