@@ -58,6 +58,10 @@ if { [flow_var SDC_HELPER_DIR] ne "" } {
 }
 read_sdc {*}$sdc_folders $::env(SDC_FILE)
 
+# Port budgets count from the mean clock arrival at the registers, so
+# the clock is taken to reach them with no tree in front.
+set_clock_latency 0 [all_clocks]
+
 synthesize -effort high
 
 # ---------------------------------------------------------------------
