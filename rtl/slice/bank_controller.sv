@@ -36,7 +36,7 @@ module bank_controller #(
   output logic            landed,
   output logic            busy,
 
-  input  wire             bist_active,
+  input  wire             bist_claim,
   input  wire             bist_enable,
   input  wire             bist_write,
   input  wire [7:0]       bist_row,
@@ -155,6 +155,22 @@ module bank_controller #(
   end
 
   // ---------------------------------------------------------------------
+  // BIST hold
+  // ---------------------------------------------------------------------
+  // A local copy of the BIST claim stops the arbiter, to keep the engine's
+  // register off the arbiter paths of the four banks. It is set at the
+  // edge of the start and falls one cycle after the engine lets go.
+  logic bist_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_hold_q <= 1'b0;
+    end else begin
+      bist_hold_q <= bist_claim;
+    end
+  end
+
+  // ---------------------------------------------------------------------
   // Round-robin arbiter
   // ---------------------------------------------------------------------
   // above_last_q holds the requesters after the last one granted, which
@@ -182,7 +198,7 @@ module bank_controller #(
   assign masked = request & above_last_q;
 
   always_comb begin
-    if (rmw_q || bist_active) begin
+    if (rmw_q || bist_hold_q) begin
       grant = '0;
     end else if (|masked) begin
       grant = lowest_one(masked);
@@ -269,19 +285,19 @@ module bank_controller #(
 
   assign select = grant | (rmw_owner_q & {4{rmw_q}});
 
-  assign sram_enable = |select | (bist_active & bist_enable);
-  assign sram_write  = rmw_q | |(grant & write_full) | (bist_active & bist_write);
+  assign sram_enable = |select | (bist_hold_q & bist_enable);
+  assign sram_write  = rmw_q | |(grant & write_full) | (bist_hold_q & bist_write);
 
   assign sram_row = ({8{select[CORE_0]}}  & core_row[0])
                   | ({8{select[CORE_1]}}  & core_row[1])
                   | ({8{select[GW_READ]}} & read_row)
                   | ({8{select[WB_HEAD]}} & head_row)
-                  | ({8{bist_active}}     & bist_row);
+                  | ({8{bist_hold_q}}     & bist_row);
 
   assign sram_wdata = ({64{select[CORE_0]}}  & merge(core_data[0], core_be[0], sram_rdata))
                     | ({64{select[CORE_1]}}  & merge(core_data[1], core_be[1], sram_rdata))
                     | ({64{select[WB_HEAD]}} & merge(head_data, head_strobe, sram_rdata))
-                    | ({64{bist_active & bist_one}});
+                    | ({64{bist_hold_q & bist_one}});
 
   sram_bank u_sram (
     .clk     (clk),
@@ -302,7 +318,7 @@ module bank_controller #(
       assert (!(axi_push && rsp_push));
       assert (!(push && |(wb_valid_q & wb_write_q)));
       assert ((grant & (grant - 4'd1)) == 4'd0);
-      assert (!(rmw_q && bist_active));
+      assert (!(rmw_q && bist_hold_q));
     end
   end
 

@@ -200,7 +200,7 @@ module bank_slice (
       .rsp_strobe   (rsp_strobe),
       .landed       (bank_landed[b]),
       .busy         (bank_busy[b]),
-      .bist_active  (bist_active),
+      .bist_claim   (bist_start | bist_active),
       .bist_enable  (bist_enable),
       .bist_write   (bist_write),
       .bist_row     (bist_row),
