@@ -37,96 +37,122 @@ module core_port (
   // ---------------------------------------------------------------------
   // Request skid
   // ---------------------------------------------------------------------
-  // The head is the request that the banks see. The spare takes a request
-  // that arrives while the head waits, and ready falls while it is full.
-  // A request leaves the head when its bank reports it done, so a later
-  // request of this port never passes it.
+  // Two entries in arrival order. A free entry follows the port every
+  // cycle, so core_valid reaches only the valid flags. A request leaves
+  // when its bank reports it done, so a later request of this port never
+  // passes it. The bank request of the head is registered from the next
+  // state, and ready falls while both entries are taken.
   logic        ready_q;
-  logic        head_valid_q;
+  logic [1:0]  valid_q;
+  logic [1:0]  write_q;
+  logic [1:0]  read_q;
   logic [3:0]  head_request_q;
-  logic        head_write_q;
-  logic        head_full_q;
-  logic        head_epoch_q;
-  logic [7:0]  head_row_q;
-  logic [63:0] head_data_q;
-  logic [7:0]  head_be_q;
-  logic        spare_valid_q;
-  logic [9:0]  spare_addr_q;
-  logic        spare_write_q;
-  logic        spare_epoch_q;
-  logic [63:0] spare_data_q;
-  logic [7:0]  spare_be_q;
+  logic [1:0]  entry_write;
+  logic [1:0]  entry_full;
+  logic [1:0]  entry_epoch;
+  logic [1:0][9:0]  entry_addr;
+  logic [1:0][63:0] entry_data;
+  logic [1:0][7:0]  entry_be;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic        entry_clk;
+    logic        write_flag_q;
+    logic        full_q;
+    logic        epoch_q;
+    logic [9:0]  addr_q;
+    logic [63:0] data_q;
+    logic [7:0]  be_q;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (~valid_q[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      write_flag_q <= core_we;
+      full_q       <= &core_be;
+      epoch_q      <= epoch_seen;
+      addr_q       <= core_addr;
+      data_q       <= core_wdata;
+      be_q         <= core_be;
+    end
+
+    assign entry_write[e] = write_flag_q;
+    assign entry_full[e]  = full_q;
+    assign entry_epoch[e] = epoch_q;
+    assign entry_addr[e]  = addr_q;
+    assign entry_data[e]  = data_q;
+    assign entry_be[e]    = be_q;
+  end
 
   logic       accept;
   logic       pop;
-  logic       head_load;
-  logic       head_valid_next;
-  logic       spare_valid_next;
-  logic [9:0] head_addr_next;
+  logic [1:0] valid_next;
+  logic [1:0] read_next;
+  logic [3:0] request_next;
 
-  assign accept = core_valid & ready_q;
-  assign pop    = |bank_done;
+  assign accept     = core_valid & ready_q;
+  assign pop        = |bank_done;
+  assign valid_next = (valid_q & ~({2{pop}} & read_q)) | ({2{accept}} & write_q);
+  assign read_next  = pop ? {read_q[0], read_q[1]} : read_q;
 
-  assign head_load        = ~head_valid_q | pop;
-  assign head_valid_next  = head_load ? (spare_valid_q | accept) : 1'b1;
-  assign spare_valid_next = head_valid_q & ~pop & (spare_valid_q | accept);
-  assign head_addr_next   = spare_valid_q ? spare_addr_q : core_addr;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_q        <= 1'b0;
-      head_valid_q   <= 1'b0;
-      head_request_q <= '0;
-      spare_valid_q  <= 1'b0;
-    end else begin
-      ready_q       <= ~spare_valid_next;
-      head_valid_q  <= head_valid_next;
-      spare_valid_q <= spare_valid_next;
-      if (head_load) begin
-        for (int b = 0; b < 4; b++) begin
-          head_request_q[b] <= head_valid_next & (head_addr_next[1:0] == 2'(b));
-        end
+  always_comb begin
+    request_next = '0;
+    for (int e = 0; e < 2; e++) begin
+      logic [1:0] bank;
+      bank = valid_q[e] ? entry_addr[e][1:0] : core_addr[1:0];
+      for (int b = 0; b < 4; b++) begin
+        request_next[b] = request_next[b] | (read_next[e] & valid_next[e] & (bank == 2'(b)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_write_q <= spare_valid_q ? spare_write_q : core_we;
-      head_full_q  <= spare_valid_q ? &spare_be_q : &core_be;
-      head_epoch_q <= spare_valid_q ? spare_epoch_q : epoch_seen;
-      head_row_q   <= head_addr_next[9:2];
-      head_data_q  <= spare_valid_q ? spare_data_q : core_wdata;
-      head_be_q    <= spare_valid_q ? spare_be_q : core_be;
+    if (!rst_n) begin
+      ready_q        <= 1'b0;
+      valid_q        <= '0;
+      write_q        <= 2'b01;
+      read_q         <= 2'b01;
+      head_request_q <= '0;
+    end else begin
+      ready_q        <= ~&valid_next;
+      valid_q        <= valid_next;
+      read_q         <= read_next;
+      head_request_q <= request_next;
+      if (accept) begin
+        write_q <= {write_q[0], write_q[1]};
+      end
     end
   end
 
-  // An empty spare follows the port every cycle, so that core_valid
-  // reaches only the valid flags and not the enables of the payload.
-  logic spare_clk;
+  logic        head_write;
+  logic [63:0] head_data;
+  logic [9:0]  head_addr;
+  logic [7:0]  head_be;
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (~spare_valid_q),
-    .test_enable (test_enable),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare_addr_q  <= core_addr;
-    spare_write_q <= core_we;
-    spare_epoch_q <= epoch_seen;
-    spare_data_q  <= core_wdata;
-    spare_be_q    <= core_be;
+  always_comb begin
+    head_write = 1'b0;
+    bank_full  = 1'b0;
+    head_addr  = '0;
+    head_data  = '0;
+    head_be    = '0;
+    for (int e = 0; e < 2; e++) begin
+      head_write = head_write | (read_q[e] & entry_write[e]);
+      bank_full  = bank_full  | (read_q[e] & entry_full[e]);
+      head_addr  = head_addr  | ({10{read_q[e]}} & entry_addr[e]);
+      head_data  = head_data  | ({64{read_q[e]}} & entry_data[e]);
+      head_be    = head_be    | ({8{read_q[e]}}  & entry_be[e]);
+    end
   end
 
   assign core_ready   = ready_q;
   assign bank_request = head_request_q;
-  assign bank_write   = head_write_q;
-  assign bank_full    = head_full_q;
-  assign bank_row     = head_row_q;
-  assign bank_data    = head_data_q;
-  assign bank_be      = head_be_q;
+  assign bank_write   = head_write;
+  assign bank_row     = head_addr[9:2];
+  assign bank_data    = head_data;
+  assign bank_be      = head_be;
 
   // ---------------------------------------------------------------------
   // Writes not yet landed, by fence epoch
@@ -135,8 +161,7 @@ module core_port (
   // report never misses a write that the top has already seen accepted.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      epoch_writes[e] = (head_valid_q & head_write_q & (head_epoch_q == 1'(e)))
-                      | (spare_valid_q & spare_write_q & (spare_epoch_q == 1'(e)))
+      epoch_writes[e] = |(valid_q & entry_write & ~(entry_epoch ^ {2{1'(e)}}))
                       | (accept & core_we & (epoch_seen == 1'(e)));
     end
   end
@@ -159,7 +184,7 @@ module core_port (
       data_valid_q <= 1'b0;
       rsp_valid_q  <= 1'b0;
     end else begin
-      read_bank_q  <= bank_done & {4{~head_write_q}};
+      read_bank_q  <= bank_done & {4{~head_write}};
       data_valid_q <= |read_bank_q;
       rsp_valid_q  <= data_valid_q;
     end
@@ -197,7 +222,7 @@ module core_port (
   assign core_rsp_valid = rsp_valid_q;
   assign core_rdata     = rsp_data_q;
 
-  assign busy = head_valid_q | |read_bank_q | data_valid_q | rsp_valid_q | accept;
+  assign busy = |valid_q | |read_bank_q | data_valid_q | rsp_valid_q | accept;
 
   // ---------------------------------------------------------------------
   // Checks
@@ -205,8 +230,7 @@ module core_port (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((bank_done & ~head_request_q) == 4'd0);
-      assert (!(spare_valid_q && !head_valid_q));
-      assert (!(accept && spare_valid_q));
+      assert (!(accept && |(valid_q & write_q)));
     end
   end
 
