@@ -42,14 +42,14 @@ module core_port (
   // when its bank reports it done, so a later request of this port never
   // passes it. The bank request of the head is registered from the next
   // state, and ready falls while both entries are taken.
-  logic        ready_q;
-  logic [1:0]  valid_q;
-  logic [1:0]  write_q;
-  logic [1:0]  read_q;
-  logic [3:0]  head_request_q;
-  logic [1:0]  entry_write;
-  logic [1:0]  entry_full;
-  logic [1:0]  entry_epoch;
+  logic             ready_q;
+  logic [1:0]       valid_q;
+  logic [1:0]       write_q;
+  logic [1:0]       read_q;
+  logic [3:0]       head_request_q;
+  logic [1:0]       entry_write;
+  logic [1:0]       entry_full;
+  logic [1:0]       entry_epoch;
   logic [1:0][9:0]  entry_addr;
   logic [1:0][63:0] entry_data;
   logic [1:0][7:0]  entry_be;

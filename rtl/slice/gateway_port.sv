@@ -50,8 +50,9 @@ module gateway_port #(
   input  wire             slice_busy
 );
 
-  // Storage behind the output register: at most RQ_DEPTH reads are open,
-  // and one of them is always in the output register or on its way.
+  // At most RQ_DEPTH reads are open. Whenever a store holds an entry, the
+  // request register or the output register in front of it holds one too,
+  // so each store has one entry fewer.
   localparam int STORE_DEPTH = RQ_DEPTH - 1;
 
   function automatic logic [3:0] bank_decode(logic valid, logic [1:0] bank);
@@ -96,10 +97,10 @@ module gateway_port #(
   // Reads are issued to the banks in command order. The request register
   // takes a command straight from the port when nothing waits before it,
   // else the command waits in the command store.
-  logic [STORE_DEPTH-1:0]       command_valid_q;
-  logic [STORE_DEPTH-1:0]       command_write_q;
-  logic [STORE_DEPTH-1:0]       command_read_q;
-  logic [STORE_DEPTH-1:0][9:0]  command_addr_q;
+  logic [STORE_DEPTH-1:0]      command_valid_q;
+  logic [STORE_DEPTH-1:0]      command_write_q;
+  logic [STORE_DEPTH-1:0]      command_read_q;
+  logic [STORE_DEPTH-1:0][9:0] command_addr_q;
 
   logic       request_free;
   logic       command_empty;
