@@ -57,7 +57,7 @@ fixed at the values shown for the built design.
 ============ ======= ========================================================
 Parameter    Value   Meaning
 ============ ======= ========================================================
-WB_DEPTH     4       gateway write-buffer entries in each bank (2 to 6)
+WB_DEPTH     6       gateway write-buffer entries in each bank (2 to 6)
 RQ_DEPTH     8       read return queue entries in each slice
 WR_BURSTS    8       AXI write bursts in flight (accepted AW, B not yet sent)
 RD_BURSTS    8       AXI read bursts in flight (accepted AR, RLAST not sent)
@@ -259,7 +259,7 @@ any beat of the tag was dropped (section 9).
 
 The stream accepts one beat per cycle for beats that rotate through the banks.
 A stream aimed at one bank is limited by the credit loop of six cycles to
-WB_DEPTH beats per six cycles (0.67 beats a cycle at WB_DEPTH 4).
+WB_DEPTH beats per credit loop of about six cycles.
 
 When an AXI write beat and a response beat target the same bank, they are
 issued in alternate cycles. Beats on the two paths that target different

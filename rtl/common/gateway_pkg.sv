@@ -22,7 +22,7 @@ package gateway_pkg;
   // ---------------------------------------------------------------------
   // Queue and table depths
   // ---------------------------------------------------------------------
-  localparam int WB_DEPTH  = 4;
+  localparam int WB_DEPTH  = 6;
   localparam int RQ_DEPTH  = 8;
   localparam int WR_BURSTS = 8;
   localparam int RD_BURSTS = 8;
