@@ -231,9 +231,10 @@ A 16-beat burst rotates through the four banks, so at the target of 12 beats
 in 16 cycles each bank takes 12 / 16 / 4 = 0.19 writes a cycle. With the core
 ports busy on half of every bank's cycles and no remote read queued, the
 write-buffer head gets the other half, 0.5 writes a cycle, which is 2.7 times
-what the target needs. The credit loop (section 4.2) allows 4 / 6 = 0.67
-writes a cycle in each bank, so 2.7 beats a cycle for a rotating burst, and
-the distributor's one beat a cycle is the binding limit. The loaded figure
+what the target needs. The credit loop (section 4.2) allows WB_DEPTH / 6
+writes a cycle in each bank, at least 0.67 for any depth from 4 up, so at
+least 2.7 beats a cycle for a rotating burst, and the distributor's one beat
+a cycle is the binding limit. The loaded figure
 is measured by the testbench (section 11).
 
 4 Ordering, Fence and Credits
@@ -259,9 +260,12 @@ when slice reset is released. A credit taken at issue (edge 1 in section 3.1)
 is counted back at edge 6 and can be used for the next issue at edge 7, so
 the credit loop of issue, lane register, write buffer, SRAM, credit return
 and counter is six cycles long. A stream of beats that all target one bank is
-therefore limited to WB_DEPTH beats in six cycles, 0.67 beats a cycle at the
-planned depth of 4 (0.33 at a depth of 2, 1.0 at 6). The one-beat-a-cycle
-figures apply to bursts and response sequences that rotate through the banks.
+therefore limited to WB_DEPTH beats in six cycles. At the built depth of 6
+this is 1.0 beats a cycle while the bank has no other requester, and every
+core or read grant that the stream's writes wait for lengthens the loop by a
+cycle. At a depth of 4 the limit would be 0.67 beats a cycle, and at 2 it
+would be 0.33. The one-beat-a-cycle figures are guaranteed only for bursts
+and response sequences that rotate through the banks.
 
 4.3 Fence
 ---------
@@ -362,11 +366,14 @@ PD_SLICE     VDD_SW,   ``u_slice_0`` to ``u_slice_7``
              VSS
 ============ ========= =====================================================
 
-VDD_SW is switched off the chip by the board regulator, so the block holds no
-switch cell. The UPF's isolation strategy on PD_SLICE outputs is located in
-the parent, clamps to 0 and names the clamps that ``isolation_clamp``
-instantiates in the RTL, so no isolation cell is inserted later. No level
-shifter is needed, because both supplies have the same voltage when on.
+VDD_SW is switched off the chip by the board regulator, so it enters as a
+supply port and the block holds no switch cell. The power state table has two
+states, RUN with both supplies on and SLICES_OFF with VDD_SW off. Each slice
+has three isolation strategies in the parent, on VDD, clamping to 0: the
+north outputs, the core read data and ``core_ready``, each controlled by its
+own per-slice pass signal. The clamps are the AND gates that
+``isolation_clamp`` holds in the RTL, so no isolation cell is inserted later.
+No level shifter is needed, because both supplies are 0.7 V when on.
 
 6.2 Isolation and slice control
 -------------------------------
@@ -748,7 +755,7 @@ SLVT share of cells                 at most 28%           not yet measured
 Loaded write beats in 16 cycles     at least 12           not yet measured
 Duplex write and read beats a cycle 1.0 each              not yet measured
 Response beats a cycle              1.0                   not yet measured
-Single-bank response beats a cycle  0.67                  not yet measured
+Single-bank response beats a cycle  1.0 (at least 0.67)   not yet measured
 Core read latency                   3 (limit 5)           not yet measured
 Remote read latency                 6 (limit 8)           not yet measured
 SRAM accesses a cycle, peak run     32                    not yet measured
