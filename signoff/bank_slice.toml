@@ -1,0 +1,114 @@
+# =====================================================================
+# bank_slice.toml
+# Sign-off configuration of the bank slice
+# =====================================================================
+
+include = "signoff/bank_slice.limits.toml"
+design  = "designs/bank_slice.json"
+
+[files]
+synth = "build/bank_slice/results/asap7/bank_slice/base/1_2_yosys.v"
+def   = "build/bank_slice/results/asap7/bank_slice/base/6_final.def"
+gds   = "build/bank_slice/results/asap7/bank_slice/base/6_final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bank_slice_func.sdc"]
+
+[[mode]]
+name = "slices_off"
+sdc  = ["constraints/bank_slice_slices_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bank_slice_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets, from the gateway's
+# ---------------------------------------------------------------------
+
+# Core requests: 400 ps outside and 80 ps of the top's buffer and wire
+[[timing.port]]
+name     = ["core_we", "core_addr", "core_wdata", "core_be"]
+input_ns = [0.0, 0.48]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Core valid: also the top's valid gate
+[[timing.port]]
+name     = ["core_valid"]
+input_ns = [0.0, 0.51]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Core responses: 400 ps outside, the clamp, the top's buffer and wire
+[[timing.port]]
+name      = ["core_ready", "core_rsp_valid", "core_rdata"]
+output_ns = [0.0, 0.51]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Gateway side: the slice keeps 300 ps of an input
+[[timing.port]]
+name     = ["gw_axi_*", "gw_rsp_*", "gw_rd_*", "gw_rq_pop", "gw_epoch", "bist_start"]
+input_ns = [0.0, 0.67]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Gateway side: the slice keeps 150 ps of an output
+[[timing.port]]
+name      = ["gw_rq_valid", "gw_rq_data", "gw_credit", "gw_epoch_seen", "gw_core_busy", "gw_idle", "bist_done", "bist_fail"]
+output_ns = [0.0, 0.82]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Slice reset from its register beside the pin
+[[timing.port]]
+name     = ["rst_n"]
+input_ns = [0.0, 0.17]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Scan shift: the gateway's 4 ns, its scan wire and the clamp
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.4]
+output_ns = [0.0, 4.43]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clock and test ports, and the scan ports outside shift
+[[timing.port]]
+name    = ["clk", "scan_en", "test_mode", "scan_in", "scan_out"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
