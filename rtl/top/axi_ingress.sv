@@ -58,11 +58,11 @@ module axi_ingress
   output burst_t                   aw_burst,
   input  wire                      aw_pop,
   output wire                      w_valid,
-  output wire  [LINE_BITS-1:0]     w_data,
-  output wire  [LINE_STROBES-1:0]  w_strobe,
   output wire                      w_last,
   output wire                      w_epoch,
   input  wire                      w_pop,
+  output wire  [LINE_BITS-1:0]     w_data,
+  output wire  [LINE_STROBES-1:0]  w_strobe,
   output wire                      ar_valid,
   output burst_t                   ar_burst,
   input  wire                      ar_pop,
@@ -88,7 +88,12 @@ module axi_ingress
   logic [AXI_LEN_BITS-1:0] aw_len_q;
   logic [11:0]            beats_allowed_q;
   logic [11:0]            beats_offered;
+  // The W head is read for its flags and the taken entry for its data;
+  // synthesis drops the other bits of each.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [W_BITS-1:0]      w_head;
+  logic [W_BITS-1:0]      w_taken;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------
   // Bursts in flight
@@ -132,7 +137,8 @@ module axi_ingress
   // ---------------------------------------------------------------------
   ingress_buffer #(
     .WIDTH  (BURST_BITS),
-    .BYPASS (1'b0)
+    .BYPASS (1'b0),
+    .TAKEN  (1'b0)
   ) u_aw (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -144,12 +150,18 @@ module axi_ingress
     .head_valid (aw_valid),
     .head_data  (aw_burst),
     .pop        (aw_pop),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .taken_data (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .empty      (aw_empty)
   );
 
+  // The W beat's data is read by the slices in the cycle after the
+  // distributor takes it.
   ingress_buffer #(
     .WIDTH  (W_BITS),
-    .BYPASS (1'b0)
+    .BYPASS (1'b0),
+    .TAKEN  (1'b1)
   ) u_w (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -161,6 +173,7 @@ module axi_ingress
     .head_valid (w_valid),
     .head_data  (w_head),
     .pop        (w_pop),
+    .taken_data (w_taken),
     .empty      (w_empty)
   );
 
@@ -168,7 +181,8 @@ module axi_ingress
   // skid is empty, which saves a cycle of read latency.
   ingress_buffer #(
     .WIDTH  (BURST_BITS),
-    .BYPASS (1'b1)
+    .BYPASS (1'b1),
+    .TAKEN  (1'b0)
   ) u_ar (
     .clk        (clk),
     .reset_n    (reset_n),
@@ -180,11 +194,14 @@ module axi_ingress
     .head_valid (ar_valid),
     .head_data  (ar_burst),
     .pop        (ar_pop),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .taken_data (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .empty      (ar_empty)
   );
 
-  assign w_data   = w_head[LINE_BITS-1:0];
-  assign w_strobe = w_head[LINE_BITS +: LINE_STROBES];
+  assign w_data   = w_taken[LINE_BITS-1:0];
+  assign w_strobe = w_taken[LINE_BITS +: LINE_STROBES];
   assign w_last   = w_head[LINE_BITS + LINE_STROBES];
   assign w_epoch  = w_head[LINE_BITS + LINE_STROBES + 1];
   assign empty    = aw_empty & w_empty & ar_empty;

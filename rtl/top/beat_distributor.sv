@@ -21,24 +21,23 @@ module beat_distributor
   input  wire                                            credit_reload,
   input  wire                                            retire,
 
-  // AXI write beat: data from the W skid, address from the ordering table
+  // AXI write beat: address from the ordering table
   input  wire                                            w_valid,
-  input  wire  [SLICES-1:0][WORD_BITS-1:0]               w_data,
-  input  wire  [SLICES-1:0][STROBE_BITS-1:0]             w_strobe,
   input  wire                                            w_descriptor_valid,
   input  wire  [LINE_ADDR_BITS-1:0]                      w_line,
   input  wire                                            w_error,
+  input  wire                                            w_room,
   output wire                                            w_pop,
   output wire                                            w_issue,
 
   // Response beat
   input  wire                                            r_valid,
   input  wire  [LINE_ADDR_BITS-1:0]                      r_line,
-  input  wire  [SLICES-1:0][WORD_BITS-1:0]               r_data,
-  input  wire  [SLICES-1:0][STROBE_BITS-1:0]             r_strobe,
   input  wire                                            r_new,
   input  wire                                            r_normal,
   input  wire                                            r_bist,
+  input  wire                                            r_room,
+  output wire                                            r_held,
   output wire                                            r_pop,
   output wire                                            r_issue,
 
@@ -46,15 +45,11 @@ module beat_distributor
   input  wire  [SLICES-1:0][BANKS-1:0]                   gw_credit,
   output logic [SLICES-1:0][BANKS-1:0][CREDIT_BITS-1:0]  credits,
 
-  // Slice write lanes
+  // Slice write lanes; the data comes from the skid entry taken
   output logic                                           gw_axi_valid,
   output logic [LINE_ADDR_BITS-1:0]                      gw_axi_addr,
-  output logic [SLICES-1:0][WORD_BITS-1:0]               gw_axi_data,
-  output logic [SLICES-1:0][STROBE_BITS-1:0]             gw_axi_strb,
   output logic                                           gw_rsp_valid,
-  output logic [LINE_ADDR_BITS-1:0]                      gw_rsp_addr,
-  output logic [SLICES-1:0][WORD_BITS-1:0]               gw_rsp_data,
-  output logic [SLICES-1:0][STROBE_BITS-1:0]             gw_rsp_strb
+  output logic [LINE_ADDR_BITS-1:0]                      gw_rsp_addr
 );
 
   logic [BANK_BITS-1:0] w_bank;
@@ -94,15 +89,18 @@ module beat_distributor
   // Issue decision
   // ---------------------------------------------------------------------
   // Beats of error bursts, and every beat while the slices are off, are
-  // taken and dropped. A beat of a new tag accepted after a BIST command
+  // taken and dropped. The room flags keep the beats in flight within the
+  // ordering table's landing window, and a last response beat waits for
+  // room in its completion queue. A beat of a new tag accepted after a BIST command
   // waits until the BIST is over, and nothing is written while it runs.
   assign w_ready = w_valid & w_descriptor_valid;
   assign w_drop  = w_ready & (w_error | ~slices_on);
-  assign w_want  = w_ready & ~w_error & slices_on & ~bist_running;
+  assign w_want  = w_ready & ~w_error & slices_on & ~bist_running & w_room;
 
   assign r_hold  = bist_running | (bist_hold & r_bist & r_new);
-  assign r_drop  = r_valid & ~r_hold & (~slices_on | (r_new & ~r_normal));
-  assign r_want  = r_valid & ~r_hold & slices_on & ~(r_new & ~r_normal);
+  assign r_drop  = r_valid & ~r_hold & r_room & (~slices_on | (r_new & ~r_normal));
+  assign r_want  = r_valid & ~r_hold & slices_on & ~(r_new & ~r_normal) & r_room;
+  assign r_held  = r_valid & r_hold;
 
   assign w_can     = w_want & bank_ready[w_bank];
   assign r_can     = r_want & bank_ready[r_bank];
@@ -135,6 +133,8 @@ module beat_distributor
     end
   end
 
+  // The issue decision arrives late, so it only selects among the
+  // counter's neighbours, which are built from the registers alone.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -142,20 +142,19 @@ module beat_distributor
           credits[slice][bank] <= '0;
         end else if (credit_reload) begin
           credits[slice][bank] <= CREDIT_BITS'(WB_DEPTH);
-        end else begin
-          credits[slice][bank] <= credits[slice][bank]
-                                + CREDIT_BITS'(gw_credit[slice][bank])
-                                - CREDIT_BITS'(bank_taken[bank]);
+        end else if (gw_credit[slice][bank] && !bank_taken[bank]) begin
+          credits[slice][bank] <= credits[slice][bank] + 1'b1;
+        end else if (!gw_credit[slice][bank] && bank_taken[bank]) begin
+          credits[slice][bank] <= credits[slice][bank] - 1'b1;
         end
       end
     end
   end
 
+
   // ---------------------------------------------------------------------
   // Write lanes
   // ---------------------------------------------------------------------
-  // The lane data registers load the skid heads in every cycle, so only
-  // the valid flags depend on the decision.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       gw_axi_valid <= 1'b0;
@@ -168,17 +167,13 @@ module beat_distributor
 
   always_ff @(posedge clk) begin
     gw_axi_addr <= w_line;
-    gw_axi_data <= w_data;
-    gw_axi_strb <= w_strobe;
     gw_rsp_addr <= r_line;
-    gw_rsp_data <= r_data;
-    gw_rsp_strb <= r_strobe;
   end
 
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  one_lane_per_bank : assert property (@(posedge clk) disable iff (!reset_n)
+  one_lane_per_bank : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(w_issue && r_issue && same_bank));
 
   logic credit_overrun;
@@ -192,7 +187,7 @@ module beat_distributor
     end
   end
 
-  credit_bound : assert property (@(posedge clk) disable iff (!reset_n)
+  credit_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !credit_overrun);
 
 endmodule

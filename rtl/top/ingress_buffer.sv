@@ -8,7 +8,8 @@
 
 module ingress_buffer #(
   parameter int WIDTH  = 8,
-  parameter bit BYPASS = 1'b0
+  parameter bit BYPASS = 1'b0,
+  parameter bit TAKEN  = 1'b0
 ) (
   input  wire              clk,
   input  wire              reset_n,
@@ -22,6 +23,7 @@ module ingress_buffer #(
   output wire              head_valid,
   output wire  [WIDTH-1:0] head_data,
   input  wire              pop,
+  output wire  [WIDTH-1:0] taken_data,
 
   output wire              empty
 );
@@ -110,6 +112,30 @@ module ingress_buffer #(
   end
 
   // ---------------------------------------------------------------------
+  // Taken entry
+  // ---------------------------------------------------------------------
+  // An entry taken at an edge can be read for one more cycle, because the
+  // first stage writes into it at the earliest at the following edge. The
+  // slices read the wide data there, so it needs no register of its own.
+  generate
+    if (TAKEN) begin : g_taken
+      logic [1:0] taken_q;
+
+      always_ff @(posedge clk) begin
+        if (take) begin
+          taken_q <= read_q;
+        end
+      end
+
+      assign taken_data = (taken_q == 2'd2) ? entry_q[2] :
+                          (taken_q == 2'd1) ? entry_q[1] :
+                                              entry_q[0];
+    end else begin : g_no_taken
+      assign taken_data = '0;
+    end
+  endgenerate
+
+  // ---------------------------------------------------------------------
   // Registered ready
   // ---------------------------------------------------------------------
   // A beat accepted while ready is high reaches the skid two edges later,
@@ -129,10 +155,10 @@ module ingress_buffer #(
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  skid_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(push && count_q == 2'd3 && !take));
 
-  pop_empty : assert property (@(posedge clk) disable iff (!reset_n)
+  pop_empty : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule

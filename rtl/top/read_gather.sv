@@ -122,27 +122,27 @@ module read_gather
   // R data
   // ---------------------------------------------------------------------
   // Zero while no beat is on offer, which is also the data of an error
-  // beat.
+  // beat. The one-hot select gives that zero without a gate of its own.
   generate
     for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
-      logic [WORD_BITS-1:0] head;
+      logic [DEPTH-1:0] select;
 
       always_comb begin
-        unique case (read_q[lane])
-          2'd1:    head = entry_q[lane][1];
-          2'd2:    head = entry_q[lane][2];
-          default: head = entry_q[lane][0];
-        endcase
+        for (int i = 0; i < DEPTH; i++) begin
+          select[i] = beat_q[lane] & (read_q[lane] == 2'(i));
+        end
       end
 
-      assign s_axi_rdata[lane] = head & {WORD_BITS{beat_q[lane]}};
+      assign s_axi_rdata[lane] = (entry_q[lane][0] & {WORD_BITS{select[0]}}) |
+                                 (entry_q[lane][1] & {WORD_BITS{select[1]}}) |
+                                 (entry_q[lane][2] & {WORD_BITS{select[2]}});
     end
   endgenerate
 
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  copies_agree : assert property (@(posedge clk) disable iff (!reset_n)
+  copies_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     beat_q == {SLICES{central_beat_q}});
 
 endmodule

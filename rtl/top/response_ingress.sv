@@ -31,8 +31,6 @@ module response_ingress
   // Head
   output wire                      head_valid,
   output wire  [LINE_ADDR_BITS-1:0] head_line,
-  output wire  [LINE_BITS-1:0]     head_data,
-  output wire  [LINE_STROBES-1:0]  head_strobe,
   output wire  [TAG_BITS-1:0]      head_tag,
   output wire                      head_last,
   output wire                      head_epoch,
@@ -40,6 +38,8 @@ module response_ingress
   output wire                      head_bist,
   output wire                      head_new,
   input  wire                      pop,
+  output wire  [LINE_BITS-1:0]     taken_data,
+  output wire  [LINE_STROBES-1:0]  taken_strobe,
 
   output wire                      empty
 );
@@ -68,11 +68,13 @@ module response_ingress
   logic [DEPTH-1:0]            same_tag;
   logic [1:0]                  write_q;
   logic [1:0]                  read_q;
+  logic [1:0]                  taken_q;
+  logic [BITS-META_BITS-1:0]   taken_entry;
   logic [1:0]                  count_q;
   logic [1:0]                  count_d;
   logic                        ready_q;
   meta_t                       head_meta;
-  logic [BITS-1:0]             head_entry;
+  logic [META_BITS-1:0]        head_entry;
 
   // ---------------------------------------------------------------------
   // First stage
@@ -136,6 +138,9 @@ module response_ingress
       entry_q[write_q]     <= stage_q;
       entry_new_q[write_q] <= stage_new;
     end
+    if (pop) begin
+      taken_q <= read_q;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -156,16 +161,14 @@ module response_ingress
   // ---------------------------------------------------------------------
   always_comb begin
     unique case (read_q)
-      2'd1:    head_entry = entry_q[1];
-      2'd2:    head_entry = entry_q[2];
-      default: head_entry = entry_q[0];
+      2'd1:    head_entry = entry_q[1][BITS-1 -: META_BITS];
+      2'd2:    head_entry = entry_q[2][BITS-1 -: META_BITS];
+      default: head_entry = entry_q[0][BITS-1 -: META_BITS];
     endcase
   end
 
-  assign head_meta   = meta_t'(head_entry[BITS-1 -: META_BITS]);
+  assign head_meta   = meta_t'(head_entry);
   assign head_valid  = (count_q != 2'd0);
-  assign head_data   = head_entry[LINE_BITS-1:0];
-  assign head_strobe = head_entry[LINE_BITS +: LINE_STROBES];
   assign head_line   = head_meta.line;
   assign head_tag    = head_meta.tag;
   assign head_last   = head_meta.last;
@@ -176,12 +179,29 @@ module response_ingress
   assign empty       = ~stage_valid_q & (count_q == 2'd0);
 
   // ---------------------------------------------------------------------
+  // Taken entry
+  // ---------------------------------------------------------------------
+  // The slices read a beat's data in the cycle after the distributor
+  // takes it. The first stage cannot write that entry before the
+  // following edge, so it needs no register of its own.
+  always_comb begin
+    unique case (taken_q)
+      2'd1:    taken_entry = entry_q[1][BITS-META_BITS-1:0];
+      2'd2:    taken_entry = entry_q[2][BITS-META_BITS-1:0];
+      default: taken_entry = entry_q[0][BITS-META_BITS-1:0];
+    endcase
+  end
+
+  assign taken_data   = taken_entry[LINE_BITS-1:0];
+  assign taken_strobe = taken_entry[LINE_BITS +: LINE_STROBES];
+
+  // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  skid_overflow : assert property (@(posedge clk) disable iff (!reset_n)
+  skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(stage_valid_q && count_q == 2'd3 && !pop));
 
-  pop_empty : assert property (@(posedge clk) disable iff (!reset_n)
+  pop_empty : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule
