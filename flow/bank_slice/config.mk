@@ -32,10 +32,14 @@ export SYNTH_DONT_USE_CELLS = SDFH*
 # Floorplan
 # ---------------------------------------------------------------------
 
-# 54 x 168 um, the slice of the gateway's floorplan. The core keeps 10
-# sites and 2 rows from the die edge, clear of the pins.
-export DIE_AREA             = 0 0 54.0 168.0
-export CORE_AREA            = 0.54 0.54 53.46 167.4
+# 50.22 x 153.6 um, from the first synthesis: eight slices of 4,664 um2
+# (cells with scan flops, and the SRAMs) and the top's 2,750 um2 fill a
+# 2.5:1 outline of 439 x 176 um at 52%. A slice is what the strips (14
+# and 6 um), the channels (7 x 5 um) and the edge margins (2 x 1.5 um)
+# leave, with the height rounded to whole periods of the M6 reserve.
+# The core keeps 10 sites and 2 rows from the die edge, clear of pins.
+export DIE_AREA             = 0 0 50.22 153.6
+export CORE_AREA            = 0.54 0.54 49.68 152.82
 
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 2

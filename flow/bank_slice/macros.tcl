@@ -3,10 +3,10 @@
 # Bank SRAMs in two stacks against the side edges
 # =====================================================================
 
-# The four SRAMs stand at mid-height, the lower pair from y 42 um and
-# the upper pair from y 84 um, with their pin edges towards the
-# centre. Each upper macro is also mirrored in y, so that the address,
-# enable and clock pins of all four meet near y 84 um.
+# The four SRAMs stand in two stacks of two at mid-height, with their
+# pin edges towards the centre. Each upper macro is also mirrored in y,
+# so that the address, enable and clock pins of all four meet at the
+# middle of the slice.
 
 set block [ord::get_db_block]
 set srams {}
@@ -23,14 +23,18 @@ if { [llength $srams] != 4 } {
 set core [$block getCoreArea]
 set west [ord::dbu_to_microns [$core xMin]]
 set east [ord::dbu_to_microns [$core xMax]]
-set width [ord::dbu_to_microns [[[$block findInst [lindex $srams 0]] getMaster] getWidth]]
+set middle [expr { [ord::dbu_to_microns [[$block getDieArea] dy]] / 2 }]
+set master [[$block findInst [lindex $srams 0]] getMaster]
+set width [ord::dbu_to_microns [$master getWidth]]
+set height [ord::dbu_to_microns [$master getHeight]]
 
 # Banks 0 and 1 in the west stack, 2 and 3 in the east.
+set lower [expr { $middle - $height }]
 set slots [list \
-  [list $west                       42.0 MY  ] \
-  [list $west                       84.0 R180] \
-  [list [expr { $east - $width }]   42.0 R0  ] \
-  [list [expr { $east - $width }]   84.0 MX  ]]
+  [list $west                     $lower  MY  ] \
+  [list $west                     $middle R180] \
+  [list [expr { $east - $width }] $lower  R0  ] \
+  [list [expr { $east - $width }] $middle MX  ]]
 
 foreach sram $srams slot $slots {
   lassign $slot x y orientation

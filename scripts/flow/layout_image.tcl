@@ -12,7 +12,7 @@ read_def $::env(LAYOUT_DEF)
 
 # Cells and macros only: the supply grid and the M6 blockages would
 # cover them.
-save_image -width 600 \
+save_image -width 400 \
   -display_option { Nets/Power false } \
   -display_option { Nets/Ground false } \
   -display_option { Misc/Instances/Blockages false } \

@@ -86,3 +86,12 @@ foreach port [$block getBTerms] {
 }
 puts "== pins by edge"
 puts $pins
+
+# ---------------------------------------------------------------------
+# Routability
+# ---------------------------------------------------------------------
+
+# A global route of the placed design, for its overflow only.
+puts "== global route"
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/3_congestion.rpt
