@@ -1,0 +1,26 @@
+.. =====================================================================
+.. runs.rst
+.. Table of the layout runs
+.. =====================================================================
+
+=========================
+Scratchpad Gateway: Runs
+=========================
+
+1 Runs
+======
+
+Each run that decided something has a record of its own in this folder,
+named as in the first column. The following table gives the stage that each
+run reached and its figures. Setup is timed at the slow corner and hold at
+the fast corner, both in ps; the area counts cells, taps and macros in um2.
+
+====================== ========= ======= ===== ====== ========= ===== ======
+Run                    Stage     WNS     TNS   Hold   Overflow  DRC   Area
+====================== ========= ======= ===== ====== ========= ===== ======
+bank_slice_place_01    placed    +36.1   0     +7.6   0         -     4,831
+====================== ========= ======= ===== ====== ========= ===== ======
+
+Before the clock tree is built, setup and hold are timed with ideal clocks,
+and the overflow is that of a trial global route of the placed design. A run
+that has not been routed has no DRC count.
