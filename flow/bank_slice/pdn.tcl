@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cells
 # ---------------------------------------------------------------------
 
-# M6 straps repeat with the reserved bands (M6_RESERVE), one VDD and
-# one VSS strap in the slice's own part of each band period, placed on
-# tracks 46 and 52 of the period.
+# M6 straps repeat with the reserved bands (M6_RESERVE), one VSS and
+# one VDD strap in the slice's own part of each band period, centred on
+# its tracks 46 and 52. The M5 straps sit on M5 tracks too.
 lassign $::env(M6_RESERVE) reserved period
 set m6_pitch [expr { $period * 0.064 }]
 
@@ -25,7 +25,7 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch $m6_pitch -offset 1.2
-add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.276
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 2.42
 add_pdn_connect -grid slice -layers { M1 M2 }
 add_pdn_connect -grid slice -layers { M2 M5 }
 add_pdn_connect -grid slice -layers { M5 M6 }
