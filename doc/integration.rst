@@ -10,8 +10,8 @@ Scratchpad Gateway: Integration Notes
 1 Design
 ========
 
-The gateway is one hardened block per cluster, 470 x 188 um in the ASAP7 kit
-(an estimate until the first synthesis fixes the outline), holding eight bank
+The gateway is one hardened block per cluster, 439.8 x 173.6 um in the ASAP7
+kit (until the top's first synthesis fixes the outline), holding eight bank
 slices on the switched supply VDD_SW under a top on VDD. It connects to the
 group interconnect on its north edge, to the cluster crossbar on its south
 edge, and to the cluster's control, APB and the board regulator on its west
@@ -78,7 +78,7 @@ East   ``scan_*``, ``test_mode``                             M4 and M6
 ====== ===================================================== ==============
 
 The block routes its signals on M2 to M7 and its supplies on M7 to M9. Over
-the slice row one third of the M6 tracks, about 875, are kept free throughout
+the slice row one third of the M6 tracks, 800, are kept free throughout
 the block and line up from the west to the east edge, so that group wiring
 can cross the gateway east to west on M6. The chip must not route over the
 block on M7 to M9.

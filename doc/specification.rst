@@ -45,9 +45,9 @@ Core clock                      1.0 GHz
 APB clock                       100 MHz, asynchronous to the core clock
 Banks                           32 x ``fakeram_256x64`` (16.72 x 42.0 um)
 Partitions                      8 bank slices and the top
-Cells (estimate)                22,000 a slice, 19,000 in the top
+Cells (planned)                 22,000 a slice, 19,000 in the top
 Throughput                      one 512-bit beat a cycle in each direction
-Outline (estimate)              470 x 188 um, section 9.1
+Outline                         439.8 x 173.6 um, section 9.1
 =============================== ===========================================
 
 The parameters that set queue and table depths are listed in the Interface
@@ -312,21 +312,10 @@ between them by request and acknowledge handshakes through ``sync_bit``
 synchronizers, and ``pwr_sw_good`` is synchronized into ``clk`` in the same
 way. Scan shift runs both clocks at 100 MHz.
 
-Timing is closed at both levels in three modes, given in the following table.
-The port delays and exceptions of each mode are set out in the Constraints
-document.
-
-============== ========================== ==================================
-Mode           Case analysis              Timed
-============== ========================== ==================================
-``func``       ``scan_en`` 0,             every functional path
-               ``test_mode`` 0
-``slices_off`` top: isolation 1, slice    the top with the slices isolated,
-               clock enables 0; slice:    the slice in its power-up window
-               reset held
-``shift``      ``scan_en`` 1,             scan shift paths at 10 ns
-               ``test_mode`` 1
-============== ========================== ==================================
+Timing is closed at both levels in three modes: ``func``, ``slices_off``
+(the top with every slice isolated and stopped, and the slice in its power-up
+window) and ``shift``. Their clocks, case analysis and exceptions are given in
+the Constraints, sections 1, 2 and 7.
 
 5.2 Resets
 ----------
@@ -431,10 +420,12 @@ Logic (estimate)                    60 to 100 mW        75 to 125 mW
 Total (estimate)                    156 to 196 mW       195 to 245 mW
 =================================== =================== ===================
 
-The slices hold about nine tenths of the cells (176,000 of 195,000), so
-VDD_SW carries 150 to 186 mW of the peak, about 95% of the total. Over the
-outline of section 9.1 (0.088 mm2) the density is 1.8 to 2.2 W/mm2, and over
-the slices (0.073 mm2) 2.1 to 2.6 W/mm2.
+The slices hold about nine tenths of the planned cells (176,000 of 195,000),
+so VDD_SW carries 150 to 186 mW of the peak, about 95% of the total. Over the
+outline of section 9.1 (0.076 mm2) the density is 2.0 to 2.6 W/mm2, and over
+the slices (0.062 mm2) 2.4 to 3.0 W/mm2. The slice has synthesized to fewer
+than half its planned cells (section 11), so the logic share is an upper
+bound.
 
 6.5 IR-drop budget
 ------------------
@@ -505,21 +496,31 @@ on ``test_mode``. The scan shift simulation runs every chain and checks that
 9.1 Outline
 -----------
 
-The outline is derived from the estimated areas in the following table.
+The outline holds the content of eight slices and the top at 52% utilization,
+in a rectangle of 2.5:1, so its width is the square root of 2.5 times the
+content over 0.52. The planning estimates gave about 470 x 188 um. The slice's
+first synthesis (Run bank_slice_place_01) has replaced the slice estimate,
+and the top's estimate stands until the top is synthesized. The following
+table gives both derivations.
 
-=============================== ==================== ====================
-Content                         Area (um2)           Source
-=============================== ==================== ====================
-8 slices x 5,400                43,200               22,000 cells and 4
-                                                     SRAMs (2,809 um2)
-Top                             2,750                19,000 cells
-Total                           45,950
-Core at 52% utilization         88,365
-=============================== ==================== ====================
+=============================== ====================== ======================
+Content                         Planned                First slice synthesis
+=============================== ====================== ======================
+One slice                       5,400 um2 (22,000      4,664 um2 (cells with
+                                cells and 4 SRAMs)     scan flops 1,855, SRAMs
+                                                       2,809)
+Eight slices                    43,200 um2             37,312 um2
+Top (estimate)                  2,750 um2              2,750 um2
+Core at 52%                     88,365 um2             77,036 um2
+Outline at 2.5:1                470 x 188 um           439 x 176 um
+=============================== ====================== ======================
 
-At an aspect ratio of 2.5:1 the width is the square root of 2.5 x 88,365 um2,
-470 um, and the height 188 um. The outline is recomputed by the same steps
-from the areas of the first synthesis.
+The slice is then what the strips, channels and margins of section 9.2 leave,
+rounded to whole placement sites in x and to whole periods of the M6
+reservation (4.8 um) in y. This gives a slice of 50.22 x 153.6 um and an
+outline of 439.8 x 173.6 um, 2.53:1 at 52.5%, which the figures below use.
+The outline is recomputed by the same steps once the top has been
+synthesized.
 
 9.2 Slice row, strips and channels
 ----------------------------------
@@ -529,41 +530,41 @@ every slice lies under its own AXI lanes and above its own core ports. The
 regions of the outline are listed in the following table, with y measured
 from the south edge.
 
-=============== ================ ==========================================
-Region          Size (um)        Contents
-=============== ================ ==========================================
-North strip     470 x 14,        lane logic above each slice, ordering table
-                y 174 to 188     at the centre, APB, sequencer and BIST
-                                 control at the west end, slice clock gates
-Slice row       8 x (54 x 168),  ``u_slice_0`` to ``u_slice_7``
-                y 6 to 174
-Channels        7 x 5            between slices, top wiring only
-South strip     470 x 6,         core-port buffers, clamps, valid gates and
-                y 0 to 6         the per-slice isolation registers
-Edge margins    2 x 1.5          west and east of the slice row
-=============== ================ ==========================================
+=============== ================== ==========================================
+Region          Size (um)          Contents
+=============== ================== ==========================================
+North strip     439.8 x 14,        lane logic above each slice, ordering table
+                y 159.6 to 173.6   at the centre, APB, sequencer and BIST
+                                   control at the west end, slice clock gates
+Slice row       8 x (50.22 x       ``u_slice_0`` to ``u_slice_7``
+                153.6), y 6 to
+                159.6
+Channels        7 x 5              between slices, top wiring only
+South strip     439.8 x 6,         core-port buffers, clamps, valid gates and
+                y 0 to 6           the per-slice isolation registers
+Edge margins    2 x 1.5            west and east of the slice row
+=============== ================== ==========================================
 
-The slice height is what the strips leave, 188 - 14 - 6 = 168 um, and the
-width is (470 - 3 - 7 x 5) / 8 = 54 um. A slice of 9,072 um2 holds 5,400 um2
-of content, 60% utilization. The top has the remaining 15,784 um2 for 2,750
-um2 of cells, about 17%, because its strips are sized by wiring and pins, not
-by cells. The channels are 5 um against the limit of 12 um.
+Slice ``s`` starts at x = 1.5 + 55.22 s. A slice of 7,714 um2 holds 4,664 um2
+of content, 60% utilization. The top has the remaining 14,639 um2 for its
+estimated 2,750 um2 of cells, about 19%, because its strips are sized by
+wiring and pins rather than by cells. The channels are 5 um against the limit
+of 12 um.
 
 9.3 Slice interior and SRAMs
 ----------------------------
 
 In each slice the four SRAMs stand in two stacks of two against the west and
-east edges, at mid-height (y 42 to 126 inside the slice). Their pins face the
-centre, so the west stack is mirrored in x (MY) and the east stack is
-unrotated (R0). Because the macro's address, enable and clock pins lie in the
-top 4 um of its pin edge, the upper macro of each stack is also mirrored in y
-(R180 in the west stack, MX in the east), so the control pins of all four
-macros meet between 80 and 88 um of slice height. The stacks take 2 x 16.72 um
-of the 54 um width and leave a 20.56 um column between them for the bank
-controllers. Gateway logic fills the 42 um above the stacks and core-port
-logic the 42 um below, so the core request registers and the gateway read
-commands are both within about 60 um of the SRAM control pins, inside the
-single cycle from request register to SRAM.
+east edges, at mid-height (y 34.8 to 118.8 inside the slice). Their pins face
+the centre, so the west stack is mirrored in x (MY) and the east stack is
+unrotated (R0). The macro's address, enable and clock pins lie in the top
+4 um of its pin edge, so the upper macro of each stack is also mirrored in y
+(R180 in the west stack, MX in the east), and the control pins of all four
+macros meet between 73 and 81 um of slice height. The stacks leave a 15.7 um
+column between them for the bank controllers. Gateway logic fills the 34.8 um
+above the stacks and core-port logic the 34.8 um below, so the core request
+registers and the gateway read commands are both within about 55 um of the
+SRAM control pins, inside the single cycle from request register to SRAM.
 
 9.4 Pins
 --------
@@ -571,31 +572,32 @@ single cycle from request register to SRAM.
 Pins are placed by edge as the following table shows, with the port counts of
 the Interface Reference, section 4.
 
-====== =========================== ====== ======= ========= =================
-Edge   Ports                       Pins   Length  Per pin   Layers
-====== =========================== ====== ======= ========= =================
-North  ``s_axi_*``, ``rsp_*``,     1,792  470 um  0.262 um  M5 and M7
+====== =========================== ====== ======== ========= ================
+Edge   Ports                       Pins   Length   Per pin   Layers
+====== =========================== ====== ======== ========= ================
+North  ``s_axi_*``, ``rsp_*``,     1,792  439.8 um 0.245 um  M5 and M7
        ``clk``, ``rst_n``
-South  ``core_*``, slice order     2,400  470 um  0.196 um  M5 and M7
-West   ``apb_*``, ``fence_*``,     94     188 um  2.0 um    M4 and M6
+South  ``core_*``, slice order     2,400  439.8 um 0.183 um  M5 and M7
+West   ``apb_*``, ``fence_*``,     94     173.6 um 1.85 um   M4 and M6
        ``pwr_*``
-East   ``scan_*``, ``test_mode``   82     188 um  2.3 um    M4 and M6
-====== =========================== ====== ======= ========= =================
+East   ``scan_*``, ``test_mode``   82     173.6 um 2.1 um    M4 and M6
+====== =========================== ====== ======== ========= ================
 
 On the north edge the 208 lane pins of slice ``s`` (``s_axi_wdata``,
 ``s_axi_wstrb``, ``s_axi_rdata``, ``rsp_data`` and ``rsp_strb`` lanes) sit
-above that slice, 0.26 um a pin, so the 512-bit buses run north to south
+above that slice, 0.241 um a pin, so the 512-bit buses run north to south
 without crossing the die. The 128 control pins and the clock sit at the
 centre, beside the ordering table. On the south edge the 300 pins of a
-slice's two core ports sit below it, 0.18 um a pin, which is 3.75 M5 tracks
+slice's two core ports sit below it, 0.167 um a pin, which is 3.5 M5 tracks
 (0.048 um). The pins of both long edges therefore alternate between M5 and
-M7, which gives each core pin 7.5 M5 tracks or 5.6 M7 tracks (0.064 um) on
-its layer and leaves room for the wires beside it. The west and east pins are placed towards the
-north end of their edges, close to the strip they serve.
+M7, which gives each core pin 7.0 M5 tracks or 5.2 M7 tracks (0.064 um) on
+its layer and leaves room for the wires beside it. The west and east pins are
+placed towards the north end of their edges, close to the strip they serve.
 
 A slice has 270 pins on its north edge (gateway, clock, scan and BIST) and
-300 on its south edge (core ports), on M5. That is 0.20 and 0.18 um a pin
-over the 54 um width, 4.2 and 3.75 M5 tracks.
+300 on its south edge (core ports), on M5. That is 0.186 and 0.167 um a pin
+over the 50.22 um width, 3.9 and 3.5 M5 tracks, and the pins keep at least
+three tracks apart.
 
 9.5 Routing layers
 ------------------
@@ -613,13 +615,14 @@ top         M2 to M7, the slices' reserved M7 straps to the slice pins, M8
                                            interleaved
 =========== ============================== ================================
 
-A slice is 168 um tall, 2,625 M6 tracks at 0.064 um, of which 875 are kept
-free and 1,750 are the slice's own. Every slice is the same hardened block at
-the same height, so the reserved tracks line up along the row, and the top
-leaves the same tracks empty across the channels. Group wiring that crosses
-the gateway thus gets about 875 continuous east-west M6 tracks over the slice
-row. The slice loses one seventh of its horizontal capacity above M2 to the
-reservation (5.2 of 36.5 tracks a micron on M4 and M6).
+A slice is 153.6 um tall, 2,400 M6 tracks at 0.064 um. The first 25 of every
+75 tracks (4.8 um) are kept free, 800 in 32 bands, and 1,600 are the slice's
+own. Every slice is the same hardened block at the same height, so the bands
+line up along the row, and the top leaves the same tracks empty across the
+channels. Group wiring that crosses the gateway thus gets 800 continuous
+east-west M6 tracks over the slice row. The slice loses one seventh of its
+horizontal capacity above M2 to the reservation (5.2 of 36.5 tracks a micron
+on M4 and M6).
 
 9.6 Power grid and bumps
 ------------------------
@@ -633,26 +636,26 @@ of them, and VDD a minority sized to feed the south strip and the channels.
 The strap widths and pitches are fixed by a grid-only IR run at the floorplan
 stage, with the SRAM current marked as an estimate, before placement.
 
-Bumps lie on a 50 um grid on M9, at x = 38 + 50 i (i = 0 to 8) and
-y = 19 + 50 j (j = 0 to 3), 36 sites. Each is modelled as a power source on
-the straps under a 16 um pad centred on its site. The north row (j = 3)
-straddles the north strip and takes VDD and VSS. The three rows over the
-slices take VDD_SW and VSS in a checkerboard, except at the two columns whose
-pads would reach into a channel, x = 238 and x = 288, where VDD takes the
-VDD_SW sites. Every VDD_SW bump thus lies over one slice. The map is given in
-the following table, by row (y) and column (x), in um.
+Bumps lie on a 50 um grid on M9, at x = 22.5 + 50 i (i = 0 to 8) and
+y = 15 + 50 j (j = 0 to 3), 36 sites. Each is modelled as a power source on
+the straps under a 16 um pad centred on its site. The north row (j = 3) lies
+over the north strip and takes VDD and VSS. The three rows over the slices
+take VDD_SW and VSS in a checkerboard. A VDD_SW site must lie over a slice at
+least 5 um inside its edge, which the columns x = 222.5 and x = 272.5 miss, so
+VDD takes their VDD_SW sites. The map is given in the following table, by row
+(y) and column (x), in um.
 
 =========== ======= ======= ======= ======= ======= ======= ======= ======= =======
-y (um)      38      88      138     188     238     288     338     388     438
+y (um)      22.5    72.5    122.5   172.5   222.5   272.5   322.5   372.5   422.5
 =========== ======= ======= ======= ======= ======= ======= ======= ======= =======
-169         VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
-119         VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS     VDD_SW
-69          VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS
-19          VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS     VDD_SW
+165         VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+115         VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS     VDD_SW
+65          VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS
+15          VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS     VDD_SW
 =========== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
 This gives 11 VDD_SW, 8 VDD and 17 VSS bumps. The map is redrawn by the same
-rules if the outline changes.
+rules when the outline changes.
 
 9.7 Clock distribution
 ----------------------
@@ -673,85 +676,52 @@ Port delays count from the mean clock arrival at the registers, so insertion
 delay takes nothing from a budget. A core input arrives 400 ps after the
 clock, which leaves 600 ps inside the gateway, less 30 ps of setup
 uncertainty. The top's port buffer and its wire to the slice pin in the south
-strip take about 80 ps, and the slice gets the rest. ``core_valid`` also
-passes the valid gate of section 6.2, and a core output, registered in the
-slice, passes a clamp before the same buffer and wire. The following table
-gives the resulting split.
+strip take about 80 ps, and the slice gets the remaining 490 ps. ``core_valid``
+also passes the valid gate of section 6.2, and a core output, registered in
+the slice, passes a clamp before the same buffer and wire. Each gate is taken
+as 30 ps at the slow corner, so the slice keeps 460 ps on ``core_valid`` and
+on its core outputs. The 80 ps and the 30 ps are estimates until the placed
+top gives their figures. The slice constraints that follow are given in the
+Constraints, section 6.1.
 
-=============== ======= ======= ======= ======= =============================
-Path            Outside Top     Gate    Slice   Slice constraint
-=============== ======= ======= ======= ======= =============================
-core inputs     400 ps  80 ps           490 ps  input delay 480 ps
-``core_valid``  400 ps  80 ps   30 ps   460 ps  input delay 510 ps
-core outputs    400 ps  80 ps   30 ps   460 ps  output delay 510 ps
-=============== ======= ======= ======= ======= =============================
+10.2 Other crossings
+--------------------
 
-The clamp and the valid gate are each taken as 30 ps at the slow corner, an
-estimate to be replaced by the placed figure. A slice port delay is the
-outside and top shares together, so that with its own 30 ps of uncertainty
-the slice is left exactly its share.
-
-10.2 Crossings between the top and a slice
-------------------------------------------
-
-The gateway-side ports of a slice have no outside share, and the 970 ps left
-after uncertainty is split between the two levels. Every slice output is
-registered, so the slice needs only its clock-to-output time and an output
-buffer, and is given 150 ps. A gateway-side input reaches a lane register, a
-queue pointer or the fence logic of the slice, and is given 300 ps. The slice
-reset is different, because its register sits in the strip beside the pin
-while inside the slice it fans out to every flop, so the slice gets 800 ps of
-it.
-The following table gives the resulting split.
-
-=================== ======= ======= ==========================================
-Path                Slice   Top     Slice constraint
-=================== ======= ======= ==========================================
-slice outputs       150 ps  820 ps  output delay 820 ps, the top's share
-                                    includes the clamp
-gateway inputs      300 ps  670 ps  input delay 670 ps
-slice ``rst_n``     800 ps  170 ps  input delay 170 ps
-=================== ======= ======= ==========================================
-
+The gateway-side ports of a slice and the scan ports are split between the
+levels in the same way, as the Constraints give in sections 6.2 and 6.3.
 Every crossing of a slice edge runs between the slice and the strip directly
 above or below it, where the lane registers, lane buffers, credit counters and
-per-slice control registers sit, so these paths are short. The only signal
-that enters a slice from the top and depends on a slice output in the same
-cycle is ``gw_rq_pop``, and it depends on its own lane alone. It has
-970 - 150 - 300 = 520 ps for the clamp and the lane's room check. The paths
-that span the die, such as the AND of the eight lane states that forms an R
-beat and the check of all eight slices' credits for a bank, run from register
-to register inside the top with the whole 970 ps.
-
-10.3 Scan shift
----------------
-
-Scan shift runs at 10 ns, and the chip's scan routing and tester take 4 ns on
-each side of a chain, as an input delay on ``scan_in`` and an output delay on
-``scan_out``. That leaves the gateway 5,970 ps after uncertainty. The top's
-scan wire from the east edge across the row to a slice takes about 400 ps,
-and a slice's ``scan_out`` also passes its clamp (30 ps), so the slice is
-constrained with an input delay of 4,400 ps on ``scan_in`` and an output
-delay of 4,430 ps on ``scan_out``. In shift mode ``rst_n`` and ``apb_rst_n``
-bypass their synchronizers and are timed as inputs with the same 4 ns.
+per-slice control registers sit. The only slice input that depends on a slice
+output in the same cycle is ``gw_rq_pop``, and it depends on its own lane
+alone. The paths that span the die, such as the AND of the eight lane states
+that forms an R beat and the check of all eight slices' credits for a bank,
+run from register to register inside the top with the whole 970 ps.
 
 11 Figures from the Runs
 ========================
 
-The figures in the following table are estimates or limits now, and the runs
-give the measured values. A figure that a run has not produced stays "not yet
-measured".
+The figures in the following table are estimates or limits, and the runs
+give the measured values. A figure that no run has produced yet stays "not
+yet measured". The figures measured so far come from Run bank_slice_place_01,
+the slice's first synthesis and placement, with ideal clocks.
 
-=================================== ===================== =====================
+=================================== ===================== ==========================
 Figure                              Estimate or limit     Measured
-=================================== ===================== =====================
-Slice cells                         22,000 (estimate)     not yet measured
+=================================== ===================== ==========================
+Slice cells                         22,000 (estimate)     8,772 synthesized,
+                                                          10,149 placed
 Top cells                           19,000 (estimate)     not yet measured
-Slice area                          5,400 um2 (estimate)  not yet measured
+Slice area, cells and SRAMs         5,400 um2 (estimate)  4,664 um2 synthesized,
+                                                          4,831 um2 placed
 Top area                            2,750 um2 (estimate)  not yet measured
-Outline                             470 x 188 um          not yet measured
-Utilization                         52%                   not yet measured
-SLVT share of cells                 at most 28%           not yet measured
+Outline                             52% at 2.5:1          439.8 x 173.6 um from the
+                                                          slice synthesis, top not
+                                                          yet measured
+Slice core utilization              none set              65% placed
+SLVT share of cells                 at most 28%           slice 0%, top not yet
+                                                          measured
+Longest scan chain, slice           none set              891 flops
+Longest scan chain, top             none set              not yet measured
 Loaded write beats in 16 cycles     at least 12           not yet measured
 Duplex write and read beats a cycle 1.0 each              not yet measured
 Response beats a cycle              1.0                   not yet measured
@@ -767,12 +737,10 @@ Static IR drop, top, VDD_SW         at most 2.0%          not yet measured
 Static IR drop, slice, VDD_SW       at most 0.4%          not yet measured
 Top port buffer and wire            80 ps (estimate)      not yet measured
 Clamp and valid gate                30 ps (estimate)      not yet measured
-Clock insertion delay, slice        not set               not yet measured
-Clock insertion delay, top          not set               not yet measured
-Longest scan chain, slice           not set               not yet measured
-Longest scan chain, top             not set               not yet measured
+Clock insertion delay, slice        none set              not yet measured
+Clock insertion delay, top          none set              not yet measured
 BIST cycles                         about 2,600           not yet measured
-=================================== ===================== =====================
+=================================== ===================== ==========================
 
 Every measured figure that counts SRAM power or current will be marked as an
 estimate, because the SRAM model is typical-only and abstract.
