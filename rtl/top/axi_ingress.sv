@@ -84,10 +84,13 @@ module axi_ingress
   logic [3:0]             write_bursts_d;
   logic [3:0]             read_bursts_q;
   logic [3:0]             read_bursts_d;
+  logic                   b_done_q;
+  logic                   r_done_q;
   logic                   aw_accepted_q;
   logic [AXI_LEN_BITS-1:0] aw_len_q;
   logic [11:0]            beats_allowed_q;
   logic [11:0]            beats_offered;
+  logic [11:0]            beats_offered_less;
   // The W head is read for its flags and the taken entry for its data;
   // synthesis drops the other bits of each.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -100,31 +103,49 @@ module axi_ingress
   // ---------------------------------------------------------------------
   // Counted from the address handshake to B or RLAST, so the ports hold
   // at most WR_BURSTS and RD_BURSTS whatever the skids contain.
-  assign write_bursts_d = write_bursts_q + {3'd0, aw_accept} - {3'd0, b_done};
-  assign read_bursts_d  = read_bursts_q + {3'd0, ar_accept} - {3'd0, r_done};
-  assign aw_allow       = (write_bursts_d < 4'(WR_BURSTS)) & ~bist_hold;
-  assign ar_allow       = (read_bursts_d < 4'(RD_BURSTS)) & ~bist_hold;
+  // A burst leaves the count one cycle after its B or RLAST, so that the
+  // late ready inputs reach no further than a flop. The address
+  // handshake, also late, only chooses between limits prepared from the
+  // registers.
+  assign write_bursts_d = (aw_accept == b_done_q) ? write_bursts_q :
+                          aw_accept               ? write_bursts_q + 4'd1 :
+                                                    write_bursts_q - 4'd1;
+  assign read_bursts_d  = (ar_accept == r_done_q) ? read_bursts_q :
+                          ar_accept               ? read_bursts_q + 4'd1 :
+                                                    read_bursts_q - 4'd1;
+  assign aw_allow       = ~bist_hold & ((write_bursts_q < 4'(WR_BURSTS - 1)) |
+                                        ((write_bursts_q == 4'(WR_BURSTS - 1)) & (~aw_accept | b_done_q)) |
+                                        ((write_bursts_q == 4'(WR_BURSTS)) & ~aw_accept & b_done_q));
+  assign ar_allow       = ~bist_hold & ((read_bursts_q < 4'(RD_BURSTS - 1)) |
+                                        ((read_bursts_q == 4'(RD_BURSTS - 1)) & (~ar_accept | r_done_q)) |
+                                        ((read_bursts_q == 4'(RD_BURSTS)) & ~ar_accept & r_done_q));
 
   // ---------------------------------------------------------------------
   // W beats allowed
   // ---------------------------------------------------------------------
   // W is accepted only for beats of AWs already accepted. An AW adds its
   // length one cycle after its handshake, and adds at least one beat, so
-  // the ready decision needs only the count and that flag.
-  assign beats_offered = beats_allowed_q + (aw_accepted_q ? {4'd0, aw_len_q} + 12'd1 : 12'd0);
+  // the ready decision needs only the count and that flag. The late W
+  // handshake only selects between sums built from the registers.
+  assign beats_offered      = beats_allowed_q + (aw_accepted_q ? {4'd0, aw_len_q} + 12'd1 : 12'd0);
+  assign beats_offered_less = beats_allowed_q + (aw_accepted_q ? {4'd0, aw_len_q} : 12'hFFF);
   assign w_allow       = aw_accepted_q | (w_accept ? (beats_allowed_q > 12'd1) : (beats_allowed_q != 12'd0));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_bursts_q  <= '0;
       read_bursts_q   <= '0;
+      b_done_q        <= 1'b0;
+      r_done_q        <= 1'b0;
       aw_accepted_q   <= 1'b0;
       beats_allowed_q <= '0;
     end else begin
       write_bursts_q  <= write_bursts_d;
       read_bursts_q   <= read_bursts_d;
+      b_done_q        <= b_done;
+      r_done_q        <= r_done;
       aw_accepted_q   <= aw_accept;
-      beats_allowed_q <= beats_offered - {11'd0, w_accept};
+      beats_allowed_q <= w_accept ? beats_offered_less : beats_offered;
     end
   end
 

@@ -145,7 +145,7 @@ module ingress_buffer #(
     if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= allow && ({1'b0, count_d} + {2'b00, in_accept} <= 3'd2);
+      ready_q <= allow && (in_accept ? (count_d <= 2'd1) : (count_d != 2'd3));
     end
   end
 

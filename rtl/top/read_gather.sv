@@ -39,6 +39,15 @@ module read_gather
   logic                                     all_one;
   logic                                     all_two;
   logic                                     central_beat_q;
+  logic [SLICES-1:0][1:0]                   count_d;
+  logic [SLICES-1:0][1:0]                   write_d;
+  logic [SLICES-1:0][1:0]                   read_d;
+  logic [SLICES-1:0]                        beat_d;
+  logic [SLICES-1:0][DEPTH-1:0]             select_q;
+
+  function automatic logic [1:0] next_index(input logic [1:0] index);
+    return (index == 2'd2) ? 2'd0 : index + 2'd1;
+  endfunction
 
   // ---------------------------------------------------------------------
   // Lane buffers
@@ -61,35 +70,42 @@ module read_gather
   assign all_two   = &ready_two;
   assign gw_rq_pop = gw_rq_valid & room;
 
+  always_comb begin
+    for (int lane = 0; lane < SLICES; lane++) begin
+      if (retire) begin
+        // A beat on offer stays until it is taken, as AXI requires, and
+        // everything behind it is dropped.
+        count_d[lane] = {1'b0, beat_q[lane] & ~take[lane]};
+        write_d[lane] = beat_q[lane] ? next_index(read_q[lane]) : read_q[lane];
+        beat_d[lane]  = beat_q[lane] & ~take[lane];
+      end else begin
+        // s_axi_rready arrives late, so it only chooses between counts
+        // prepared from the pop.
+        count_d[lane] = take[lane] ? count_q[lane] + {1'b0, gw_rq_pop[lane]} - 2'd1
+                                   : count_q[lane] + {1'b0, gw_rq_pop[lane]};
+        write_d[lane] = gw_rq_pop[lane] ? next_index(write_q[lane]) : write_q[lane];
+        beat_d[lane]  = take[lane] ? all_two : all_one;
+      end
+      read_d[lane] = take[lane] ? next_index(read_q[lane]) : read_q[lane];
+    end
+  end
+
+  // The output select is kept one-hot in flops of its own, so the R data
+  // leave each lane through one gate.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < SLICES; lane++) begin
       if (!reset_n) begin
-        count_q[lane] <= '0;
-        write_q[lane] <= '0;
-        read_q[lane]  <= '0;
-        beat_q[lane]  <= 1'b0;
-      end else if (retire) begin
-        // A beat on offer stays until it is taken, as AXI requires, and
-        // everything behind it is dropped.
-        count_q[lane] <= {1'b0, beat_q[lane] & ~take[lane]};
-        if (beat_q[lane]) begin
-          write_q[lane] <= (read_q[lane] == 2'd2) ? 2'd0 : read_q[lane] + 2'd1;
-        end else begin
-          write_q[lane] <= read_q[lane];
-        end
-        if (take[lane]) begin
-          read_q[lane] <= (read_q[lane] == 2'd2) ? 2'd0 : read_q[lane] + 2'd1;
-        end
-        beat_q[lane] <= beat_q[lane] & ~take[lane];
+        count_q[lane]  <= '0;
+        write_q[lane]  <= '0;
+        read_q[lane]   <= '0;
+        beat_q[lane]   <= 1'b0;
+        select_q[lane] <= '0;
       end else begin
-        count_q[lane] <= count_q[lane] + {1'b0, gw_rq_pop[lane]} - {1'b0, take[lane]};
-        if (gw_rq_pop[lane]) begin
-          write_q[lane] <= (write_q[lane] == 2'd2) ? 2'd0 : write_q[lane] + 2'd1;
-        end
-        if (take[lane]) begin
-          read_q[lane] <= (read_q[lane] == 2'd2) ? 2'd0 : read_q[lane] + 2'd1;
-        end
-        beat_q[lane] <= take[lane] ? all_two : all_one;
+        count_q[lane]  <= count_d[lane];
+        write_q[lane]  <= write_d[lane];
+        read_q[lane]   <= read_d[lane];
+        beat_q[lane]   <= beat_d[lane];
+        select_q[lane] <= {DEPTH{beat_d[lane]}} & (DEPTH'(1) << read_d[lane]);
       end
     end
   end
@@ -125,17 +141,9 @@ module read_gather
   // beat. The one-hot select gives that zero without a gate of its own.
   generate
     for (genvar lane = 0; lane < SLICES; lane++) begin : g_lane
-      logic [DEPTH-1:0] select;
-
-      always_comb begin
-        for (int i = 0; i < DEPTH; i++) begin
-          select[i] = beat_q[lane] & (read_q[lane] == 2'(i));
-        end
-      end
-
-      assign s_axi_rdata[lane] = (entry_q[lane][0] & {WORD_BITS{select[0]}}) |
-                                 (entry_q[lane][1] & {WORD_BITS{select[1]}}) |
-                                 (entry_q[lane][2] & {WORD_BITS{select[2]}});
+      assign s_axi_rdata[lane] = (entry_q[lane][0] & {WORD_BITS{select_q[lane][0]}}) |
+                                 (entry_q[lane][1] & {WORD_BITS{select_q[lane][1]}}) |
+                                 (entry_q[lane][2] & {WORD_BITS{select_q[lane][2]}});
     end
   endgenerate
 

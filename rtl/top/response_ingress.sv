@@ -150,7 +150,7 @@ module response_ingress
     if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ({1'b0, count_d} + {2'b00, accept} <= 3'd2);
+      ready_q <= accept ? (count_d <= 2'd1) : (count_d != 2'd3);
     end
   end
 
