@@ -41,7 +41,7 @@
       "tb/gateway_tb.sv"
     ],
     "inc": ["tb"],
-    "instance": "dut.g_slice[0].u_slice",
+    "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=ports",
       "+test=registers",

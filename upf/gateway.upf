@@ -30,7 +30,7 @@ connect_supply_net VSS    -ports VSS
 
 set slices {}
 for {set slice 0} {$slice < 8} {incr slice} {
-  lappend slices "g_slice\[$slice\]/u_slice"
+  lappend slices u_slice_$slice
 }
 
 create_power_domain PD_TOP   -include_scope
@@ -65,26 +65,26 @@ set north_outputs {scan_out gw_rq_valid gw_rq_data gw_credit gw_epoch_seen gw_co
 set south_outputs {core_rsp_valid core_rdata}
 
 for {set slice 0} {$slice < 8} {incr slice} {
-  set block "g_slice\[$slice\]"
+  set lane "g_lane\[$slice\]"
 
   set_isolation iso_north_$slice -domain PD_SLICE \
-    -elements [lmap port $north_outputs { format %s/u_slice/%s $block $port }] \
+    -elements [lmap port $north_outputs { format u_slice_%d/%s $slice $port }] \
     -applies_to outputs -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal $block/north_pass -isolation_sense low \
+    -isolation_signal $lane/north_pass -isolation_sense low \
     -location parent
 
   set_isolation iso_south_$slice -domain PD_SLICE \
-    -elements [lmap port $south_outputs { format %s/u_slice/%s $block $port }] \
+    -elements [lmap port $south_outputs { format u_slice_%d/%s $slice $port }] \
     -applies_to outputs -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal $block/south_pass -isolation_sense low \
+    -isolation_signal $lane/south_pass -isolation_sense low \
     -location parent
 
   set_isolation iso_ready_$slice -domain PD_SLICE \
-    -elements [list $block/u_slice/core_ready] \
+    -elements [list u_slice_$slice/core_ready] \
     -applies_to outputs -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
-    -isolation_signal $block/core_pass -isolation_sense low \
+    -isolation_signal $lane/core_pass -isolation_sense low \
     -location parent
 }
