@@ -149,19 +149,10 @@ up by itself. Until it reaches ON, about PWR_SETTLE + 20 cycles after the
 release when VDD_SW is already good, the core ports are held off and AXI
 bursts are answered with SLVERR.
 
-The chip's neighbours must meet the port budgets in the following table,
-counted from the clock at the block's registers.
-
-======================================= ======================================
-Ports                                   Delay outside the block, in and out
-======================================= ======================================
-``s_axi_*``, ``rsp_*``                  550 ps
-``core_*``, ``fence_*``                 400 ps
-``apb_p*``                              4 ns
-``scan_in``, ``scan_out``, in shift     4 ns of the 10 ns shift period
-``rst_n``, ``apb_rst_n``, in shift      4 ns
-``pwr_sw_off_req``, ``pwr_sw_good``     asynchronous, synchronized inside
-======================================= ======================================
+The chip's neighbours must meet the port budgets of the Constraints, section
+4, which count from the mean clock arrival at the block's registers.
+``pwr_sw_good`` is synchronized inside the block, and ``pwr_sw_off_req`` is a
+registered level that the regulator samples on its own clock (section 3.3).
 
 5 Software Sequences
 ====================
