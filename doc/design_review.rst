@@ -39,7 +39,7 @@ stays open until every test or run that covers it exists and passes.
      - Test or run
      - Status
    * - DR-1
-     - The fence counted beats when they were issued to the slices. A W beat
+     - The fence counted beats when they were sent to the slices. A W beat
        accepted ahead of its AW, a beat waiting in ingress for credits, or a
        response beat queued behind an AXI beat was not in the count, so
        ``fence_ack`` came about 10 cycles before the data landed and a core
@@ -74,7 +74,7 @@ stays open until every test or run that covers it exists and passes.
        lighter load than required.
      - high
      - Separate AXI and response write lanes into every slice. When both
-       beats target one bank, they are issued in alternate cycles.
+       beats target one bank, they are sent in alternate cycles.
      - ``workload/peak`` prints SRAM accesses a cycle.
        ``throughput/response_stream``.
      - open
@@ -201,7 +201,8 @@ stays open until every test or run that covers it exists and passes.
      - open
    * - DR-15
      - A power-down could isolate the slices while an accepted AR had not yet
-       been issued, or while a write burst had been only partly received.
+       been sent to the slices, or while a write burst had been only partly
+       received.
      - high
      - Only new bursts and new tags are refused after the command, and open
        ones complete. The drain condition includes no open burst or tag and

@@ -68,7 +68,7 @@ Unit                    Function
                         by a three-entry skid buffer with registered ready.
                         The first W stage captures every cycle.
 ``response_ingress``    response stream registers, built like the W path
-``beat_distributor``    issues each beat on the AXI or the response write
+``beat_distributor``    sends each beat on the AXI or the response write
                         lane of every slice once all eight slices hold a
                         write credit for its bank
 ``read_gather``         a three-entry buffer in every lane that pops its
@@ -117,7 +117,7 @@ wrappers (``sram_bank``, ``clock_gate``, ``sync_bit``).
 A beat of an AXI write burst is accepted only while its AW is held, so every
 accepted beat has its line address. The beat goes to the same bank index and
 row in all eight slices, with lane ``s`` of the data and strobes going to
-slice ``s``. The distributor issues it when every slice holds a write credit
+slice ``s``. The distributor sends it when every slice holds a write credit
 for that bank, and records the beat in that bank's landing queue with its
 burst and fence epoch. In each slice the beat enters the bank's write buffer
 without a handshake, and the buffer head competes for the bank like any other
@@ -132,7 +132,7 @@ Edges 2 to 5 are slice edges 0 to 3 of the Interface Reference, section 14.3.
 Edge  Stage
 ===== ============================================================
 0     first W stage (or first response stage)
-1     issued by the distributor, credit taken, landing queue entry
+1     sent by the distributor, credit taken, landing queue entry
 2     slice write lane register
 3     write buffer entry, head requests its bank
 4     SRAM address and data captured
@@ -149,8 +149,8 @@ whose strobes are partly set is written by read-modify-write (section 3.5).
 -----------------
 
 A response beat follows the write beat's stages on its own lane, so an AXI
-beat and a response beat can be issued in the same cycle. When both target
-the same bank, the distributor issues them in alternate cycles, because the
+beat and a response beat can be sent in the same cycle. When both target
+the same bank, the distributor sends them in alternate cycles, because the
 write buffer takes one beat a cycle. Each beat is counted against its tag in
 the ordering table, and the tag's completion is offered on ``rsp_done_*`` once
 its last beat has been accepted and all its beats have landed.
@@ -158,7 +158,7 @@ its last beat has been accepted and all its beats have landed.
 3.3 Read burst
 --------------
 
-The ordering table issues one read command a cycle for the oldest read burst
+The ordering table sends one read command a cycle for the oldest read burst
 that has beats left, to all eight slices at once, provided every slice has a
 free entry in its read return queue. The slice allocates the entry in command
 order, reads its word of the line and fills the entry. Each lane of the read
@@ -173,7 +173,7 @@ after the AR is accepted.
 Edge  Stage
 ===== ============================================================
 0     AR register
-1     read command issued by the ordering table
+1     read command sent by the ordering table
 2     slice read command register
 3     SRAM address captured
 4     data written into the slice read return queue
@@ -256,10 +256,10 @@ one word, the order is free and each access is atomic on its word.
 ------------------------------------
 
 The top holds one credit counter for each slice and bank, loaded to WB_DEPTH
-when slice reset is released. A credit taken at issue (edge 1 in section 3.1)
-is counted back at edge 6 and can be used for the next issue at edge 7, so
-the credit loop of issue, lane register, write buffer, SRAM, credit return
-and counter is six cycles long. A stream of beats that all target one bank is
+when slice reset is released. A credit taken when a beat is sent (edge 1 in
+section 3.1) is counted back at edge 6 and can be used for the next beat at
+edge 7, so the credit loop of dispatch, lane register, write buffer, SRAM,
+credit return and counter is six cycles long. A stream of beats that all target one bank is
 therefore limited to WB_DEPTH beats in six cycles. At the built depth of 6
 this is 1.0 beats a cycle while the bank has no other requester, and every
 core or read grant that the stream's writes wait for lengthens the loop by a
