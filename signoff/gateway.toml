@@ -1,0 +1,168 @@
+# =====================================================================
+# gateway.toml
+# Sign-off configuration of the gateway top
+# =====================================================================
+
+include = "signoff/gateway.limits.toml"
+design  = "designs/gateway.json"
+
+[files]
+synth = "build/gateway/results/asap7/gateway/base/1_2_yosys.v"
+def   = "build/gateway/results/asap7/gateway/base/6_final.def"
+gds   = "build/gateway/results/asap7/gateway/base/6_final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gateway_func.sdc"]
+
+[[mode]]
+name = "slices_off"
+sdc  = ["constraints/gateway_slices_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gateway_shift.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------
+
+# Functional ports keep their budgets in ps while the clocks shift
+[[timing.port]]
+name      = ["s_axi_*", "rsp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["core_*", "fence_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["apb_p*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# The tester's share of the 10 ns shift period, and the resets that it
+# drives in test mode
+[[timing.port]]
+name      = ["scan_in", "scan_out", "rst_n", "apb_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks, asynchronous inputs, the rail request and the test ports
+[[timing.port]]
+name    = ["clk", "apb_clk", "rst_n", "apb_rst_n", "pwr_sw_good", "pwr_sw_off_req", "scan_en", "test_mode", "scan_in", "scan_out"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# ---------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_sw_good"]
+reason = "power-good from the board regulator, asynchronous to both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "apb_rst_n"]
+modes  = ["func", "slices_off"]
+reason = "each reset is synchronized to its own clock, and test mode takes it from the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request$*"]
+reason = "APB command request of the four-phase handshake into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.acknowledge$*", "u_bridge.bridge_ready$*"]
+reason = "acknowledge and ready of the handshake back into apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_write*", "u_apb.request_index*", "u_apb.request_data*"]
+reason = "command held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.snapshot*", "u_bridge.refused*"]
+reason = "status snapshot and refusal, held while the acknowledge is high"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_apb.timeout_cycles*", "u_apb.settle_cycles*"]
+reason = "PWR_TIMEOUT and PWR_SETTLE are written only in ON or OFF, where the sequencer does not count with them"
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "bank_slice"
+lef  = "build/bank_slice/results/asap7/bank_slice/base/bank_slice.lef"
+gds  = "build/bank_slice/results/asap7/bank_slice/base/6_final.gds"
+lib  = { slow = "build/bank_slice/results/asap7/bank_slice/base/bank_slice_slow.lib", typical = "build/bank_slice/results/asap7/bank_slice/base/bank_slice_typical.lib", fast = "build/bank_slice/results/asap7/bank_slice/base/bank_slice_fast.lib" }
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains stitched after global placement"
+
+# ---------------------------------------------------------------------
+# Allowed by the specification
+# ---------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "the Interface Reference accepts any protection value and reads none"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pstrb[2]", "apb_pstrb[3]",
+          "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-addressed and no register has a bit in the upper half-word"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr[3]", "s_axi_awaddr[4]", "s_axi_awaddr[5]",
+          "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_araddr[3]", "s_axi_araddr[4]", "s_axi_araddr[5]"]
+reason = "every beat is a whole 64-byte line, so the byte offset of a burst address is ignored"
+
+# ---------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
