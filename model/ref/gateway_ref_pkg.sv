@@ -19,7 +19,7 @@ package gateway_ref_pkg;
   localparam int WORDS           = 8192;
   localparam int CORE_PORTS      = 16;
 
-  localparam int WB_DEPTH        = 4;
+  localparam int WB_DEPTH        = 6;
   localparam int RQ_DEPTH        = 8;
   localparam int WR_BURSTS       = 8;
   localparam int RD_BURSTS       = 8;
@@ -36,8 +36,12 @@ package gateway_ref_pkg;
   localparam int REMOTE_READ_LATENCY        = 5;
   localparam int REMOTE_READ_LATENCY_LIMIT  = 8;
 
+  // The credit loop is stated as about six cycles; seven is taken as
+  // the longest that still meets it
   localparam int  CREDIT_LOOP_CYCLES        = 6;
-  localparam real SINGLE_BANK_BEATS_PER_CYCLE = real'(WB_DEPTH) / real'(CREDIT_LOOP_CYCLES);
+  localparam int  CREDIT_LOOP_LONGEST       = 7;
+  localparam real SINGLE_BANK_BEATS_PER_CYCLE =
+    WB_DEPTH >= CREDIT_LOOP_LONGEST ? 1.0 : real'(WB_DEPTH) / real'(CREDIT_LOOP_LONGEST);
   localparam real STREAM_BEATS_PER_CYCLE    = 1.0;
   localparam int  LOADED_WRITE_BEATS_PER_16 = 12;
 
@@ -834,7 +838,7 @@ package gateway_ref_pkg;
         first_error = text;
       end
       if (errors <= 25) begin
-        $display("ERROR %0t ns: %s", $time, text);
+        $display("ERROR %0t: %s", $time, text);
       end
     endfunction
 

@@ -1,0 +1,334 @@
+// =====================================================================
+// gateway_tb_monitor.svh
+// Handshake monitor, scoreboard calls and port invariants
+// =====================================================================
+
+  // ===================================================================
+  // Expectations set by the running case
+  // ===================================================================
+
+  // Response expected for new bursts and tags
+  expect_e phase_expect        = EXPECT_OKAY;
+
+  // A fence acknowledge proves that covered writes landed
+  bit      fence_confirms      = 1'b1;
+
+  // Isolated: a fence is acknowledged in the next cycle
+  bit      fence_next_cycle    = 1'b0;
+
+  // Longest core read latency allowed for new reads
+  int      core_bound          = 200;
+
+  bit      monitor_on          = 1'b0;
+  bit      expect_core_ready_low = 1'b0;
+  bit      expect_accept_low   = 1'b0;
+  bit      expect_outputs_low  = 1'b0;
+  bit      expect_apb_ready_low = 1'b0;
+  bit      stability_on        = 1'b1;
+  bit      unknown_window      = 1'b0;
+  bit      allow_early_release = 1'b0;
+
+  // Core responses may still come from reads lost at a power-good loss
+  bit      core_reads_abandoned = 1'b0;
+
+  // ===================================================================
+  // Counters for figures
+  // ===================================================================
+
+  int aw_count;
+  int w_count;
+  int ar_count;
+  int r_count;
+  int rsp_count;
+  int rsp_lane_writes;
+  int core_count;
+  int core_extra_accesses;
+  int w_stall_cycles;
+  int rsp_stall_cycles;
+  int fence_count;
+  int ack_count;
+  int first_rsp_edge;
+  int rsp_edges[$];
+  bit record_rsp_edges = 1'b0;
+  logic [1:0] r_first_responses[$];
+  bit record_r_responses = 1'b0;
+
+  // ===================================================================
+  // Previous-edge state
+  // ===================================================================
+
+  logic         fence_req_prev;
+  logic         fence_ack_prev;
+  logic         bvalid_prev;
+  logic [7:0]   b_payload_prev;
+  logic         b_taken_prev;
+  logic         rvalid_prev;
+  logic [520:0] r_payload_prev;
+  logic         r_taken_prev;
+  logic         done_valid_prev;
+  logic [6:0]   done_payload_prev;
+  logic         done_taken_prev;
+  logic         off_req_prev;
+  bit           good_fell_since_request;
+  int           edge_index;
+  bit           x_reported;
+
+  initial begin
+    aw_count            = 0;
+    w_count             = 0;
+    ar_count            = 0;
+    r_count             = 0;
+    rsp_count           = 0;
+    rsp_lane_writes     = 0;
+    core_count          = 0;
+    core_extra_accesses = 0;
+    w_stall_cycles      = 0;
+    rsp_stall_cycles    = 0;
+    fence_count         = 0;
+    ack_count           = 0;
+    fence_req_prev      = 1'b0;
+    fence_ack_prev      = 1'b0;
+    bvalid_prev         = 1'b0;
+    rvalid_prev         = 1'b0;
+    done_valid_prev     = 1'b0;
+    b_taken_prev        = 1'b0;
+    r_taken_prev        = 1'b0;
+    done_taken_prev     = 1'b0;
+    off_req_prev        = 1'b0;
+    good_fell_since_request = 1'b0;
+    x_reported          = 1'b0;
+  end
+
+  function automatic bit w_mid_burst();
+    foreach (model.write_bursts[i]) begin
+      if (model.write_bursts[i].beats_taken <= int'(model.write_bursts[i].length)) begin
+        return model.write_bursts[i].beats_taken > 0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ===================================================================
+  // Monitor
+  // ===================================================================
+
+  // Requests are entered before responses, so a read accepted in the
+  // cycle of a B may still return the older data.
+  always @(posedge clk) begin : monitor
+    edge_index = cycle;
+    if (monitor_on && !finished) begin
+
+      // AXI requests
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        aw_count++;
+        model.aw_accepted(edge_index, s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst,
+                          phase_expect);
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        w_count++;
+        model.w_accepted(edge_index, s_axi_wdata, s_axi_wstrb, s_axi_wlast);
+      end else if (s_axi_wvalid && w_mid_burst()) begin
+        w_stall_cycles++;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_count++;
+        model.ar_accepted(edge_index, s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst,
+                          phase_expect);
+      end
+
+      // Response stream
+      if (rsp_valid && rsp_ready === 1'b1) begin
+        rsp_count++;
+        for (int s = 0; s < SLICES; s++) begin
+          rsp_lane_writes += rsp_strb[8*s +: 8] != 8'h00;
+        end
+        if (record_rsp_edges) begin
+          rsp_edges.push_back(edge_index);
+        end
+        model.rsp_accepted(edge_index, int'(rsp_addr), rsp_data, rsp_strb, int'(rsp_tag), rsp_last, phase_expect);
+      end else if (rsp_valid && model.tags[rsp_tag].open && model.tags[rsp_tag].beats > 0) begin
+        rsp_stall_cycles++;
+      end
+
+      // Core requests
+      for (int p = 0; p < CORE_PORTS; p++) begin
+        if (core_valid[p] && core_ready[p] === 1'b1) begin
+          core_count++;
+          if (core_we[p] && core_be[8*p +: 8] != 8'hFF && core_be[8*p +: 8] != 8'h00) begin
+            core_extra_accesses++;
+          end
+          model.core_accepted(edge_index, p, core_we[p], core_addr[10*p +: 10], core_wdata[64*p +: 64],
+                              core_be[8*p +: 8], core_bound);
+        end
+      end
+
+      // Fence request, counted from the cycle after an acknowledge
+      if (fence_req && (!fence_req_prev || fence_ack_prev === 1'b1)) begin
+        fence_count++;
+        model.fence_raised(edge_index);
+      end
+
+      // AXI responses
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        model.b_accepted(edge_index, s_axi_bid, s_axi_bresp);
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        r_count++;
+        if (record_r_responses && model.read_bursts.size() > 0 && model.read_bursts[0].beats_returned == 0) begin
+          r_first_responses.push_back(s_axi_rresp);
+        end
+        model.r_accepted(edge_index, s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast);
+      end
+
+      // Completions
+      if (rsp_done_valid === 1'b1 && rsp_done_ready) begin
+        model.done_accepted(edge_index, int'(rsp_done_tag), rsp_done_err);
+        tag_busy[rsp_done_tag] = 1'b0;
+      end
+
+      // Core responses
+      for (int p = 0; p < CORE_PORTS; p++) begin
+        if (core_rsp_valid[p] === 1'b1) begin
+          if (core_reads_abandoned) begin
+            if (model.core_reads[p].size() > 0) begin
+              void'(model.core_reads[p].pop_front());
+            end
+          end else begin
+            model.core_response(edge_index, p, core_rdata[64*p +: 64]);
+          end
+        end
+      end
+
+      // Fence acknowledge
+      if (fence_ack === 1'b1) begin
+        ack_count++;
+        if (fence_ack_prev === 1'b1) begin
+          model.fail("fence_ack high for more than one cycle");
+        end else if (!fence_req) begin
+          model.fail("fence_ack while fence_req is low");
+        end else begin
+          if (model.fence_open && edge_index <= model.fence_edge) begin
+            model.fail("fence_ack in the cycle of its request");
+          end
+          if (fence_next_cycle && model.fence_open && edge_index != model.fence_edge + 1) begin
+            model.fail($sformatf("isolated fence acknowledged %0d cycles after the request, expected 1",
+                                 edge_index - model.fence_edge));
+          end
+          model.fence_acked(edge_index, fence_confirms);
+        end
+      end
+
+      check_outputs();
+    end
+
+    // History for the next edge
+    fence_req_prev    = fence_req;
+    fence_ack_prev    = fence_ack;
+    bvalid_prev       = s_axi_bvalid;
+    b_payload_prev    = {s_axi_bid, s_axi_bresp};
+    b_taken_prev      = s_axi_bvalid && s_axi_bready;
+    rvalid_prev       = s_axi_rvalid;
+    r_payload_prev    = {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata};
+    r_taken_prev      = s_axi_rvalid && s_axi_rready;
+    done_valid_prev   = rsp_done_valid;
+    done_payload_prev = {rsp_done_tag, rsp_done_err};
+    done_taken_prev   = rsp_done_valid && rsp_done_ready;
+
+    if (monitor_on && edge_index > watchdog_cycles && !finished) begin
+      model.fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      end_run();
+    end
+  end
+
+  // ===================================================================
+  // Output invariants
+  // ===================================================================
+
+  function automatic void check_outputs();
+    logic [31:0] controls;
+    controls = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, rsp_ready, rsp_done_valid,
+                fence_ack, pwr_sw_off_req, core_ready[15:0], core_rsp_valid[6:0]};
+
+    // No unknown control output
+    if (!unknown_window && !x_reported
+        && ($isunknown(controls) || $isunknown(core_rsp_valid) || $isunknown(core_ready))) begin
+      x_reported = 1'b1;
+      model.fail($sformatf("unknown control output: aw %b w %b b %b ar %b r %b rsp %b done %b ack %b req %b core %b rsp %b",
+                           s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, rsp_ready,
+                           rsp_done_valid, fence_ack, pwr_sw_off_req, core_ready, core_rsp_valid));
+    end
+
+    // Held responses keep their payload
+    if (stability_on && !unknown_window) begin
+      if (bvalid_prev === 1'b1 && !b_taken_prev
+          && (s_axi_bvalid !== 1'b1 || {s_axi_bid, s_axi_bresp} !== b_payload_prev)) begin
+        model.fail("B withdrawn or changed before its transfer");
+      end
+      if (rvalid_prev === 1'b1 && !r_taken_prev
+          && (s_axi_rvalid !== 1'b1 || {s_axi_rid, s_axi_rresp, s_axi_rlast, s_axi_rdata} !== r_payload_prev)) begin
+        model.fail("R beat withdrawn or changed before its transfer");
+      end
+      if (done_valid_prev === 1'b1 && !done_taken_prev
+          && (rsp_done_valid !== 1'b1 || {rsp_done_tag, rsp_done_err} !== done_payload_prev)) begin
+        model.fail("completion withdrawn or changed before its transfer");
+      end
+    end
+
+    if (expect_core_ready_low && core_ready !== '0) begin
+      model.fail($sformatf("core_ready %h while the core ports must be held off", core_ready));
+    end
+
+    if (expect_accept_low && (s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0 || core_ready !== '0)) begin
+      model.fail($sformatf("new requests not held off: awready %b arready %b core_ready %h", s_axi_awready,
+                           s_axi_arready, core_ready));
+    end
+
+    if (expect_outputs_low
+        && ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, rsp_ready, rsp_done_valid,
+             fence_ack, pwr_sw_off_req} !== '0 || core_ready !== '0 || core_rsp_valid !== '0)) begin
+      model.fail($sformatf("output high in core reset: aw %b w %b b %b ar %b r %b rsp %b done %b ack %b req %b core %h rsp %h",
+                           s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, rsp_ready,
+                           rsp_done_valid, fence_ack, pwr_sw_off_req, core_ready, core_rsp_valid));
+    end
+
+    // Four-phase rail handshake
+    if (pwr_sw_off_req === 1'b1 && off_req_prev !== 1'b1) begin
+      good_fell_since_request = 1'b0;
+    end
+    if (pwr_sw_off_req === 1'b1 && pwr_sw_good === 1'b0) begin
+      good_fell_since_request = 1'b1;
+    end
+    if (off_req_prev === 1'b1 && pwr_sw_off_req === 1'b0 && !good_fell_since_request && !allow_early_release
+        && test_mode !== 1'b1) begin
+      model.fail("pwr_sw_off_req lowered before power-good fell");
+    end
+    off_req_prev = pwr_sw_off_req;
+  endfunction
+
+  // Test mode keeps the rail on, checked on both clock edges
+  always @(posedge clk or negedge clk) begin
+    if (monitor_on && test_mode === 1'b1 && pwr_sw_off_req !== 1'b0) begin
+      model.fail($sformatf("pwr_sw_off_req is %b with test_mode high", pwr_sw_off_req));
+    end
+  end
+
+  // APB ready low during the APB reset
+  always @(posedge apb_clk) begin
+    if (monitor_on && expect_apb_ready_low && apb_pready !== 1'b0) begin
+      model.fail("apb_pready high during the APB reset");
+    end
+  end
+
+  // ===================================================================
+  // End of run
+  // ===================================================================
+
+  task automatic end_run();
+    finished = 1'b1;
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+    end
+    $finish;
+  endtask

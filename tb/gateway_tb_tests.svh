@@ -1,0 +1,1606 @@
+// =====================================================================
+// gateway_tb_tests.svh
+// Runs and their cases
+// =====================================================================
+
+  // ===================================================================
+  // Address regions
+  // ===================================================================
+
+  // Lines written by each source, so that only the same-word cases meet
+  localparam int AXI_BASE    = 0;
+  localparam int STREAM_BASE = 256;
+  localparam int CORE_BASE   = 512;
+  localparam int SHARED_BASE = 768;
+  localparam int REGION      = 256;
+
+  int core_port_accepts[CORE_PORTS];
+  int on_edge;
+  int good_rise_edge;
+  logic good_prev;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      if (core_valid[p] && core_ready[p] === 1'b1) begin
+        core_port_accepts[p]++;
+      end
+    end
+    if (pwr_sw_good === 1'b1 && good_prev !== 1'b1) begin
+      good_rise_edge = cycle;
+    end
+    good_prev = pwr_sw_good;
+  end
+
+  // ===================================================================
+  // Figures
+  // ===================================================================
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  function automatic void figure_int(string name, int value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // ===================================================================
+  // Traffic generators
+  // ===================================================================
+
+  // Core pairs of write and read of one word on each port; the read
+  // confirms the write for the model
+  function automatic void core_pairs(int pairs, int base, int full_percent, int gap_max = 0);
+    int address;
+    logic [7:0] enables;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      for (int k = 0; k < pairs; k++) begin
+        address = base + (p % 2) * (REGION / 2) + $urandom_range(REGION / 2 - 1);
+        enables = $urandom_range(99) < full_percent ? 8'hFF : 8'($urandom());
+        core_write(p, address, random_word(), enables, $urandom_range(gap_max));
+        core_read(p, address, $urandom_range(gap_max));
+      end
+    end
+  endfunction
+
+  // Core requests that rotate through the banks, the two ports of a
+  // slice on different banks in every cycle
+  function automatic void core_rotating(int requests, int base, bit reads_only = 1'b0);
+    int address;
+    int bank;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      for (int k = 0; k < requests; k++) begin
+        bank    = (k / 2 + 2 * (p % 2)) % BANKS_PER_SLICE;
+        address = base + (p % 2) * (REGION / 2) + 4 * ((k / 8) % (REGION / 8)) + bank;
+        if (reads_only || k % 2 == 1) begin
+          core_read(p, address);
+        end else begin
+          core_write(p, address, random_word());
+        end
+      end
+    end
+  endfunction
+
+  function automatic void axi_random_writes(int bursts, int base, int full_percent, int gap_max = 0);
+    int beats;
+    int line;
+    for (int i = 0; i < bursts; i++) begin
+      if ($urandom_range(3) == 0) begin
+        beats = 2 << $urandom_range(3);
+        line  = base + $urandom_range(REGION - 1);
+        axi_write(line, beats, BURST_WRAP, full_percent, $urandom_range(gap_max));
+      end else begin
+        beats = $urandom_range(16, 1);
+        line  = base + $urandom_range(REGION - beats);
+        axi_write(line, beats, BURST_INCR, full_percent, $urandom_range(gap_max));
+      end
+    end
+  endfunction
+
+  function automatic void axi_random_reads(int bursts, int base, int gap_max = 0);
+    int beats;
+    int line;
+    for (int i = 0; i < bursts; i++) begin
+      if ($urandom_range(3) == 0) begin
+        beats = 2 << $urandom_range(3);
+        line  = base + $urandom_range(REGION - 1);
+        axi_read(line, beats, BURST_WRAP, $urandom_range(gap_max));
+      end else begin
+        beats = $urandom_range(16, 1);
+        line  = base + $urandom_range(REGION - beats);
+        axi_read(line, beats, BURST_INCR, $urandom_range(gap_max));
+      end
+    end
+  endfunction
+
+  task automatic rsp_random_fetches(int fetches, int base, int full_percent, int gap_max = 0);
+    int beats;
+    for (int i = 0; i < fetches; i++) begin
+      beats = $urandom_range(8, 1);
+      rsp_fetch(base + $urandom_range(REGION - beats), beats, full_percent, $urandom_range(gap_max));
+    end
+  endtask
+
+  // Read a whole region back over AXI
+  task automatic axi_sweep(int base, int lines, string what);
+    for (int line = base; line < base + lines; line += 16) begin
+      axi_read(line, 16);
+    end
+    wait_idle(20 * lines + 200, what);
+  endtask
+
+  // ===================================================================
+  // Resets and power
+  // ===================================================================
+
+  task automatic wait_for_on(int limit, string what);
+    int start;
+    start = cycle;
+    while (core_ready === '0 || $isunknown(core_ready)) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("%s: core ports not ready within %0d cycles", what, limit));
+        return;
+      end
+    end
+    on_edge = cycle;
+    expect_core_ready_low = 1'b0;
+    fence_next_cycle      = 1'b0;
+    phase_expect          = EXPECT_EITHER;
+    wait_cycles(4);
+    phase_expect          = EXPECT_OKAY;
+    fence_confirms        = 1'b1;
+  endtask
+
+  // rst_n low for the given cycles, with accesses in the first cycle
+  // after the internal reset ends
+  int reset_release_edge;
+
+  task automatic core_reset(int low_cycles, bit command_in_reset, bit offer_first);
+    int tag;
+    stability_on = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    abandon_clk = 1'b1;
+    fence_req   = 1'b0;
+    @(negedge clk);
+    expect_outputs_low = 1'b1;
+    model.core_reset();
+    foreach (tag_busy[t]) begin
+      tag_busy[t] = 1'b0;
+    end
+    @(posedge clk);
+    abandon_clk = 1'b0;
+    if (command_in_reset) begin
+      apb_write(REG_PWR_CMD, PWR_CMD_DOWN, 1'b1);
+    end
+    wait_cycles(low_cycles);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    reset_release_edge = cycle;
+    phase_expect = EXPECT_ERROR;
+    fence_confirms = 1'b0;
+    fence_next_cycle = 1'b1;
+    if (offer_first) begin
+      axi_write(SHARED_BASE, 1);
+      axi_read(SHARED_BASE + 8, 2);
+      take_tag(tag);
+      rsp_beat(SHARED_BASE + 16, tag, 1'b1);
+      for (int p = 0; p < CORE_PORTS; p++) begin
+        core_read(p, CORE_BASE + p);
+      end
+    end
+    @(negedge clk);
+    expect_outputs_low = 1'b0;
+    stability_on       = 1'b1;
+    if (offer_first) begin
+      fence_req = 1'b1;
+      @(posedge clk);
+      while (fence_ack !== 1'b1 && cycle - reset_release_edge < 20) @(posedge clk);
+      @(negedge clk);
+      fence_req = 1'b0;
+    end
+  endtask
+
+  // Ports stay held off for the settle count and the slice reset
+  task automatic check_power_up_time(int from_edge, int settle, string what);
+    if (on_edge - from_edge < settle + SLICE_RESET_CYCLES) begin
+      model.fail($sformatf("%s: core ports ready %0d cycles after power-good, before settle %0d and reset %0d",
+                           what, on_edge - from_edge, settle, SLICE_RESET_CYCLES));
+    end
+    if (on_edge - from_edge > settle + 40) begin
+      model.fail($sformatf("%s: core ports ready only %0d cycles after power-good (settle %0d)", what,
+                           on_edge - from_edge, settle));
+    end
+  endtask
+
+  task automatic power_down(string what);
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+    phase_expect = EXPECT_ERROR;
+    wait_power_state(PWR_OFF, 40, what);
+    wait_idle(400, what, 1'b0);
+    model.power_off();
+    expect_core_ready_low = 1'b1;
+    fence_confirms        = 1'b0;
+    fence_next_cycle      = 1'b1;
+  endtask
+
+  task automatic power_up(string what);
+    expect_core_ready_low = 1'b0;
+    phase_expect          = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_UP);
+    wait_for_on(3000, what);
+  endtask
+
+  task automatic check_register(logic [11:0] address, logic [31:0] expected, string what);
+    apb_expect(address, expected, what);
+  endtask
+
+  // ===================================================================
+  // Run: ports
+  // ===================================================================
+
+  task automatic test_ports();
+    int tags[3];
+    int accepted;
+    $display("case ports/axi_incr, axi_wrap, b_r_backpressure");
+    bready_percent     = 70;
+    rready_percent     = 70;
+    done_ready_percent = 60;
+    axi_random_writes(24, AXI_BASE, 50, 3);
+    for (int beats = 2; beats <= 16; beats *= 2) begin
+      axi_write(AXI_BASE + 40 + beats, beats, BURST_WRAP, 80);
+    end
+    wait_idle(3000, "ports/axi_incr writes");
+    axi_random_reads(24, AXI_BASE, 3);
+    axi_random_writes(8, AXI_BASE, 50, 3);
+    wait_idle(3000, "ports/axi_incr reads");
+
+    $display("case ports/axi_region_end, axi_long");
+    axi_write(LINES - 4, 8);
+    axi_write(AXI_BASE + 100, 128, BURST_INCR, 90);
+    wait_idle(1000, "ports/axi_long");
+    axi_read(LINES - 4, 8);
+    axi_read(AXI_BASE + 100, 128);
+    wait_idle(1000, "ports/axi_long read");
+
+    $display("case ports/w_before_aw");
+    begin
+      w_item_t beat_item;
+      accepted = w_count;
+      for (int beat = 0; beat < 4; beat++) begin
+        beat_item.data   = random_line();
+        beat_item.strobe = '1;
+        beat_item.last   = beat == 3;
+        beat_item.gap    = 0;
+        w_queue.push_back(beat_item);
+      end
+      wait_cycles(12);
+      if (w_count != accepted) begin
+        model.fail("ports/w_before_aw: W beat accepted before its AW");
+      end
+      begin
+        address_item_t address_item;
+        address_item.id      = 6'($urandom());
+        address_item.address = line_address(AXI_BASE + 200);
+        address_item.length  = 8'd3;
+        address_item.size    = 3'd6;
+        address_item.burst   = BURST_INCR;
+        address_item.gap     = 0;
+        aw_queue.push_back(address_item);
+      end
+      wait_idle(200, "ports/w_before_aw");
+      axi_read(AXI_BASE + 200, 4);
+      wait_idle(200, "ports/w_before_aw read");
+    end
+
+    $display("case ports/burst_table_full");
+    bready_percent = 0;
+    for (int i = 0; i < 10; i++) begin
+      axi_write(AXI_BASE + 8 * i, 1);
+    end
+    wait_cycles(80);
+    if (model.open_writes() != WR_BURSTS) begin
+      model.fail($sformatf("ports/burst_table_full: %0d write bursts in flight with B held, expected %0d",
+                           model.open_writes(), WR_BURSTS));
+    end
+    bready_percent = 100;
+    wait_idle(300, "ports/burst_table_full writes");
+    rready_percent = 0;
+    for (int i = 0; i < 10; i++) begin
+      axi_read(AXI_BASE + 8 * i, 2);
+    end
+    wait_cycles(80);
+    if (model.open_reads() != RD_BURSTS) begin
+      model.fail($sformatf("ports/burst_table_full: %0d read bursts in flight with R held, expected %0d",
+                           model.open_reads(), RD_BURSTS));
+    end
+    rready_percent = 60;
+    wait_idle(400, "ports/burst_table_full reads");
+
+    $display("case ports/core_all_ports");
+    core_pairs(24, CORE_BASE, 50, 2);
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_read(p, CORE_BASE + (p % 2) * (REGION / 2) + $urandom_range(REGION / 2 - 1));
+    end
+    wait_idle(3000, "ports/core_all_ports");
+
+    $display("case ports/rsp_partial_line");
+    rsp_fetch(STREAM_BASE + 10, 2);
+    wait_idle(200, "ports/rsp_partial_line fill");
+    begin
+      int tag;
+      take_tag(tag);
+      rsp_beat(STREAM_BASE + 10, tag, 1'b0);
+      rsp_beat(STREAM_BASE + 11, tag, 1'b1, 64'h0000_0000_FFFF_FFFF);
+    end
+    wait_idle(200, "ports/rsp_partial_line");
+    axi_read(STREAM_BASE + 10, 2);
+    wait_idle(200, "ports/rsp_partial_line read");
+
+    $display("case ports/rsp_interleaved, rsp_empty_strobe");
+    for (int i = 0; i < 3; i++) begin
+      take_tag(tags[i]);
+    end
+    for (int beat = 0; beat < 4; beat++) begin
+      for (int i = 0; i < 3; i++) begin
+        rsp_beat(STREAM_BASE + 40 + 8 * i + beat, tags[i], beat == 3,
+                 (i == 1 && beat == 1) ? 64'h0 : random_strobe(70));
+      end
+    end
+    rsp_random_fetches(20, STREAM_BASE, 70, 2);
+    wait_idle(2000, "ports/rsp_interleaved");
+    done_ready_percent = 100;
+
+    $display("case ports/same_word");
+    for (int i = 0; i < 8; i++) begin
+      int tag;
+      int line;
+      line = SHARED_BASE + 4 * i + i % 4;
+      axi_write(line, 1, BURST_INCR, 50);
+      take_tag(tag);
+      rsp_beat(line, tag, 1'b1, random_strobe(50));
+      core_write(2 * (i % 8), line, random_word(), 8'($urandom()));
+      core_write(2 * (i % 8) + 1, line, random_word(), 8'($urandom()));
+    end
+    wait_idle(400, "ports/same_word");
+    fence(200, "ports/same_word");
+    for (int i = 0; i < 8; i++) begin
+      axi_read(SHARED_BASE + 4 * i + i % 4, 1);
+      core_read(2 * (i % 8), SHARED_BASE + 4 * i + i % 4);
+    end
+    wait_idle(400, "ports/same_word read");
+
+    $display("case ports/sweep");
+    fence(200, "ports/sweep");
+    axi_sweep(0, LINES, "ports/sweep");
+  endtask
+
+  // ===================================================================
+  // Run: registers
+  // ===================================================================
+
+  task automatic axi_write_lasts(int line, int beats, int last_beat);
+    address_item_t address_item;
+    w_item_t       beat_item;
+    address_item.id      = 6'($urandom());
+    address_item.address = line_address(line);
+    address_item.length  = 8'(beats - 1);
+    address_item.size    = 3'd6;
+    address_item.burst   = BURST_INCR;
+    address_item.gap     = 0;
+    aw_queue.push_back(address_item);
+    for (int beat = 0; beat < beats; beat++) begin
+      beat_item.data   = random_line();
+      beat_item.strobe = '1;
+      beat_item.last   = beat == last_beat;
+      beat_item.gap    = 0;
+      w_queue.push_back(beat_item);
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [11:0] unmapped[4] = '{12'h028, 12'h02C, 12'h100, 12'hFFC};
+
+    $display("case registers/reset_values");
+    check_register(REG_ID, ID_VALUE, "registers/reset_values");
+    check_register(REG_PWR_CMD, 32'h0, "registers/reset_values");
+    check_register(REG_PWR_STATUS, 32'h0000_0100 | PWR_ON, "registers/reset_values");
+    check_register(REG_PWR_ERR, 32'h0, "registers/reset_values");
+    check_register(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET, "registers/reset_values");
+    check_register(REG_PWR_SETTLE, PWR_SETTLE_RESET, "registers/reset_values");
+    check_register(REG_BIST_CMD, 32'h0, "registers/reset_values");
+    check_register(REG_BIST_STATUS, 32'h0, "registers/reset_values");
+    check_register(REG_BIST_FAIL, 32'h0, "registers/reset_values");
+    check_register(REG_AXI_ERR, 32'h0, "registers/reset_values");
+    check_register(12'h003, ID_VALUE, "registers/reset_values low address bits");
+
+    $display("case registers/rw_strobes");
+    apb_write(REG_PWR_TIMEOUT, 32'h1234_ABCD);
+    check_register(REG_PWR_TIMEOUT, 32'h0000_ABCD, "registers/rw_strobes");
+    apb_write(REG_PWR_TIMEOUT, 32'h0000_5500, 1'b0, 4'b0010);
+    check_register(REG_PWR_TIMEOUT, 32'h0000_55CD, "registers/rw_strobes byte 1");
+    apb_write(REG_PWR_TIMEOUT | 12'h002, 32'h0000_0011, 1'b0, 4'b0001);
+    check_register(REG_PWR_TIMEOUT, 32'h0000_5511, "registers/rw_strobes low address bits");
+    apb_write(REG_PWR_SETTLE, 32'h0000_0033, 1'b0, 4'b0000);
+    check_register(REG_PWR_SETTLE, PWR_SETTLE_RESET, "registers/rw_strobes no strobe");
+    apb_write(REG_PWR_SETTLE, 32'h0000_0021);
+    check_register(REG_PWR_SETTLE, 32'h21, "registers/rw_strobes settle");
+    apb_write(REG_PWR_ERR, 32'h3);
+    check_register(REG_PWR_ERR, 32'h0, "registers/rw_strobes W1C of clear bits");
+
+    $display("case registers/unmapped");
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1'b1);
+      apb_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    check_register(REG_PWR_TIMEOUT, 32'h0000_5511, "registers/unmapped no effect");
+    check_register(REG_PWR_SETTLE, 32'h21, "registers/unmapped no effect");
+    apb_write(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET);
+    apb_write(REG_PWR_SETTLE, PWR_SETTLE_RESET);
+
+    $display("case registers/command_refused");
+    apb_write(REG_PWR_CMD, 32'h0, 1'b1);
+    apb_write(REG_PWR_CMD, 32'h3, 1'b1);
+    apb_write(REG_PWR_CMD, PWR_CMD_UP, 1'b1);
+    apb_write(REG_BIST_CMD, 32'h0);
+    check_register(REG_PWR_STATUS, 32'h0000_0100 | PWR_ON, "registers/command_refused");
+    check_register(REG_BIST_STATUS, 32'h0, "registers/command_refused");
+
+    $display("case registers/slverr_bursts");
+    for (int i = 0; i < 4; i++) begin
+      axi_write(AXI_BASE + 16 * i, 16);
+    end
+    wait_idle(400, "registers/slverr_bursts fill");
+    axi_write(AXI_BASE + 0, 4, BURST_FIXED);
+    axi_write(AXI_BASE + 8, 3, 2'd3);
+    axi_write(AXI_BASE + 16, 3, BURST_INCR, 100, 0, 3'd5);
+    axi_write(AXI_BASE + 20, 2, BURST_INCR, 100, 0, 3'd7);
+    axi_write(AXI_BASE + 24, 1, BURST_WRAP);
+    axi_write(AXI_BASE + 28, 3, BURST_WRAP);
+    axi_write(AXI_BASE + 32, 32, BURST_WRAP);
+    axi_read(AXI_BASE + 0, 4, BURST_FIXED);
+    axi_read(AXI_BASE + 8, 3, 2'd3);
+    axi_read(AXI_BASE + 16, 3, BURST_INCR, 0, 3'd5);
+    axi_read(AXI_BASE + 20, 2, BURST_INCR, 0, 3'd0);
+    axi_read(AXI_BASE + 24, 1, BURST_WRAP);
+    axi_read(AXI_BASE + 28, 5, BURST_WRAP);
+    axi_read(AXI_BASE + 32, 32, BURST_WRAP);
+    wait_idle(800, "registers/slverr_bursts");
+    if (model.b_error_count != 7 || model.r_error_bursts != 7) begin
+      model.fail($sformatf("registers/slverr_bursts: %0d B and %0d read bursts with SLVERR, expected 7 each",
+                           model.b_error_count, model.r_error_bursts));
+    end
+    axi_sweep(AXI_BASE, 64, "registers/slverr_bursts untouched");
+    check_register(REG_AXI_ERR, AXI_ERR_BURST, "registers/slverr_bursts AXI_ERR");
+
+    $display("case registers/wlast_mismatch");
+    axi_write_lasts(AXI_BASE + 80, 4, 1);
+    axi_write_lasts(AXI_BASE + 90, 2, -1);
+    wait_idle(300, "registers/wlast_mismatch");
+    axi_read(AXI_BASE + 80, 4);
+    axi_read(AXI_BASE + 90, 2);
+    wait_idle(300, "registers/wlast_mismatch read");
+    check_register(REG_AXI_ERR, AXI_ERR_BURST | AXI_ERR_WLAST, "registers/wlast_mismatch AXI_ERR");
+    apb_write(REG_AXI_ERR, AXI_ERR_WLAST);
+    check_register(REG_AXI_ERR, AXI_ERR_BURST, "registers/wlast_mismatch W1C");
+    apb_write(REG_AXI_ERR, AXI_ERR_BURST, 1'b0, 4'b0000);
+    check_register(REG_AXI_ERR, AXI_ERR_BURST, "registers/wlast_mismatch W1C without strobe");
+    apb_write(REG_AXI_ERR, AXI_ERR_BURST);
+    check_register(REG_AXI_ERR, 32'h0, "registers/wlast_mismatch W1C");
+  endtask
+
+  // ===================================================================
+  // Run: fence
+  // ===================================================================
+
+  task automatic test_fence();
+    int accepted;
+    $display("case fence/fence_w_before_aw");
+    begin
+      w_item_t beat_item;
+      address_item_t address_item;
+      for (int beat = 0; beat < 4; beat++) begin
+        beat_item.data   = random_line();
+        beat_item.strobe = '1;
+        beat_item.last   = beat == 3;
+        beat_item.gap    = 0;
+        w_queue.push_back(beat_item);
+      end
+      wait_cycles(6);
+      fence(100, "fence/fence_w_before_aw without AW");
+      address_item.id      = 6'($urandom());
+      address_item.address = line_address(AXI_BASE + 8);
+      address_item.length  = 8'd3;
+      address_item.size    = 3'd6;
+      address_item.burst   = BURST_INCR;
+      address_item.gap     = 2;
+      aw_queue.push_back(address_item);
+      fence(100, "fence/fence_w_before_aw with AW after the fence");
+      wait_idle(200, "fence/fence_w_before_aw");
+    end
+
+    $display("case fence/fence_after_burst");
+    accepted = w_count;
+    axi_write(AXI_BASE + 32, 16);
+    while (w_count < accepted + 16) @(posedge clk);
+    fence(200, "fence/fence_after_burst");
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      for (int beat = 0; beat < 16; beat += 2) begin
+        core_read(p, AXI_BASE + 32 + beat + p % 2);
+      end
+    end
+    wait_idle(400, "fence/fence_after_burst reads");
+
+    $display("case fence/fence_last_beat");
+    axi_write(AXI_BASE + 64, 8);
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (s_axi_wvalid && s_axi_wlast && s_axi_wready === 1'b1 && w_queue.size() == 0) begin
+        break;
+      end
+    end
+    fence_req = 1'b1;
+    while (fence_ack !== 1'b1) @(posedge clk);
+    @(negedge clk);
+    fence_req = 1'b0;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_read(p, AXI_BASE + 64 + p % 2 + 2 * $urandom_range(3));
+    end
+    wait_idle(300, "fence/fence_last_beat");
+
+    $display("case fence/fence_continuous");
+    bready_percent = 80;
+    axi_random_writes(40, AXI_BASE, 80);
+    axi_random_reads(20, AXI_BASE);
+    core_pairs(40, CORE_BASE, 60);
+    rsp_random_fetches(40, STREAM_BASE, 80);
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(60);
+      fence(300, "fence/fence_continuous");
+      for (int p = 0; p < CORE_PORTS; p += 2) begin
+        core_read(p, AXI_BASE + $urandom_range(REGION - 1));
+      end
+      axi_read(CORE_BASE + $urandom_range(REGION - 1), 1);
+      axi_read(STREAM_BASE + $urandom_range(REGION - 1), 1);
+    end
+    wait_idle(3000, "fence/fence_continuous");
+    bready_percent = 100;
+
+    $display("case fence/fence_core_skid");
+    for (int k = 0; k < 8; k++) begin
+      core_write(0, CORE_BASE + 4 * k, random_word(), 8'h0F);
+      core_read(1, CORE_BASE + 200 + 4 * k);
+      axi_read(CORE_BASE + 100 + 4 * k, 1);
+    end
+    accepted = core_port_accepts[0];
+    while (core_port_accepts[0] < accepted + 8) @(posedge clk);
+    @(negedge clk);
+    fence_req = 1'b1;
+    if (core_ready[0] === 1'b1 && model.core_reads_open(1) == 0) begin
+      $display("note: fence/fence_core_skid raised with core port 0 ready");
+    end
+    while (fence_ack !== 1'b1) @(posedge clk);
+    @(negedge clk);
+    fence_req = 1'b0;
+    axi_read(CORE_BASE, 32);
+    wait_idle(400, "fence/fence_core_skid");
+
+    $display("case fence/fence_back_to_back");
+    axi_write(AXI_BASE + 120, 8);
+    @(negedge clk);
+    fence_req = 1'b1;
+    while (fence_ack !== 1'b1) @(posedge clk);
+    axi_write(AXI_BASE + 140, 8);
+    accepted = w_count;
+    @(posedge clk);
+    while (fence_ack !== 1'b1) @(posedge clk);
+    @(negedge clk);
+    fence_req = 1'b0;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_read(p, AXI_BASE + 120 + p % 2);
+    end
+    wait_idle(400, "fence/fence_back_to_back");
+    if (ack_count < fence_count) begin
+      model.fail("fence/fence_back_to_back: a fence was not acknowledged");
+    end
+
+    $display("case fence/tag_after_fence");
+    begin
+      int tag;
+      take_tag(tag);
+      accepted = rsp_count;
+      rsp_beat(STREAM_BASE + 60, tag, 1'b0);
+      rsp_beat(STREAM_BASE + 61, tag, 1'b0);
+      while (rsp_count < accepted + 2) @(posedge clk);
+      fence(200, "fence/tag_after_fence");
+      for (int p = 0; p < CORE_PORTS; p++) begin
+        core_read(p, STREAM_BASE + 60 + p % 2);
+      end
+      rsp_beat(STREAM_BASE + 62, tag, 1'b1, '1, 20);
+      wait_idle(400, "fence/tag_after_fence");
+      axi_read(STREAM_BASE + 60, 3);
+      wait_idle(200, "fence/tag_after_fence read");
+    end
+  endtask
+
+  // ===================================================================
+  // Run: stalls
+  // ===================================================================
+
+  task automatic test_stalls();
+    int  stalls;
+    int  last_beat_edge;
+    $display("case stalls/w_stall");
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      for (int k = 0; k < 90; k++) begin
+        core_write(p, CORE_BASE + (p % 2) * (REGION / 2) + (k % 64), random_word(), 8'h0F);
+      end
+      for (int k = 0; k < 64; k++) begin
+        core_read(p, CORE_BASE + (p % 2) * (REGION / 2) + k);
+      end
+    end
+    axi_random_reads(12, STREAM_BASE);
+    stalls = w_stall_cycles;
+    for (int i = 0; i < 4; i++) begin
+      axi_write(AXI_BASE + 16 * i, 16);
+    end
+    wait_idle(3000, "stalls/w_stall");
+    $display("W stall cycles in mid-burst: %0d", w_stall_cycles - stalls);
+    if (w_stall_cycles == stalls) begin
+      model.fail("stalls/w_stall: W never stalled in mid-burst, the case did not run");
+    end
+    axi_sweep(AXI_BASE, 64, "stalls/w_stall read");
+
+    $display("case stalls/rsp_stall");
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      for (int k = 0; k < 90; k++) begin
+        core_write(p, CORE_BASE + (p % 2) * (REGION / 2) + (k % 64), random_word(), 8'hF0);
+      end
+      for (int k = 0; k < 64; k++) begin
+        core_read(p, CORE_BASE + (p % 2) * (REGION / 2) + k);
+      end
+    end
+    axi_random_reads(12, AXI_BASE);
+    stalls = rsp_stall_cycles;
+    for (int i = 0; i < 4; i++) begin
+      rsp_fetch(STREAM_BASE + 16 * i, 16);
+    end
+    wait_idle(3000, "stalls/rsp_stall");
+    $display("response stalls in mid-tag: %0d", rsp_stall_cycles - stalls);
+    if (rsp_stall_cycles == stalls) begin
+      model.fail("stalls/rsp_stall: the stream never stalled in mid-tag, the case did not run");
+    end
+    axi_sweep(STREAM_BASE, 64, "stalls/rsp_stall read");
+
+    $display("case stalls/single_bank_reads");
+    model.clear_statistics();
+    for (int i = 0; i < 160; i++) begin
+      axi_read(AXI_BASE + 4 * (i % 64), 1);
+    end
+    fork
+      begin
+        int start;
+        start = cycle;
+        while (cycle - start < 700) begin
+          @(negedge clk);
+          for (int p = 0; p < CORE_PORTS; p++) begin
+            if (!core_valid[p] && core_queue[p].size() == 0 && model.core_reads_open(p) == 0) begin
+              core_bound = CORE_READ_CONFLICT_LIMIT;
+              core_read(p, CORE_BASE + 4 * $urandom_range(REGION / 4 - 1));
+            end
+          end
+        end
+      end
+      begin
+        int accepted;
+        wait_cycles(100);
+        accepted = w_count;
+        axi_write(AXI_BASE + 100, 16);
+        while (w_count < accepted + 16) @(posedge clk);
+        last_beat_edge = cycle;
+        fence(250, "stalls/single_bank_reads fence");
+        $display("fence wait under the read stream: %0d cycles", fence_wait);
+      end
+    join
+    core_bound = 200;
+    wait_idle(1000, "stalls/single_bank_reads");
+    $display("longest core read wait %0d cycles, longest B wait %0d cycles, longest fence wait %0d cycles",
+             model.core_latency_max, model.b_wait_max, model.fence_wait_max);
+    if (model.b_wait_max > 250) begin
+      model.fail($sformatf("stalls/single_bank_reads: B came %0d cycles after the last beat", model.b_wait_max));
+    end
+    axi_read(AXI_BASE + 100, 16);
+    wait_idle(200, "stalls/single_bank_reads read");
+  endtask
+
+  // ===================================================================
+  // Run: power_cycle
+  // ===================================================================
+
+  task automatic test_power_cycle();
+    power_state_e state;
+    logic [31:0]  status;
+    int           good_edge;
+    bit           refused;
+
+    $display("case power_cycle/down_up traffic before");
+    axi_random_writes(10, AXI_BASE, 80);
+    core_pairs(6, CORE_BASE, 80);
+    rsp_random_fetches(6, STREAM_BASE, 80);
+    wait_idle(1500, "power_cycle/down_up traffic");
+
+    $display("case power_cycle/down_write_open, down_ar_last, down_core_read_held");
+    begin
+      address_item_t address_item;
+      w_item_t       beat_item;
+      int            accepted;
+      address_item.id      = 6'd33;
+      address_item.address = line_address(AXI_BASE + 160);
+      address_item.length  = 8'd15;
+      address_item.size    = 3'd6;
+      address_item.burst   = BURST_INCR;
+      address_item.gap     = 0;
+      accepted = w_count;
+      aw_queue.push_back(address_item);
+      for (int beat = 0; beat < 4; beat++) begin
+        beat_item.data   = random_line();
+        beat_item.strobe = '1;
+        beat_item.last   = 1'b0;
+        beat_item.gap    = 0;
+        w_queue.push_back(beat_item);
+      end
+      while (w_count < accepted + 4) @(posedge clk);
+      for (int i = 0; i < 200; i++) begin
+        axi_read(AXI_BASE + (i % 64), 1, BURST_INCR, 1);
+      end
+      for (int p = 0; p < CORE_PORTS; p++) begin
+        for (int k = 0; k < 4; k++) begin
+          core_read(p, CORE_BASE + k, 4);
+        end
+      end
+      record_r_responses = 1'b1;
+      r_first_responses.delete();
+      wait_cycles(10);
+      power_down_with_open_burst();
+      record_r_responses = 1'b0;
+    end
+
+    $display("case power_cycle/isolated");
+    check_register(REG_PWR_STATUS, (32'h1 << PWR_STATUS_ISO_BIT) | PWR_OFF, "power_cycle/isolated status");
+    axi_write(AXI_BASE, 4);
+    axi_read(AXI_BASE, 4);
+    rsp_fetch(STREAM_BASE, 3);
+    wait_idle(300, "power_cycle/isolated", 1'b0);
+    fence(4, "power_cycle/isolated fence");
+    apb_write(REG_BIST_CMD, BIST_START, 1'b1);
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN, 1'b1);
+    check_register(REG_PWR_STATUS, (32'h1 << PWR_STATUS_ISO_BIT) | PWR_OFF, "power_cycle/isolated status");
+
+    $display("case power_cycle/down_up power-up");
+    expect_core_ready_low = 1'b0;
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_UP);
+    wait_for_on(3000, "power_cycle/down_up");
+    check_power_up_time(good_rise_edge, int'(PWR_SETTLE_RESET), "power_cycle/down_up");
+    wait_idle(2000, "power_cycle/down_core_read_held after power-up");
+    axi_random_writes(8, AXI_BASE, 80);
+    core_pairs(6, CORE_BASE, 80);
+    wait_idle(1500, "power_cycle/down_up traffic after");
+    axi_sweep(AXI_BASE, 64, "power_cycle/down_up read");
+
+    $display("case power_cycle/slow_regulator");
+    regulator_drop_ns = 400.0;
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+    phase_expect = EXPECT_ERROR;
+    expect_core_ready_low = 1'b1;
+    apb_write(REG_PWR_CMD, PWR_CMD_UP, 1'b1);
+    read_power_state(state, status);
+    if (state != PWR_DOWN || !status[PWR_STATUS_GOOD_BIT]) begin
+      model.fail($sformatf("power_cycle/slow_regulator: PWR_STATUS %08h while the rail is still up", status));
+    end
+    refused = 1'b1;
+    for (int i = 0; i < 20 && refused; i++) begin
+      read_power_state(state, status);
+      if (state == PWR_OFF) begin
+        refused = 1'b0;
+      end else begin
+        apb_write(REG_PWR_CMD, PWR_CMD_UP, 1'b1);
+      end
+    end
+    if (pwr_sw_good !== 1'b0) begin
+      model.fail("power_cycle/slow_regulator: OFF reached with power-good high");
+    end
+    model.power_off();
+    regulator_drop_ns = 30.0;
+    power_up("power_cycle/slow_regulator");
+    check_power_up_time(good_rise_edge, int'(PWR_SETTLE_RESET), "power_cycle/slow_regulator");
+
+    $display("case power_cycle/timeouts");
+    apb_write(REG_PWR_TIMEOUT, 32'd200);
+    allow_early_release = 1'b1;
+    regulator_stuck_on  = 1'b1;
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+    phase_expect = EXPECT_ERROR;
+    expect_core_ready_low = 1'b1;
+    wait_power_state(PWR_OFF, 20, "power_cycle/timeouts down");
+    check_register(REG_PWR_ERR, PWR_ERR_TIMEOUT, "power_cycle/timeouts down");
+    apb_write(REG_PWR_ERR, PWR_ERR_TIMEOUT);
+    check_register(REG_PWR_ERR, 32'h0, "power_cycle/timeouts W1C");
+    regulator_stuck_on = 1'b0;
+    model.power_off();
+    power_up("power_cycle/timeouts up after down timeout");
+    allow_early_release = 1'b0;
+
+    power_down("power_cycle/timeouts second down");
+    regulator_stuck_off = 1'b1;
+    expect_core_ready_low = 1'b1;
+    apb_write(REG_PWR_CMD, PWR_CMD_UP);
+    wait_cycles(260);
+    wait_power_state(PWR_OFF, 20, "power_cycle/timeouts up");
+    check_register(REG_PWR_ERR, PWR_ERR_TIMEOUT, "power_cycle/timeouts up");
+    if (pwr_sw_off_req !== 1'b1) begin
+      model.fail("power_cycle/timeouts: request not raised again after the power-up timeout");
+    end
+    apb_write(REG_PWR_ERR, PWR_ERR_TIMEOUT);
+    regulator_stuck_off = 1'b0;
+    power_up("power_cycle/timeouts final");
+    apb_write(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET);
+    axi_random_writes(4, AXI_BASE, 100);
+    wait_idle(400, "power_cycle/timeouts traffic");
+    axi_sweep(AXI_BASE, 32, "power_cycle/timeouts read");
+  endtask
+
+  // AR stream and core reads run across the command; the open write
+  // burst takes its last 12 beats after it
+  task automatic power_down_with_open_burst();
+    w_item_t beat_item;
+    int      okay_reads;
+    int      error_reads;
+    bit      error_seen;
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+    phase_expect = EXPECT_ERROR;
+    for (int beat = 4; beat < 16; beat++) begin
+      beat_item.data   = random_line();
+      beat_item.strobe = '1;
+      beat_item.last   = beat == 15;
+      beat_item.gap    = 3;
+      w_queue.push_back(beat_item);
+    end
+    wait_power_state(PWR_OFF, 40, "power_cycle/down_write_open");
+    expect_core_ready_low = 1'b1;
+    while (ar_queue.size() > 0 || s_axi_arvalid || model.open_reads() > 0) @(posedge clk);
+    okay_reads  = 0;
+    error_reads = 0;
+    error_seen  = 1'b0;
+    foreach (r_first_responses[i]) begin
+      if (r_first_responses[i] == RESP_OKAY) begin
+        okay_reads++;
+        if (error_seen) begin
+          model.fail("power_cycle/down_ar_last: OKAY read after an SLVERR read of the power-down");
+        end
+      end else begin
+        error_reads++;
+        error_seen = 1'b1;
+      end
+    end
+    $display("reads across the power-down: %0d OKAY then %0d SLVERR", okay_reads, error_reads);
+    if (okay_reads == 0 || error_reads == 0) begin
+      model.fail("power_cycle/down_ar_last: the read stream did not cross the command");
+    end
+    if (model.b_error_count != 0) begin
+      model.fail("power_cycle/down_write_open: the open burst ended with SLVERR");
+    end
+    model.power_off();
+    fence_confirms   = 1'b0;
+    fence_next_cycle = 1'b1;
+  endtask
+
+  // ===================================================================
+  // Run: power_loss
+  // ===================================================================
+
+  real bank_rate[BANKS_PER_SLICE];
+
+  task automatic measure_single_bank(int bank, output real rate);
+    int tag;
+    int limit;
+    rsp_edges.delete();
+    record_rsp_edges = 1'b1;
+    take_tag(tag);
+    for (int k = 0; k < 52; k++) begin
+      rsp_beat(STREAM_BASE + 4 * k + bank, tag, k == 51);
+    end
+    limit = cycle + 400;
+    while (rsp_edges.size() < 52 && cycle < limit) @(posedge clk);
+    record_rsp_edges = 1'b0;
+    if (rsp_edges.size() < 52) begin
+      model.fail($sformatf("single-bank stream on bank %0d: %0d of 52 beats accepted", bank, rsp_edges.size()));
+      rate = 0.0;
+    end else begin
+      rate = real'(WB_DEPTH * 7) / real'(rsp_edges[8 + WB_DEPTH * 7] - rsp_edges[8]);
+    end
+    wait_idle(300, "single-bank stream");
+  endtask
+
+  task automatic power_loss(string what);
+    rail_fault            = 1'b1;
+    wait (pwr_sw_good == 1'b0);
+    model.power_fault();
+    core_reads_abandoned  = 1'b1;
+    unknown_window        = 1'b1;
+    stability_on          = 1'b0;
+    phase_expect          = EXPECT_EITHER;
+    fence_confirms        = 1'b0;
+    wait_cycles(UNKNOWN_WINDOW_CYCLES + 3);
+    unknown_window        = 1'b0;
+    stability_on          = 1'b1;
+    expect_core_ready_low = 1'b1;
+    phase_expect          = EXPECT_ERROR;
+    foreach (model.core_reads[p]) begin
+      model.core_reads[p].delete();
+    end
+    core_reads_abandoned  = 1'b0;
+  endtask
+
+  task automatic test_power_loss();
+    real rate;
+    int  good_edge;
+
+    $display("case power_loss/loss_credits before");
+    for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
+      measure_single_bank(bank, bank_rate[bank]);
+      $display("single-bank rate on bank %0d before the loss: %0.3f", bank, bank_rate[bank]);
+    end
+
+    $display("case power_loss/loss_mid_burst");
+    rready_percent = 30;
+    for (int i = 0; i < 3; i++) begin
+      axi_write(AXI_BASE + 20 * i, 16);
+    end
+    foreach (w_queue[i]) begin
+      w_queue[i].gap = 2;
+    end
+    for (int i = 0; i < 4; i++) begin
+      axi_read(AXI_BASE + 100 + 10 * i, 8);
+    end
+    for (int i = 0; i < 3; i++) begin
+      rsp_fetch(STREAM_BASE + 100 + 10 * i, 8, 100, 0);
+    end
+    foreach (rsp_queue[i]) begin
+      rsp_queue[i].gap = 3;
+    end
+    core_pairs(20, CORE_BASE, 70);
+    wait_cycles(30);
+    fork
+      begin
+        @(negedge clk);
+        fence_req = 1'b1;
+        while (fence_ack !== 1'b1) @(posedge clk);
+        @(negedge clk);
+        fence_req = 1'b0;
+      end
+      begin
+        wait_cycles(3);
+        #(period_ns * 0.41);
+        power_loss("power_loss/loss_mid_burst");
+      end
+    join
+    rready_percent = 100;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_queue[p].delete();
+    end
+    wait_idle(800, "power_loss/loss_mid_burst retire", 1'b0);
+    $display("retired: %0d B with SLVERR, %0d read bursts with SLVERR, %0d completions with error",
+             model.b_error_count, model.r_error_bursts, model.done_error_count);
+    wait_power_state(PWR_OFF, 20, "power_loss/loss_mid_burst");
+    check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_mid_burst PWR_ERR");
+    apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+    check_register(REG_PWR_ERR, 32'h0, "power_loss/loss_mid_burst W1C");
+    model.power_off();
+    fence_next_cycle = 1'b1;
+    axi_write(AXI_BASE, 2);
+    rsp_fetch(STREAM_BASE, 2);
+    wait_idle(200, "power_loss/loss_mid_burst isolated");
+    fence(4, "power_loss/loss_mid_burst isolated fence");
+
+    $display("case power_loss/loss_credits after");
+    power_up("power_loss/loss_credits");
+    for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
+      measure_single_bank(bank, rate);
+      $display("single-bank rate on bank %0d after the loss: %0.3f", bank, rate);
+      if (rate < bank_rate[bank] - 0.01 || rate < SINGLE_BANK_BEATS_PER_CYCLE - 0.01) begin
+        model.fail($sformatf("power_loss/loss_credits: bank %0d runs at %0.3f after the loss, %0.3f before", bank,
+                             rate, bank_rate[bank]));
+      end
+    end
+
+    $display("case power_loss/after_loss");
+    axi_random_writes(10, AXI_BASE, 80);
+    rsp_random_fetches(6, STREAM_BASE, 80);
+    core_pairs(8, CORE_BASE, 80);
+    wait_cycles(20);
+    fence(300, "power_loss/after_loss");
+    wait_idle(1500, "power_loss/after_loss");
+    axi_sweep(AXI_BASE, 64, "power_loss/after_loss read");
+
+    $display("case power_loss/loss_in_drain");
+    begin
+      int accepted;
+      accepted = w_count;
+      axi_write(AXI_BASE + 40, 16);
+      foreach (w_queue[i]) begin
+        w_queue[i].gap = 15;
+      end
+      while (w_count < accepted + 2) @(posedge clk);
+      phase_expect = EXPECT_EITHER;
+      apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+      phase_expect = EXPECT_ERROR;
+      check_register(REG_PWR_STATUS, 32'h0000_0100 | PWR_DRAIN, "power_loss/loss_in_drain status");
+      power_loss("power_loss/loss_in_drain");
+      wait_idle(600, "power_loss/loss_in_drain retire");
+      wait_power_state(PWR_OFF, 20, "power_loss/loss_in_drain");
+      check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_in_drain PWR_ERR");
+      apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+      model.power_off();
+      fence_next_cycle = 1'b1;
+      power_up("power_loss/loss_in_drain");
+      axi_random_writes(4, AXI_BASE, 100);
+      wait_cycles(10);
+      fence(300, "power_loss/loss_in_drain after");
+      wait_idle(600, "power_loss/loss_in_drain after");
+      axi_sweep(AXI_BASE, 32, "power_loss/loss_in_drain read");
+    end
+
+    $display("case power_loss/settle_glitch");
+    power_down("power_loss/settle_glitch");
+    expect_core_ready_low = 1'b0;
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_UP);
+    wait (pwr_sw_good == 1'b1);
+    wait_cycles(30);
+    good_glitch = 1'b1;
+    #(12.0);
+    good_glitch = 1'b0;
+    good_edge = cycle;
+    if (core_ready !== '0) begin
+      model.fail("power_loss/settle_glitch: ports ready before the glitch");
+    end
+    wait_for_on(3000, "power_loss/settle_glitch");
+    if (on_edge - good_edge < int'(PWR_SETTLE_RESET)) begin
+      model.fail($sformatf("power_loss/settle_glitch: ON %0d cycles after the glitch, settle %0d not restarted",
+                           on_edge - good_edge, PWR_SETTLE_RESET));
+    end
+    check_register(REG_PWR_ERR, 32'h0, "power_loss/settle_glitch PWR_ERR");
+    axi_random_writes(4, AXI_BASE, 100);
+    wait_idle(400, "power_loss/settle_glitch traffic");
+    axi_sweep(AXI_BASE, 32, "power_loss/settle_glitch read");
+  endtask
+
+  // ===================================================================
+  // Run: resets
+  // ===================================================================
+
+  task automatic apb_reset(int low_cycles);
+    @(posedge apb_clk);
+    #(3.1);
+    apb_rst_n = 1'b0;
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    @(negedge apb_clk);
+    expect_apb_ready_low = 1'b1;
+    repeat (low_cycles) @(posedge apb_clk);
+    #(3.1);
+    apb_rst_n = 1'b1;
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+    expect_apb_ready_low = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0]  data;
+    power_state_e state;
+    logic [31:0]  status;
+
+    $display("case resets/core_reset_traffic");
+    core_pairs(8, CORE_BASE, 100);
+    wait_idle(1000, "resets/core_reset_traffic fill");
+    fence(100, "resets/core_reset_traffic fill");
+    bready_percent = 80;
+    axi_random_writes(20, AXI_BASE, 80);
+    axi_random_reads(20, AXI_BASE);
+    core_pairs(20, CORE_BASE + REGION / 4, 80);
+    rsp_random_fetches(20, STREAM_BASE, 80);
+    wait_cycles(120);
+
+    $display("case resets/core_reset_command, core_reset_first, core_reset_power_up");
+    core_reset(10, 1'b1, 1'b1);
+    bready_percent = 100;
+    wait_cycles(int'(PWR_SETTLE_RESET) / 2);
+    phase_expect = EXPECT_EITHER;
+    wait_for_on(400, "resets/core_reset_power_up");
+    check_power_up_time(reset_release_edge, int'(PWR_SETTLE_RESET), "resets/core_reset_power_up");
+    wait_idle(1000, "resets/core_reset_first");
+    axi_random_writes(10, AXI_BASE, 80);
+    core_pairs(6, CORE_BASE, 80);
+    wait_cycles(10);
+    fence(200, "resets/core_reset_power_up");
+    wait_idle(1000, "resets/core_reset_power_up traffic");
+    axi_sweep(AXI_BASE, 64, "resets/core_reset_power_up read");
+
+    $display("case resets/core_reset_off");
+    power_down("resets/core_reset_off");
+    core_reset(6, 1'b0, 1'b0);
+    expect_core_ready_low = 1'b0;
+    model.power_off();
+    phase_expect = EXPECT_EITHER;
+    wait_for_on(600, "resets/core_reset_off");
+    axi_random_writes(6, AXI_BASE, 80);
+    wait_idle(600, "resets/core_reset_off traffic");
+    axi_sweep(AXI_BASE, 32, "resets/core_reset_off read");
+
+    $display("case resets/apb_reset_traffic, apb_reset_first");
+    apb_write(REG_PWR_SETTLE, 32'h30);
+    apb_write(REG_PWR_TIMEOUT, 32'h1234);
+    axi_write(AXI_BASE, 2, BURST_FIXED);
+    wait_idle(200, "resets/apb_reset_traffic error");
+    axi_random_writes(16, AXI_BASE, 80);
+    axi_random_reads(16, AXI_BASE);
+    core_pairs(16, CORE_BASE, 80);
+    fork
+      begin
+        logic [31:0] ignored;
+        apb_read(REG_PWR_STATUS, ignored);
+      end
+      begin
+        apb_idle_cycles(1);
+        apb_reset(4);
+      end
+    join
+    apb_read(REG_ID, data);
+    if (data !== ID_VALUE) begin
+      model.fail($sformatf("resets/apb_reset_first: ID reads %08h in the first cycle after the APB reset", data));
+    end
+    check_register(REG_PWR_SETTLE, PWR_SETTLE_RESET, "resets/apb_reset_traffic PWR_SETTLE");
+    check_register(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET, "resets/apb_reset_traffic PWR_TIMEOUT");
+    check_register(REG_PWR_STATUS, 32'h0000_0100 | PWR_ON, "resets/apb_reset_traffic PWR_STATUS");
+    check_register(REG_AXI_ERR, AXI_ERR_BURST, "resets/apb_reset_traffic AXI_ERR kept");
+    wait_idle(2000, "resets/apb_reset_traffic");
+    apb_write(REG_AXI_ERR, AXI_ERR_BURST);
+
+    $display("case resets/apb_reset_command");
+    fork
+      apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+      begin
+        apb_idle_cycles(2);
+        apb_reset(3);
+      end
+    join
+    read_power_state(state, status);
+    $display("power-down command cut by the APB reset: state %0d afterwards", state);
+    if (state == PWR_ON) begin
+      apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+    end else if (state != PWR_DRAIN && state != PWR_DOWN && state != PWR_OFF) begin
+      model.fail($sformatf("resets/apb_reset_command: state %0d after a cut power-down command", state));
+    end
+    phase_expect = EXPECT_ERROR;
+    wait_power_state(PWR_OFF, 40, "resets/apb_reset_command");
+    model.power_off();
+    power_up("resets/apb_reset_command");
+    axi_random_writes(4, AXI_BASE, 100);
+    wait_idle(400, "resets/apb_reset_command traffic");
+  endtask
+
+  // ===================================================================
+  // Run: bist
+  // ===================================================================
+
+  // SRAM of bank b in slice s, as the fault selection matches it
+  function automatic string bank_instance(int slice, int bank);
+    return $sformatf("u_slice_%0d.g_bank[%0d]", slice, bank);
+  endfunction
+
+  task automatic run_bist(logic [31:0] expected_fail, string what);
+    logic [31:0] status;
+    logic [31:0] fails;
+    int          start;
+    bit          busy_seen;
+    apb_write(REG_BIST_CMD, BIST_START);
+    start = cycle;
+    expect_accept_low = 1'b1;
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN, 1'b1);
+    busy_seen = 1'b0;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(REG_BIST_STATUS, status);
+      if (status[0]) begin
+        busy_seen = 1'b1;
+      end
+      if (status[1]) begin
+        break;
+      end
+      if (cycle - start > BIST_OPERATIONS_PER_BANK - 200) begin
+        expect_accept_low = 1'b0;
+      end
+    end
+    expect_accept_low = 1'b0;
+    if (!busy_seen) begin
+      model.fail($sformatf("%s: BIST_STATUS never showed BUSY", what));
+    end
+    if (status[2:0] != (expected_fail != 0 ? 3'b110 : 3'b010)) begin
+      model.fail($sformatf("%s: BIST_STATUS %08h", what, status));
+    end
+    if (cycle - start < BIST_OPERATIONS_PER_BANK) begin
+      model.fail($sformatf("%s: BIST done after %0d cycles, fewer than its %0d operations", what, cycle - start,
+                           BIST_OPERATIONS_PER_BANK));
+    end
+    apb_read(REG_BIST_FAIL, fails);
+    if (fails !== expected_fail) begin
+      model.fail($sformatf("%s: BIST_FAIL %08h, expected %08h", what, fails, expected_fail));
+    end
+    $display("%s: BIST done within %0d cycles, BIST_FAIL %08h", what, cycle - start, fails);
+  endtask
+
+  task automatic test_bist();
+    watchdog_cycles = 30000;
+
+    $display("case bist/bist_holds_traffic");
+    axi_random_writes(6, AXI_BASE, 100);
+    wait_idle(600, "bist/bist_holds_traffic fill");
+    begin
+      address_item_t address_item;
+      w_item_t       beat_item;
+      int            accepted;
+      address_item.id      = 6'd7;
+      address_item.address = line_address(AXI_BASE + 50);
+      address_item.length  = 8'd15;
+      address_item.size    = 3'd6;
+      address_item.burst   = BURST_INCR;
+      address_item.gap     = 0;
+      accepted = w_count;
+      aw_queue.push_back(address_item);
+      for (int beat = 0; beat < 16; beat++) begin
+        beat_item.data   = random_line();
+        beat_item.strobe = '1;
+        beat_item.last   = beat == 15;
+        beat_item.gap    = beat == 4 ? 30 : 0;
+        w_queue.push_back(beat_item);
+      end
+      while (w_count < accepted + 4) @(posedge clk);
+    end
+
+    $display("case bist/bist_pass, bist_down_refused");
+    fork
+      run_bist(32'h0, "bist/bist_pass");
+      wait_idle(400, "bist/bist_holds_traffic open burst");
+    join
+    if (model.memory.pending_count() != 0) begin
+      model.fail("bist/bist_pass: writes still unconfirmed when BIST ended");
+    end
+    model.memory.all_zero();
+    axi_sweep(AXI_BASE, 64, "bist/bist_pass zeros");
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_read(p, CORE_BASE + $urandom_range(REGION - 1));
+    end
+    wait_idle(200, "bist/bist_pass core zeros");
+    axi_random_writes(6, AXI_BASE, 100);
+    wait_idle(600, "bist/bist_pass traffic");
+
+    $display("case bist/bist_fault");
+    sram_fault_pkg::inject(bank_instance(5, 2), 17, 1'b1);
+    run_bist(32'h1 << (8 * 2 + 5), "bist/bist_fault");
+    sram_fault_pkg::clear();
+    model.memory.all_zero();
+    axi_sweep(AXI_BASE, 16, "bist/bist_fault zeros");
+
+    $display("case bist/test_mode_rail");
+    power_down("bist/test_mode_rail");
+    if (pwr_sw_off_req !== 1'b1) begin
+      model.fail("bist/test_mode_rail: request low in OFF");
+    end
+    monitor_on = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    #(0.01);
+    if (pwr_sw_off_req !== 1'b0) begin
+      model.fail("bist/test_mode_rail: request not forced low by test_mode");
+    end
+    fork
+      begin
+        repeat (200) begin
+          @(negedge clk);
+          scan_en = $urandom_range(1);
+          scan_in = {8'($urandom()), $urandom()};
+        end
+      end
+      begin
+        repeat (400) begin
+          @(posedge clk or negedge clk);
+          if (pwr_sw_off_req !== 1'b0) begin
+            model.fail($sformatf("bist/test_mode_rail: request %b with test_mode high", pwr_sw_off_req));
+          end
+        end
+      end
+    join
+    @(negedge clk);
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
+    model.core_reset();
+    model.power_off();
+    expect_core_ready_low = 1'b0;
+    wait_cycles(8);
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    apb_rst_n = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_cycles(3);
+    monitor_on = 1'b1;
+    phase_expect = EXPECT_EITHER;
+    wait_for_on(600, "bist/test_mode_rail reset");
+    axi_random_writes(6, AXI_BASE, 100);
+    wait_idle(600, "bist/test_mode_rail traffic");
+    axi_sweep(AXI_BASE, 32, "bist/test_mode_rail read");
+  endtask
+
+  // ===================================================================
+  // Run: latency
+  // ===================================================================
+
+  task automatic test_latency();
+    int core_latency;
+    int remote_latency;
+    int core_samples;
+    int remote_samples;
+
+    $display("case latency/core_latency");
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_write(p, CORE_BASE + 3 * p, random_word());
+    end
+    wait_cycles(30);
+    model.clear_statistics();
+    core_bound = CORE_READ_LATENCY_LIMIT;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_read(p, CORE_BASE + 3 * p);
+      wait_idle(40, "latency/core_latency");
+      wait_cycles(4);
+    end
+    for (int p = 0; p < CORE_PORTS; p += 2) begin
+      core_read(p, CORE_BASE + 3 * p + 1);
+      core_read(p + 1, CORE_BASE + 3 * p + 4);
+    end
+    wait_idle(40, "latency/core_latency all slices");
+    core_latency = model.core_latency_max;
+    core_samples = model.core_latency_count;
+    core_bound = 200;
+
+    $display("case latency/remote_latency");
+    axi_write(AXI_BASE, 16);
+    wait_idle(200, "latency/remote_latency fill");
+    wait_cycles(30);
+    model.clear_statistics();
+    for (int i = 0; i < 8; i++) begin
+      axi_read(AXI_BASE + 2 * i, i % 2 == 0 ? 1 : 4);
+      wait_idle(60, "latency/remote_latency");
+      wait_cycles(10);
+    end
+    remote_latency = model.remote_latency_max;
+    remote_samples = model.remote_latency_count;
+    if (remote_latency > REMOTE_READ_LATENCY_LIMIT) begin
+      model.fail($sformatf("latency/remote_latency: first R beat after %0d cycles, limit %0d", remote_latency,
+                           REMOTE_READ_LATENCY_LIMIT));
+    end
+    if (core_samples < 2 * CORE_PORTS || remote_samples < 8) begin
+      model.fail($sformatf("latency: %0d core and %0d remote reads measured", core_samples, remote_samples));
+    end else begin
+      figure_int("core_read_latency_cycles", core_latency);
+      figure_int("remote_read_latency_cycles", remote_latency);
+    end
+  endtask
+
+  // ===================================================================
+  // Run: throughput
+  // ===================================================================
+
+  localparam int WINDOW = 800;
+
+  bit feeder_done;
+  localparam int WARMUP = 100;
+
+  task automatic test_throughput();
+    int  w_start;
+    int  r_start;
+    int  rsp_start;
+    int  core_start;
+    real loaded;
+    real duplex_write;
+    real duplex_read;
+    real response_rate;
+
+    $display("case throughput/loaded_write");
+    core_rotating(WINDOW + 2 * WARMUP, CORE_BASE);
+    for (int i = 0; i < (WINDOW + 2 * WARMUP) / 16 + 8; i++) begin
+      axi_write(AXI_BASE + (16 * i) % REGION, 16);
+    end
+    wait_cycles(WARMUP);
+    w_start    = w_count;
+    core_start = core_count;
+    wait_cycles(WINDOW);
+    loaded = 16.0 * real'(w_count - w_start) / real'(WINDOW);
+    $display("core requests accepted in the window: %0d of %0d port cycles", core_count - core_start,
+             CORE_PORTS * WINDOW);
+    wait_idle(4000, "throughput/loaded_write");
+
+    $display("case throughput/duplex");
+    for (int i = 0; i < (WINDOW + 2 * WARMUP) / 16 + 8; i++) begin
+      axi_write(STREAM_BASE + (16 * i) % REGION, 16);
+      axi_read(AXI_BASE + (16 * i) % REGION, 16);
+    end
+    wait_cycles(WARMUP);
+    w_start = w_count;
+    r_start = r_count;
+    wait_cycles(WINDOW);
+    duplex_write = real'(w_count - w_start) / real'(WINDOW);
+    duplex_read  = real'(r_count - r_start) / real'(WINDOW);
+    wait_idle(2000, "throughput/duplex");
+
+    $display("case throughput/response_stream");
+    feeder_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < (WINDOW + 2 * WARMUP) / 16 + 8; i++) begin
+          rsp_fetch(CORE_BASE + (16 * i) % REGION, 16);
+        end
+        feeder_done = 1'b1;
+      end
+    join_none
+    wait_cycles(WARMUP);
+    rsp_start = rsp_count;
+    wait_cycles(WINDOW);
+    response_rate = real'(rsp_count - rsp_start) / real'(WINDOW);
+    wait (feeder_done);
+    wait_idle(2000, "throughput/response_stream");
+
+    figure("loaded_write_beats_per_16_cycles", loaded);
+    figure("duplex_write_beats_per_cycle", duplex_write);
+    figure("duplex_read_beats_per_cycle", duplex_read);
+    figure("response_beats_per_cycle", response_rate);
+  endtask
+
+  // ===================================================================
+  // Run: workload
+  // ===================================================================
+
+  task automatic test_workload();
+    int  w_start;
+    int  rsp_start;
+    int  lanes_start;
+    int  core_start;
+    int  extra_start;
+    real accesses;
+    real rate;
+
+    $display("case workload/peak");
+    core_rotating(1000 + 2 * WARMUP, CORE_BASE);
+    for (int i = 0; i < (1000 + 2 * WARMUP) / 16 + 8; i++) begin
+      axi_write(AXI_BASE + (16 * i) % REGION, 16);
+    end
+    feeder_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < (1000 + 2 * WARMUP) / 16 + 8; i++) begin
+          rsp_fetch(STREAM_BASE + (16 * i) % REGION, 16);
+        end
+        feeder_done = 1'b1;
+      end
+    join_none
+    wait_cycles(WARMUP);
+    w_start     = w_count;
+    rsp_start   = rsp_count;
+    lanes_start = rsp_lane_writes;
+    core_start  = core_count;
+    extra_start = core_extra_accesses;
+    wait_cycles(1000);
+    accesses = real'(SLICES * (w_count - w_start) + (rsp_lane_writes - lanes_start) + (core_count - core_start)
+                     + (core_extra_accesses - extra_start)) / 1000.0;
+    $display("peak workload: %0d W beats, %0d response beats, %0d core requests in 1000 cycles", w_count - w_start,
+             rsp_count - rsp_start, core_count - core_start);
+    wait (feeder_done);
+    wait_idle(4000, "workload/peak");
+    figure("sram_accesses_per_cycle", accesses);
+
+    $display("case workload/single_bank_stream");
+    measure_single_bank(0, rate);
+    figure("single_bank_response_beats_per_cycle", rate);
+    if (rate < SINGLE_BANK_BEATS_PER_CYCLE - 0.01) begin
+      model.fail($sformatf("workload/single_bank_stream: %0.3f beats a cycle, stated %0.3f", rate,
+                           SINGLE_BANK_BEATS_PER_CYCLE));
+    end
+  endtask
+
+  // ===================================================================
+  // Main sequence
+  // ===================================================================
+
+  // Each run is a process of its own, to keep the simulator's build small
+  bit run_started = 1'b0;
+  bit run_done    = 1'b0;
+
+  initial begin
+    wait (run_started);
+    case (test_name)
+      "ports", "registers", "fence", "stalls", "power_cycle", "power_loss", "resets", "bist", "latency",
+      "throughput", "workload": ;
+      default: begin
+        model.fail($sformatf("unknown run %s", test_name));
+        run_done = 1'b1;
+      end
+    endcase
+  end
+
+  initial begin wait (run_started); if (test_name == "ports")       begin test_ports();       run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "registers")   begin test_registers();   run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fence")       begin test_fence();       run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "stalls")      begin test_stalls();      run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "power_cycle") begin test_power_cycle(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "power_loss")  begin test_power_loss();  run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "resets")      begin test_resets();      run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "bist")        begin test_bist();        run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "latency")     begin test_latency();     run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "throughput")  begin test_throughput();  run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "workload")    begin test_workload();    run_done = 1'b1; end end
+
+  initial begin : main
+    rst_n       = 1'b0;
+    apb_rst_n   = 1'b0;
+    scan_en     = 1'b0;
+    test_mode   = 1'b0;
+    scan_in     = '0;
+    fence_req   = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+    apb_pstrb   = '0;
+    apb_pprot   = '0;
+    reset_release_edge = 0;
+    good_rise_edge     = 0;
+    foreach (tag_busy[t]) begin
+      tag_busy[t] = 1'b0;
+    end
+    foreach (core_port_accepts[p]) begin
+      core_port_accepts[p] = 0;
+    end
+
+    // Both resets, then the automatic power-up
+    #(20 * period_ns);
+    apb_rst_n = 1'b1;
+    #(3.3 * period_ns);
+    rst_n = 1'b1;
+    wait_cycles(3);
+    monitor_on   = 1'b1;
+    phase_expect = EXPECT_EITHER;
+    wait_for_on(600, "power-up after reset");
+    $display("run %s, seed %0d, clk period %0.3f ns, ports ready at cycle %0d", test_name, seed, period_ns, on_edge);
+
+    run_started = 1'b1;
+    wait (run_done);
+
+    wait_idle(3000, "end of run");
+    $display("run %s ended at cycle %0d: %0d AW, %0d W, %0d AR, %0d R, %0d response beats, %0d core requests, %0d fences",
+             test_name, cycle, aw_count, w_count, ar_count, r_count, rsp_count, core_count, fence_count);
+    end_run();
+  end
