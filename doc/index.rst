@@ -1,0 +1,32 @@
+.. =====================================================================
+.. index.rst
+.. Contents of the gateway documentation
+.. =====================================================================
+
+===================================
+Scratchpad Gateway: Documentation
+===================================
+
+The scratchpad gateway exposes one cluster's 64 KiB remote-shared L1 region
+to the other clusters of its group, in eight bank slices on a switched supply
+under an always-on top. Its documents are listed in the following table, in
+the order in which a new reader would take them.
+
+=============================================== ==========================================
+Document                                        Content
+=============================================== ==========================================
+Scratchpad Gateway: Specification               design, data flow, ordering and fence,
+                                                clocks, resets, power, BIST, test,
+                                                floorplan and budgets
+Scratchpad Gateway: Interface Reference         ports, registers and behaviour at the
+                                                boundary of both levels, from which the
+                                                design is verified
+Scratchpad Gateway: Constraints                 clocks, modes, port budgets and
+                                                exceptions of both levels
+Scratchpad Gateway: Design Review               faults found in the architecture, their
+                                                fixes and the tests that cover them
+Scratchpad Gateway: Integration Notes           hand-off views, supplies, bumps, clocks,
+                                                resets, software sequences and test hookup
+Gateway Testbench: Plan                         testbench runs, cases and printed figures
+Scratchpad Gateway: Runs                        table and records of the layout runs
+=============================================== ==========================================
