@@ -1011,7 +1011,7 @@
     fence_next_cycle = 1'b1;
     axi_write(AXI_BASE, 2);
     rsp_fetch(STREAM_BASE, 2);
-    wait_idle(200, "power_loss/loss_mid_burst isolated");
+    wait_idle(200, "power_loss/loss_mid_burst isolated", 1'b0);
     fence(4, "power_loss/loss_mid_burst isolated fence");
 
     $display("case power_loss/loss_credits after");
