@@ -27,4 +27,8 @@ SDC_HELPER_DIR  ?= /opt/signoff
 # Layout
 # ---------------------------------------------------------------------
 
-PNR_TOOL_VARS    = OPENROAD_EXE=$(shell command -v $(LAYPNR))
+# The layout tool repairs the routed layout on its extraction, after
+# the stock detailed route.
+ROUTED_REPAIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))routed_repair.tcl)
+PNR_TOOL_VARS    = OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
+                   POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR)

@@ -1,0 +1,14 @@
+# =====================================================================
+# routed_repair.tcl
+# Timing repair of the routed layout on its extraction
+# =====================================================================
+
+# Hold repaired on estimated wires lost up to 7 ps once the layout was
+# routed and extracted, and the sign-off timer reads a few ps less
+# again, so the routed layout is repaired once more on its extraction,
+# to the hold margin of the earlier stages. The flow drops their
+# HOLD_SLACK_MARGIN before this step, so the level's config passes it
+# as LAYOUT_HOLD_MARGIN.
+repair_routed_timing \
+  -hold_margin  $::env(LAYOUT_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
