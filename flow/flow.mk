@@ -20,8 +20,10 @@ bank_slice_SDC      ?= constraints/bank_slice_func.sdc
 bank_slice_FLOORPLAN = flow/bank_slice/macros.tcl flow/bank_slice/pdn.tcl \
                        flow/bank_slice/reserve_m6.tcl flow/bank_slice/scan_swap.tcl \
                        flow/common/scan.tcl
-bank_slice_PLACE     = flow/bank_slice/pins.tcl flow/bank_slice/scan_stitch.tcl \
-                       flow/common/scan.tcl
+bank_slice_PLACE     = flow/bank_slice/pins.tcl \
+                       flow/bank_slice/scan_stitch.tcl flow/common/scan.tcl \
+                       flow/common/wire_rc.tcl
+bank_slice_CTS       = flow/common/cts_repair.tcl
 
 # ---------------------------------------------------------------------
 # Stages
@@ -32,6 +34,11 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $($(1)_SOURCES))" \
   SDC_FILE=$(abspath $($(1)_SDC))
+
+# Databases that the reports of the later stages read.
+report_stage_cts   = 4_cts
+report_stage_grt   = 5_1_grt
+report_stage_final = 6_final
 
 # Each stage leaves its database, and a stage runs again only when its
 # input database or its own scripts change.
@@ -60,21 +67,68 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) 3_place.odb.def
 	mv $$($(1)_RESULTS)/3_place.odb.def $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) report-place-$(1) image-place-$(1)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS) flow/$(1)/layout.sdc
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(ROUTED_REPAIR)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.odb
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
+	$$(call flow_make,$(1)) do-gds
+
+# The abstract, and one timing view for each corner, every view written
+# in a session of its own.
+$$($(1)_RESULTS)/$(1).lef: $$($(1)_RESULTS)/6_final.def scripts/flow/write_abstract.tcl
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/write_abstract.tcl \
+	  ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=7_abstract run > /dev/null
+
+$$($(1)_RESULTS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.def scripts/flow/write_views.tcl flow/$(1)/layout.sdc
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl \
+	  CORNERS=$$* ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=7_views_$$* run > /dev/null
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1) abstract-$(1)
 synth-$(1): $$($(1)_RESULTS)/1_synth.odb
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_RESULTS)/3_place.odb
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+gds-$(1): $$($(1)_RESULTS)/6_final.gds
+abstract-$(1): $$($(1)_RESULTS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_RESULTS)/$(1)_$$(corner).lib)
 
-# Timing, area and scan figures of the placed design, for runs/.
+# Timing, area, pins and scan of the placed design, for runs/.
+.PHONY: report-place-$(1) image-place-$(1)
 report-place-$(1): $$($(1)_RESULTS)/3_place.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_report run
 
-# A picture of the placed design.
+# Timing, clock tree and area of a later stage: cts, grt or final.
+.PHONY: report-cts-$(1) report-grt-$(1) report-final-$(1)
+report-cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+report-grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+report-final-$(1): $$($(1)_RESULTS)/6_final.def
+report-cts-$(1) report-grt-$(1) report-final-$(1):
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/report_layout.tcl \
+	  REPORT_STAGE=$$(report_stage_$$(word 2,$$(subst -, ,$$@))) \
+	  RUN_LOG_NAME_STEM=$$(report_stage_$$(word 2,$$(subst -, ,$$@)))_report run
+
+# A picture of the placed or the finished design.
 image-place-$(1): $$($(1)_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< \
 	  LAYOUT_IMAGE=$$($(1)_REPORTS)/3_place.png RUN_LOG_NAME_STEM=3_image run
+
+.PHONY: image-final-$(1)
+image-final-$(1): $$($(1)_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< \
+	  LAYOUT_IMAGE=$$($(1)_REPORTS)/6_final.png RUN_LOG_NAME_STEM=6_image run
 endef
 
 $(eval $(call flow_level,bank_slice))

@@ -19,8 +19,10 @@ the fast corner, both in ps; the area counts cells, taps and macros in um2.
 Run                    Stage     WNS     TNS   Hold   Overflow  DRC   Area
 ====================== ========= ======= ===== ====== ========= ===== ======
 bank_slice_place_01    placed    +36.1   0     +7.6   0         -     4,831
+bank_slice_route_01    routed    +6.3    0     +10.3  0         0     5,143
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
-and the overflow is that of a trial global route of the placed design. A run
-that has not been routed has no DRC count.
+and the overflow is that of a trial global route of the placed design. A
+routed run is timed on its extraction, and its DRC count is the router's.
+A run that has not been routed has no DRC count.

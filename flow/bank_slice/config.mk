@@ -18,6 +18,10 @@ export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
+export LAYOUT_SDC           = $(DESIGN_DIR)/layout.sdc
 
 # The Q-output and set/reset flops have no scan twin, and no register
 # uses the falling-edge scan flop. The platform assigns this list after
@@ -63,9 +67,32 @@ export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
+# Hold is repaired to 10 ps, since hold inside a block reads 4 to 6 ps
+# worse in flat timing of the top than alone. The routed layout is
+# repaired to the same margin, under a name that the flow keeps for
+# that step.
+export LAYOUT_HOLD_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+# The tree builder takes each SRAM clock pin as a sink of the register
+# tree, with a leaf buffer of its own, so the pins stay connected.
+export POST_CTS_TCL         = $(FLOW_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
+
+# ---------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------
+
+# The SRAM macros have a LEF and timing views but no layout.
+export GDS_ALLOW_EMPTY      = fakeram_256x64

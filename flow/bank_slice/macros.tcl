@@ -28,13 +28,17 @@ set master [[$block findInst [lindex $srams 0]] getMaster]
 set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 
-# Banks 0 and 1 in the west stack, 2 and 3 in the east.
-set lower [expr { $middle - $height }]
+# Banks 0 and 1 in the west stack, 2 and 3 in the east. The two macros
+# of a stack stand one row apart: their M4 obstructions cover the whole
+# macro, and abutted they break the wide-metal spacing of 72 nm.
+set gap 0.27
+set lower [expr { $middle - $height - $gap / 2 }]
+set upper [expr { $middle + $gap / 2 }]
 set slots [list \
-  [list $west                     $lower  MY  ] \
-  [list $west                     $middle R180] \
-  [list [expr { $east - $width }] $lower  R0  ] \
-  [list [expr { $east - $width }] $middle MX  ]]
+  [list $west                     $lower MY  ] \
+  [list $west                     $upper R180] \
+  [list [expr { $east - $width }] $lower R0  ] \
+  [list [expr { $east - $width }] $upper MX  ]]
 
 foreach sram $srams slot $slots {
   lassign $slot x y orientation
