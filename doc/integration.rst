@@ -25,33 +25,37 @@ document lists what the chip needs to place, connect, time and operate it.
 The block is delivered as the views in the following table, all built by the
 Makefile from a clean checkout. Every view covers the whole block with its
 eight slices, and the slice views are delivered as well for flat timing. The
-locations are to be confirmed once the hand-off target of the Makefile is in
-place.
+layout views of a level are built in ``build/LEVEL/results/asap7/LEVEL/base/``
+by the targets ``gds-LEVEL`` and ``abstract-LEVEL``, with LEVEL ``bank_slice``
+or ``gateway``. Those targets exist for the slice, and the top's follow the
+same pattern. Locations not yet fixed by a target are marked as to be
+confirmed.
 
-=================== ====================================== ====================
+=================== ====================================== =========================
 View                Content                                Location
-=================== ====================================== ====================
-GDS                 merged layout of the top and the       to be confirmed
+=================== ====================================== =========================
+GDS                 merged layout of the top and the       ``6_final.gds``
                     eight slices
-LEF                 abstract with signal pins, supply pins to be confirmed
+LEF                 abstract with signal pins, supply pins ``LEVEL.lef``
                     and obstructions
-Liberty             timing model in ``func`` mode, one     to be confirmed
-                    file a corner: slow (SS, 0.63 V,
-                    100 C) and fast (FF, 0.77 V, 0 C)
+Liberty             timing model in ``func`` mode, one     ``LEVEL_slow.lib``,
+                    file a corner: slow (SS, 0.63 V,       ``LEVEL_typical.lib``,
+                    100 C), typical and fast (FF,          ``LEVEL_fast.lib``
+                    0.77 V, 0 C)
 Netlist             gate-level Verilog of the top and of   to be confirmed
                     ``bank_slice``
 SPEF                parasitics of the top and of the       to be confirmed
                     slice, one file a corner
-SDC                 one file a mode: ``func``,             to be confirmed
-                    ``slices_off``, ``shift``
-UPF                 power domains, supplies, isolation     to be confirmed
+SDC                 one file a mode: ``func``,             ``constraints/``, as the
+                    ``slices_off``, ``shift``              Constraints, section 9
+UPF                 power domains, supplies, isolation     ``upf/gateway.upf``
 Pin order           pin names, edges, layers and           to be confirmed
                     positions
 Grid report         straps, pitches and bump map of both   to be confirmed
                     levels
 IR report           static drop of VDD and VDD_SW at the   to be confirmed
                     peak workload, marked as an estimate
-=================== ====================================== ====================
+=================== ====================================== =========================
 
 The Liberty and the SDC of ``func`` time the block's ports against the same
 budgets as the chip. Every IR figure counts SRAM current from a typical-only
