@@ -702,22 +702,22 @@ run from register to register inside the top with the whole 970 ps.
 
 The figures in the following table are estimates or limits, and the runs
 give the measured values. A figure that no run has produced yet stays "not
-yet measured". The figures measured so far come from Run bank_slice_place_01,
-the slice's first synthesis and placement, with ideal clocks.
+yet measured". The slice figures come from its first synthesis (Run
+bank_slice_place_01) and its first routed layout (Run bank_slice_route_01).
 
 =================================== ===================== ==========================
 Figure                              Estimate or limit     Measured
 =================================== ===================== ==========================
 Slice cells                         22,000 (estimate)     8,772 synthesized,
-                                                          10,149 placed
+                                                          13,638 routed
 Top cells                           19,000 (estimate)     not yet measured
 Slice area, cells and SRAMs         5,400 um2 (estimate)  4,664 um2 synthesized,
-                                                          4,831 um2 placed
+                                                          5,143 um2 routed
 Top area                            2,750 um2 (estimate)  not yet measured
 Outline                             52% at 2.5:1          439.8 x 173.6 um from the
                                                           slice synthesis, top not
                                                           yet measured
-Slice core utilization              none set              65% placed
+Slice core utilization              none set              69% routed
 SLVT share of cells                 at most 28%           slice 0%, top not yet
                                                           measured
 Longest scan chain, slice           none set              891 flops
@@ -737,7 +737,7 @@ Static IR drop, top, VDD_SW         at most 2.0%          not yet measured
 Static IR drop, slice, VDD_SW       at most 0.4%          not yet measured
 Top port buffer and wire            80 ps (estimate)      not yet measured
 Clamp and valid gate                30 ps (estimate)      not yet measured
-Clock insertion delay, slice        none set              not yet measured
+Clock insertion delay, slice        none set              275 ps slow, 150 ps fast
 Clock insertion delay, top          none set              not yet measured
 BIST cycles                         about 2,600           not yet measured
 =================================== ===================== ==========================
