@@ -234,8 +234,8 @@ write-buffer head gets the other half, 0.5 writes a cycle, which is 2.7 times
 what the target needs. The credit loop (section 4.2) allows WB_DEPTH / 6
 writes a cycle in each bank, at least 0.67 for any depth from 4 up, so at
 least 2.7 beats a cycle for a rotating burst, and the distributor's one beat
-a cycle is the binding limit. The loaded figure
-is measured by the testbench (section 11).
+a cycle is the binding limit. The testbench measures the loaded figure
+(section 11).
 
 4 Ordering, Fence and Credits
 =============================
@@ -397,11 +397,11 @@ If power-good is lost while the slices are up, isolation is applied at once,
 the sticky error LOSS is set and everything in flight is retired with errors.
 The landing queues, epoch counts and read state are then cleared, slice reset
 is asserted, the rail request is raised and OFF is entered once power-good is
-low. The slice outputs can be unknown for at most
-five cycles between the fall of ``pwr_sw_good`` and isolation. These are up to
-one cycle to the first sampling edge, two synchronizer stages, the sequencer
-state and the per-slice isolation register. The states, their codes and the behaviour at
-the ports in each are given in the Interface Reference, section 9.
+low. The slice outputs can be unknown for at most five cycles between the
+fall of ``pwr_sw_good`` and isolation. These are up to one cycle to the first
+sampling edge, two synchronizer stages, the sequencer state and the per-slice
+isolation register. The states, their codes and the behaviour at the ports in
+each are given in the Interface Reference, section 9.
 
 6.4 Power estimate
 ------------------
@@ -423,9 +423,9 @@ Total (estimate)                    156 to 196 mW       195 to 245 mW
 The slices hold about nine tenths of the planned cells (176,000 of 195,000),
 so VDD_SW carries 150 to 186 mW of the peak, about 95% of the total. Over the
 outline of section 9.1 (0.076 mm2) the density is 2.0 to 2.6 W/mm2, and over
-the slices (0.062 mm2) 2.4 to 3.0 W/mm2. The slice has synthesized to fewer
-than half its planned cells (section 11), so the logic share is an upper
-bound.
+the slices (0.062 mm2) 2.4 to 3.0 W/mm2. The routed slice has about 14,000
+cells against the 22,000 planned (section 11), so the logic estimate is likely
+high.
 
 6.5 IR-drop budget
 ------------------
