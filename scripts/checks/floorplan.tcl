@@ -14,7 +14,10 @@ set core [$block getCoreArea]
 # Targets
 # ---------------------------------------------------------------------
 
-set max_utilization    0.60
+# The slice is sized for 60% of its core at synthesis. Placement adds
+# taps and repair buffers, and 70% is the most that still routes clean
+# on M2 to M6; the outline's 52% is held at the top.
+set max_utilization    0.70
 set macro_master       fakeram_256x64
 set macro_count        4
 set reserve_layer      M6

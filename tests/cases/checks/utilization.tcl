@@ -1,11 +1,11 @@
 # =====================================================================
 # utilization.tcl
-# Six hundred large buffers added to the slice
+# Sixteen hundred large buffers added to the slice
 # =====================================================================
 
 set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set box [$block getCoreArea]
-for { set index 0 } { $index < 600 } { incr index } {
+for { set index 0 } { $index < 1600 } { incr index } {
   set inst [odb::dbInst_create $block $master "fault_buffer_$index"]
   $inst setLocation [$box xCenter] [$box yCenter]
   $inst setPlacementStatus PLACED
