@@ -241,7 +241,7 @@ bursts and RD_BURSTS read bursts can be in flight; ``s_axi_awready`` and
 
 Reads and writes each run at one beat per cycle at once, for bursts that
 rotate through the banks. A remote read's first R beat is valid at most 8
-cycles after the AR is accepted, without conflict (5 in the design). The
+cycles after the AR is accepted, without conflict (6 in the design). The
 latency is counted as follows: if a request is accepted at rising edge 0, a
 latency of L means the response is first seen high at edge L + 1.
 
@@ -428,22 +428,22 @@ most 8 ``apb_clk`` cycles.
 The following table lists the registers. RO is read-only, WO write-only (reads
 0), RW read-write, W1C write one to clear.
 
-====== ============= ====== ======= ==========================================
-Offset Name          Access Reset   Fields
-====== ============= ====== ======= ==========================================
+====== ============= ====== ========== =======================================
+Offset Name          Access Reset      Fields
+====== ============= ====== ========== =======================================
 0x000  ID            RO     0x47570100 design identifier and version
-0x004  PWR_CMD       WO     0       bit 0 DOWN, bit 1 UP; both or neither: PSLVERR
-0x008  PWR_STATUS    RO     -       [3:0] state code, bit 8 power-good
-                                    (synchronized), bit 9 isolated
-0x00C  PWR_ERR       W1C    0       bit 0 TIMEOUT, bit 1 LOSS
-0x010  PWR_TIMEOUT   RW     0xFFFF  [15:0] cycles of clk allowed for
-                                    power-good to change
-0x014  PWR_SETTLE    RW     0x40    [7:0] cycles of clk after power-good
-0x018  BIST_CMD      WO     0       bit 0 START
-0x01C  BIST_STATUS   RO     0       bit 0 BUSY, bit 1 DONE, bit 2 FAIL
-0x020  BIST_FAIL     RO     0       bit n: bank n failed (n = 8 bank + slice)
-0x024  AXI_ERR       W1C    0       bit 0 WLAST, bit 1 unsupported burst seen
-====== ============= ====== ======= ==========================================
+0x004  PWR_CMD       WO     0          bit 0 DOWN, bit 1 UP; both or neither: PSLVERR
+0x008  PWR_STATUS    RO     -          [3:0] state code, bit 8 power-good
+                                       (synchronized), bit 9 isolated
+0x00C  PWR_ERR       W1C    0          bit 0 TIMEOUT, bit 1 LOSS
+0x010  PWR_TIMEOUT   RW     0xFFFF     [15:0] cycles of clk allowed for
+                                       power-good to change
+0x014  PWR_SETTLE    RW     0x40       [7:0] cycles of clk after power-good
+0x018  BIST_CMD      WO     0          bit 0 START
+0x01C  BIST_STATUS   RO     0          bit 0 BUSY, bit 1 DONE, bit 2 FAIL
+0x020  BIST_FAIL     RO     0          bit n: bank n failed (n = 8 bank + slice)
+0x024  AXI_ERR       W1C    0          bit 0 WLAST, bit 1 unsupported burst seen
+====== ============= ====== ========== =======================================
 
 A power command that the state does not accept (DOWN outside ON, UP outside
 OFF) ends with PSLVERR and changes nothing. PWR_TIMEOUT and PWR_SETTLE may be
@@ -559,8 +559,9 @@ A read command carries no handshake either: the top holds RQ_DEPTH read
 credits for each slice. The slice allocates the queue entry in command order
 and fills it when the SRAM returns, so the queue returns in command order. The
 head is shown on ``gw_rq_valid`` and ``gw_rq_data``, and ``gw_rq_pop`` removes
-it; the next entry is shown from the following cycle. The top pops all slices
-together and returns one read credit per pop.
+it; the next entry is shown from the following cycle. Each lane of the top
+pops its own slice into a lane register, and the R beat forms once every lane
+holds its word. The top returns one read credit per slice for each pop.
 
 ``gw_epoch_seen`` follows ``gw_epoch`` one cycle later. A core write accepted
 while ``gw_epoch_seen`` is ``e`` counts in epoch ``e`` until it is written.
