@@ -9,13 +9,7 @@ source /opt/signoff/sdc.tcl
 # Drivers and loads
 # ---------------------------------------------------------------------
 
-# The timing views are written without a driver on the clock port,
-# because the view would count that cell into every arc.
-if {[info exists writing_timing_views] && $writing_timing_views} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 set clk_edge [at_mean_arrival clk]

@@ -88,9 +88,8 @@ characterized cells. The top has no SRAM of its own.
 
 Every input port is driven by ``BUFx2_ASAP7_75t_R`` and every output port
 drives 5 fF, at both levels. The slice's timing views are written with the
-Tcl variable ``writing_timing_views`` set to 1, which leaves the driver off
-the clock port, because a view would otherwise count that driver into every
-arc.
+drivers left out, because a view would count a port's driver into every arc
+and the top times its own drivers on top of it.
 
 4 Port Budgets of the Top
 =========================
