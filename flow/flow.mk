@@ -25,6 +25,22 @@ bank_slice_PLACE     = flow/bank_slice/pins.tcl \
                        flow/common/wire_rc.tcl
 bank_slice_CTS       = flow/common/cts_repair.tcl
 
+# The top reads the slice as a hardened block, from its abstract and
+# timing views.
+gateway_SOURCES      = rtl/common/gateway_pkg.sv rtl/top/gateway_top_pkg.sv \
+                       rtl/common/clock_gate.sv rtl/common/sync_bit.sv \
+                       $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv))
+gateway_SDC         ?= constraints/gateway_func.sdc
+gateway_BLOCKS       = $(addprefix $(FLOW_BUILD)/bank_slice/results/asap7/bank_slice/base/bank_slice, \
+                       .lef _slow.lib _typical.lib _fast.lib)
+gateway_FLOORPLAN    = flow/gateway/macros.tcl flow/gateway/pdn.tcl \
+                       flow/gateway/reserve_m6.tcl flow/gateway/scan_swap.tcl \
+                       flow/common/scan.tcl
+gateway_PLACE        = flow/gateway/regions.tcl flow/gateway/pins.tcl \
+                       flow/gateway/scan_stitch.tcl flow/common/scan.tcl \
+                       flow/common/wire_rc.tcl
+gateway_CTS          = flow/common/cts_repair.tcl
+
 # ---------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------
@@ -47,7 +63,7 @@ $(1)_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_REPORTS = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 $(1)_LOGS    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flow/$(1)/config.mk
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flow/$(1)/config.mk $$($(1)_BLOCKS)
 	mkdir -p $$($(1)_LOGS)
 	$$(call flow_make,$(1)) $$(SYNTH_TOOL_VARS) $$(SYNTH_TARGET) > $$($(1)_LOGS)/1_2_yosys.log 2>&1 \
 	  || { tail -n 30 $$($(1)_LOGS)/1_2_yosys.log; exit 1; }
@@ -57,7 +73,7 @@ $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flo
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v flow/$(1)/layout.sdc
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-1_synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.mk $$($(1)_FLOORPLAN)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.mk $$($(1)_FLOORPLAN) $$($(1)_BLOCKS)
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-floorplan
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE)
@@ -118,6 +134,13 @@ report-cts-$(1) report-grt-$(1) report-final-$(1):
 	  REPORT_STAGE=$$(report_stage_$$(word 2,$$(subst -, ,$$@))) \
 	  RUN_LOG_NAME_STEM=$$(report_stage_$$(word 2,$$(subst -, ,$$@)))_report run
 
+# Static drop of the grid from the bumps, on estimated currents, at the
+# floorplan or after placement (IR_STAGE).
+.PHONY: ir-$(1)
+ir-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/flow/$(1)/ir_grid.tcl \
+	  IR_STAGE=$$(or $$(IR_STAGE),2_floorplan) RUN_LOG_NAME_STEM=$$(or $$(IR_STAGE),2_floorplan)_ir run
+
 # A picture of the placed or the finished design.
 image-place-$(1): $$($(1)_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
@@ -132,3 +155,4 @@ image-final-$(1): $$($(1)_RESULTS)/6_final.def
 endef
 
 $(eval $(call flow_level,bank_slice))
+$(eval $(call flow_level,gateway))

@@ -141,13 +141,14 @@ proc scan_clock_port { iterm } {
 }
 
 # chains: pairs of clock port and chain count, such as {clk 7 apb_clk 1}.
-# Chains are numbered in that order onto scan_in[k] and scan_out[k].
+# Chains are numbered in that order onto scan_in[k] and scan_out[k],
+# from first_chain on.
 #
 # The flops of one clock are cut into as many columns as it has chains,
 # west to east. Each chain runs down the west half of its column and
 # back up the east half, so that both ends lie near the north edge,
 # where the scan ports are.
-proc stitch_scan_chains { chains { first_stage {*.stage_q\[0\]*} } } {
+proc stitch_scan_chains { chains { first_chain 0 } { first_stage {*.stage_q\[0\]*} } } {
   set block [ord::get_db_block]
 
   foreach { clock count } $chains {
@@ -168,7 +169,7 @@ proc stitch_scan_chains { chains { first_stage {*.stage_q\[0\]*} } } {
     lappend flops($clock) [list $inst $x $y]
   }
 
-  set chain 0
+  set chain $first_chain
   foreach { clock count } $chains {
     set members [lsort -integer -index 1 $flops($clock)]
     set total [llength $members]

@@ -24,7 +24,6 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # cells dropped for that reason.
 rename set_driving_cell set_driving_cell_in_layout
 proc set_driving_cell { args } {}
-set ::writing_timing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 rename set_driving_cell {}

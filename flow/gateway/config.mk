@@ -1,0 +1,110 @@
+# =====================================================================
+# config.mk
+# Flow settings of the gateway top
+# =====================================================================
+
+export DESIGN_NAME          = gateway
+export PLATFORM             = asap7
+export FLOW_COMMON          = $(abspath $(DESIGN_DIR)/../common)
+
+# ---------------------------------------------------------------------
+# Hardened slice
+# ---------------------------------------------------------------------
+
+# The slices come from the slice's own run. Its routed database gives
+# the abstract and the timing views (SLICE_STAGE 6_final); an earlier
+# stage may stand in while the slice is routed again.
+SLICE_RESULTS              ?= $(abspath $(DESIGN_DIR)/../../build/bank_slice/results/asap7/bank_slice/base)
+export SLICE_LEF            = $(SLICE_RESULTS)/bank_slice.lef
+export SLICE_GDS            = $(SLICE_RESULTS)/6_final.gds
+
+# ---------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------
+
+export ASAP7_USE_VT         = LVT RVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(SLICE_LEF)
+export ADDITIONAL_LIBS      = $(SLICE_RESULTS)/bank_slice_slow.lib
+export ADDITIONAL_GDS       = $(SLICE_GDS)
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(SLICE_RESULTS)/bank_slice_slow.lib
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(SLICE_RESULTS)/bank_slice_fast.lib
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(SLICE_RESULTS)/bank_slice_typical.lib
+
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/wire_rc.tcl
+export LAYOUT_SDC           = $(DESIGN_DIR)/layout.sdc
+
+# As in the slice: no scan twin for the Q-output and set/reset flops,
+# and no falling-edge register.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* \
+                                 DFFHQx4* DFFLQx4* DFFASRHQNx1*
+export SYNTH_DONT_USE_CELLS = SDFH*
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+# 459.324 x 183.87 um, 2.50:1. Eight routed slices of 5,143 um2 and the
+# top's estimated 2,750 um2 fill the core at 52%. The slices stand in
+# one row from 6.912 um, 5.508 um apart but for 10.692 um between slices
+# 4 and 5, so that seven of them lie under a column of the 50 um bump
+# grid and can take VDD_SW bumps (bumps.tcl); with even channels only
+# six can. Every x is a multiple of the site and M5 pitches (0.432 um).
+# The row's lower edge is at 8.64 um, a common multiple of the row and
+# M6 pitches, so that the slices' reserved M6 bands lie on the top's
+# tracks. The north strip is what remains above them, 21.63 um.
+export DIE_AREA             = 0 0 459.324 183.87
+export CORE_AREA            = 0.54 0.54 458.784 183.33
+export SLICE_ROW_Y          = 8.64
+export SLICE_X              = 6.912 62.640 118.368 174.096 229.824 290.736 346.464 402.192
+
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 0 0
+# No rows in the channels, which carry wires only.
+export MACRO_ROWS_HALO_X    = 4
+export MACRO_ROWS_HALO_Y    = 1
+
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(DESIGN_DIR)/reserve_m6.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/scan_swap.tcl
+
+# The slices keep the first 25 of every 75 M6 tracks free, from their
+# lower edge up, and the top keeps the same bands over the whole row.
+export M6_RESERVE           = 25 75
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5 M7
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+
+export LAYOUT_HOLD_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+export POST_CTS_TCL         = $(FLOW_COMMON)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ---------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------
+
+# The slice's SRAMs have no layout of their own.
+export GDS_ALLOW_EMPTY      = fakeram_256x64

@@ -1,0 +1,76 @@
+# =====================================================================
+# regions.tcl
+# Per-slice control registers beside each slice's clamps
+# =====================================================================
+
+# Each slice's isolation, reset and clock-enable registers, its reset
+# synchronizer and its clock gate stand in the north strip right above
+# the slice's clock pin, and the registers that clamp its core ports in
+# the south strip right below the slice's middle. A single set at the
+# west end could not reach slice 7's clamps within the core output
+# budget. Each group gets a small fence of its own, which this placer
+# keeps every other cell out of, so it spans only a few rows.
+
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_width [ord::microns_to_dbu 3.0]
+set rows 8
+
+# A fence named after its group, with the instances whose names match.
+proc fence_group { name box pattern } {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [string map { \\ {} } [$inst getName]]] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if { $members == 0 } {
+    error "no instance matches $pattern for $name"
+  }
+  puts [format "Fence %s: %d cells at x %.2f to %.2f, y %.2f to %.2f um." $name $members \
+    {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] \
+      { ord::dbu_to_microns $value }]]
+}
+
+# The lower edge of the first row above y, or the upper edge of the
+# last row below it, among the rows that the floorplan left.
+proc row_edge { y direction } {
+  set edge ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { $direction eq "above" && [$box yMin] >= $y && ($edge eq "" || [$box yMin] < $edge) } {
+      set edge [$box yMin]
+    }
+    if { $direction eq "below" && [$box yMax] <= $y && ($edge eq "" || [$box yMax] > $edge) } {
+      set edge [$box yMax]
+    }
+  }
+  return $edge
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "bank_slice" } {
+    continue
+  }
+  regexp {^u_slice_(\d+)$} [$inst getName] -> index
+  set slice [$inst getBBox]
+
+  lassign [[$inst findITerm clk] getAvgXY] found clock_x clock_y
+  set bottom [row_edge [$slice yMax] above]
+  fence_group slice_control_north_$index \
+    [list [expr { $clock_x - $half_width }] $bottom \
+          [expr { $clock_x + $half_width }] [expr { $bottom + $rows * $row_height }]] \
+    "^g_lane\\\[$index\\\]\\.u_control_north\\."
+
+  set middle [expr { ([$slice xMin] + [$slice xMax]) / 2 }]
+  set top [row_edge [$slice yMin] below]
+  fence_group slice_control_south_$index \
+    [list [expr { $middle - $half_width }] [expr { $top - $rows * $row_height }] \
+          [expr { $middle + $half_width }] $top] \
+    "^g_lane\\\[$index\\\]\\.u_control_south\\."
+}
