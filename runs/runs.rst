@@ -26,3 +26,13 @@ Before the clock tree is built, setup and hold are timed with ideal clocks,
 and the overflow is that of a trial global route of the placed design. A
 routed run is timed on its extraction, and its DRC count is the router's.
 A run that has not been routed has no DRC count.
+
+Runs of the supply grid alone are recorded apart, since they have no
+timing. The following table lists them, with the worst static drop of each
+rail at the estimated peak workload.
+
+========================== ========== ======== ======== ========
+Run                        Stage      VDD      VDD_SW   VSS
+========================== ========== ======== ======== ========
+gateway_ir_floorplan_01    floorplan  0.51%    1.96%    1.58%
+========================== ========== ======== ======== ========
