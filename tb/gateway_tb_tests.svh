@@ -500,6 +500,21 @@
   // Run: fence
   // ===================================================================
 
+  // Wait for fence_ack at a rising edge, with fence_req driven by the case
+  task automatic wait_fence_ack(int limit, string what);
+    int start;
+    start = cycle;
+    @(posedge clk);
+    while (fence_ack !== 1'b1) begin
+      if (cycle - start > limit) begin
+        model.fail($sformatf("%s: no fence_ack within %0d cycles", what, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+    fence_wait = cycle - start;
+  endtask
+
   task automatic test_fence();
     int accepted;
     $display("case fence/fence_w_before_aw");
@@ -548,7 +563,7 @@
       end
     end
     fence_req = 1'b1;
-    while (fence_ack !== 1'b1) @(posedge clk);
+    wait_fence_ack(300, "fence/fence_last_beat");
     @(negedge clk);
     fence_req = 1'b0;
     for (int p = 0; p < CORE_PORTS; p++) begin
@@ -587,7 +602,7 @@
     if (core_ready[0] === 1'b1 && model.core_reads_open(1) == 0) begin
       $display("note: fence/fence_core_skid raised with core port 0 ready");
     end
-    while (fence_ack !== 1'b1) @(posedge clk);
+    wait_fence_ack(300, "fence/fence_core_skid");
     @(negedge clk);
     fence_req = 1'b0;
     axi_read(CORE_BASE, 32);
@@ -597,11 +612,10 @@
     axi_write(AXI_BASE + 120, 8);
     @(negedge clk);
     fence_req = 1'b1;
-    while (fence_ack !== 1'b1) @(posedge clk);
+    wait_fence_ack(300, "fence/fence_back_to_back first");
     axi_write(AXI_BASE + 140, 8);
-    accepted = w_count;
     @(posedge clk);
-    while (fence_ack !== 1'b1) @(posedge clk);
+    wait_fence_ack(300, "fence/fence_back_to_back second, fence_req held high");
     @(negedge clk);
     fence_req = 1'b0;
     for (int p = 0; p < CORE_PORTS; p++) begin
@@ -986,7 +1000,7 @@
       begin
         @(negedge clk);
         fence_req = 1'b1;
-        while (fence_ack !== 1'b1) @(posedge clk);
+        wait_fence_ack(400, "power_loss/loss_mid_burst fence");
         @(negedge clk);
         fence_req = 1'b0;
       end
@@ -1531,6 +1545,195 @@
   endtask
 
   // ===================================================================
+  // Run: model_cases
+  // ===================================================================
+
+  // The cases that the ordering models produced, at the full design size
+
+  task automatic push_beat(bit last);
+    w_item_t beat_item;
+    beat_item.data   = random_line();
+    beat_item.strobe = '1;
+    beat_item.last   = last;
+    beat_item.gap    = 0;
+    w_queue.push_back(beat_item);
+  endtask
+
+  task automatic push_address(int line, int beats, int gap = 0);
+    address_item_t address_item;
+    address_item.id      = 6'($urandom());
+    address_item.address = line_address(line);
+    address_item.length  = 8'(beats - 1);
+    address_item.size    = 3'd6;
+    address_item.burst   = BURST_INCR;
+    address_item.gap     = gap;
+    aw_queue.push_back(address_item);
+  endtask
+
+  // Lowered in the cycle after the acknowledge
+  task automatic drop_fence();
+    @(negedge clk);
+    fence_req = 1'b0;
+  endtask
+
+  task automatic raise_fence();
+    @(negedge clk);
+    fence_req = 1'b1;
+  endtask
+
+  task automatic test_model_cases();
+    int accepted;
+    int start;
+    int tag;
+
+    $display("case model_cases/fence_beat_in_flight");
+    push_address(1, 2);
+    push_beat(1'b0);
+    accepted = w_count;
+    while (w_count == accepted) @(posedge clk);
+    raise_fence();
+    wait_fence_ack(300, "model_cases/fence_beat_in_flight");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      core_read(2 * slice + 1, 1);
+    end
+    drop_fence();
+    wait_cycles(8);
+    push_beat(1'b1);
+    wait_idle(300, "model_cases/fence_beat_in_flight");
+
+    $display("case model_cases/fence_core_lag");
+    core_write(2, 0, random_word());
+    accepted = core_port_accepts[2];
+    while (core_port_accepts[2] == accepted) @(posedge clk);
+    raise_fence();
+    wait_fence_ack(300, "model_cases/fence_core_lag");
+    core_read(3, 0);
+    drop_fence();
+    wait_idle(300, "model_cases/fence_core_lag");
+
+    $display("case model_cases/b_after_landing");
+    for (int t = 0; t < TAGS && tag_busy[0]; t++) begin
+      @(negedge clk);
+    end
+    tag_busy[0] = 1'b1;
+    push_beat(1'b1);
+    rsp_beat(4, 0, 1'b0);
+    push_address(1, 1, 2);
+    accepted = model.b_count;
+    while (model.b_count == accepted) @(posedge clk);
+    axi_read(1, 1);
+    rsp_beat(8, 0, 1'b1, '1, 4);
+    wait_idle(300, "model_cases/b_after_landing");
+
+    $display("case model_cases/fence_last_beat");
+    push_address(0, 2);
+    push_beat(1'b0);
+    push_beat(1'b1);
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (s_axi_wvalid && s_axi_wlast && s_axi_wready === 1'b1 && w_queue.size() == 0) begin
+        break;
+      end
+    end
+    fence_req = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      core_write(0, 4 * (k % 8 + 1), random_word());
+    end
+    wait_fence_ack(300, "model_cases/fence_last_beat");
+    for (int slice = 1; slice < SLICES; slice++) begin
+      core_read(2 * slice, 0);
+    end
+    drop_fence();
+    wait_idle(300, "model_cases/fence_last_beat");
+
+    $display("case model_cases/fence_under_traffic");
+    for (int i = 0; i < 12; i++) begin
+      push_address(i % 2, 2);
+      push_beat(1'b0);
+      push_beat(1'b1);
+    end
+    for (int k = 0; k < 120; k++) begin
+      core_write(0, 4 * (k % 16 + 2), random_word(), 8'h3C);
+    end
+    for (int k = 0; k < 16; k++) begin
+      core_read(0, 4 * (k + 2));
+    end
+    for (int i = 0; i < 6; i++) begin
+      raise_fence();
+      start = cycle;
+      wait_fence_ack(300, "model_cases/fence_under_traffic");
+      $display("fence %0d under traffic: fence_ack %0d cycles after fence_req", i, cycle - start);
+      drop_fence();
+    end
+    wait_idle(800, "model_cases/fence_under_traffic");
+
+    $display("case model_cases/b_with_rmw_stream");
+    for (int k = 0; k < 60; k++) begin
+      core_write(0, 4 * (k % 16 + 2), random_word(), 8'h0F);
+    end
+    for (int k = 0; k < 16; k++) begin
+      core_read(0, 4 * (k + 2));
+    end
+    wait_cycles(6);
+    model.clear_statistics();
+    axi_write(0, 1);
+    wait_idle(600, "model_cases/b_with_rmw_stream");
+    $display("B under the read-modify-write stream: %0d cycles after the W beat", model.b_wait_max);
+
+    $display("case model_cases/landing_queue_full");
+    for (int k = 0; k < 40; k++) begin
+      core_write(2, 4 * (k % 10) + 1 + 40, random_word());
+    end
+    for (int k = 0; k < 10; k++) begin
+      core_read(2, 4 * k + 1 + 40);
+    end
+    wait_cycles(4);
+    for (int beat = 0; beat <= WB_DEPTH; beat++) begin
+      int beat_tag;
+      take_tag(beat_tag);
+      rsp_beat(4 * beat + 1, beat_tag, 1'b1, '1, beat == WB_DEPTH ? 6 : 0);
+    end
+    wait_idle(600, "model_cases/landing_queue_full");
+    axi_read(1, 4 * WB_DEPTH + 1);
+    wait_idle(300, "model_cases/landing_queue_full read");
+
+    $display("case model_cases/read_vs_core_reads");
+    model.clear_statistics();
+    for (int k = 0; k < 80; k++) begin
+      core_read(1, 4 * (k % 32));
+    end
+    for (int i = 0; i < 40; i++) begin
+      axi_read(0, 1);
+    end
+    wait_idle(800, "model_cases/read_vs_core_reads");
+    $display("longest remote read wait beside the core read stream: %0d cycles", model.remote_latency_max);
+
+    $display("case model_cases/read_stream_with_fence");
+    model.clear_statistics();
+    for (int i = 0; i < 60; i++) begin
+      axi_read(0, 1);
+    end
+    for (int i = 0; i < 6; i++) begin
+      axi_write(0, 1, BURST_INCR, 100, 4);
+    end
+    for (int k = 0; k < 60; k++) begin
+      core_write(0, 4 * (k % 16 + 2), random_word(), 8'hF0);
+      core_read(1, 4 * (k % 16 + 2));
+    end
+    wait_cycles(20);
+    fence(300, "model_cases/read_stream_with_fence");
+    $display("fence under the read stream: %0d cycles", fence_wait);
+    wait_idle(1000, "model_cases/read_stream_with_fence");
+    $display("longest B wait %0d cycles beside the read stream", model.b_wait_max);
+    if (model.b_wait_max > 300) begin
+      model.fail($sformatf("model_cases/read_stream_with_fence: B %0d cycles after its beat", model.b_wait_max));
+    end
+    axi_read(0, 1);
+    wait_idle(200, "model_cases/read_stream_with_fence read");
+  endtask
+
+  // ===================================================================
   // Main sequence
   // ===================================================================
 
@@ -1542,7 +1745,7 @@
     wait (run_started);
     case (test_name)
       "ports", "registers", "fence", "stalls", "power_cycle", "power_loss", "resets", "bist", "latency",
-      "throughput", "workload": ;
+      "throughput", "workload", "model_cases": ;
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         run_done = 1'b1;
@@ -1561,6 +1764,7 @@
   initial begin wait (run_started); if (test_name == "latency")     begin test_latency();     run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "throughput")  begin test_throughput();  run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "workload")    begin test_workload();    run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "model_cases") begin test_model_cases(); run_done = 1'b1; end end
 
   initial begin : main
     rst_n       = 1'b0;
