@@ -14,23 +14,22 @@
 --   2 response stream, core writes and fences
 --   3 AXI reads, which share no state with writes at this level
 const
-  VARIANT  : 0;
-  SIDE     : 0;
+  VARIANT     : 0;
+  SIDE        : 0;
 
-  SLICES   : 2;
-  BANKS    : 2;
-  WB_DEPTH : 2;
-  WBURSTS  : 2;
-  RBURSTS  : 2;
-  TAGS     : 1;
-  CORE_SLICES : 2;
+  SLICES      : 2;
+  BANKS       : 2;
+  WB_DEPTH    : 2;
+  WBURSTS     : 2;
+  RBURSTS     : 2;
+  TAGS        : 1;
+  MAXLEN      : 2;
+  RQ_DEPTH    : 2;
 
-  AXI_WRITES : SIDE = 0 | SIDE = 1;
-  RESPONSES  : SIDE = 1 | SIDE = 2;
-  FENCES     : SIDE = 0 | SIDE = 2;
-  AXI_READS  : SIDE = 3;
-  MAXLEN   : 2;
-  RQ_DEPTH : 2;
+  AXI_WRITES  : SIDE = 0 | SIDE = 1;
+  RESPONSES   : SIDE = 1 | SIDE = 2;
+  FENCES      : SIDE = 0 | SIDE = 2;
+  AXI_READS   : SIDE = 3;
 
 type
   slice_t  : 0..SLICES-1;
@@ -740,7 +739,7 @@ end;
 
 ruleset s : slice_t do
   rule "core write accepted"
-    FENCES & s < CORE_SLICES & !core_skid[s].valid
+    FENCES & !core_skid[s].valid
   ==>
   begin
     core_skid[s].valid := true;
