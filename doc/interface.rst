@@ -253,7 +253,8 @@ with all strobes low writes nothing but is otherwise handled as any other. A
 tag is open from its first accepted beat until its completion is accepted on
 ``rsp_done_*``. The completion is offered once the beat with ``rsp_last`` has
 been accepted and every beat of the tag has landed. Completions of different
-tags come in the order in which they become ready. The requester must not
+tags come in the order of their last beats. Up to 64 completions are held, so
+the stream never waits for ``rsp_done_ready``. The requester must not
 reuse a tag until its completion has been accepted. ``rsp_done_err`` is set if
 any beat of the tag was dropped (section 9).
 
@@ -415,12 +416,14 @@ outside ON, DRAIN and UP_RELEASE.
 
 Registers are 32 bits wide at word addresses. A read or write of an address
 not in the table ends with PSLVERR and has no effect. Writes honour
-``apb_pstrb``. A write to a command register (PWR_CMD, BIST_CMD) is held with
+``apb_pstrb``, and a write to a read-only register ends with OKAY and has no
+effect. A write to a command register (PWR_CMD, BIST_CMD) is held with
 ``apb_pready`` low until the ``clk`` domain has taken the command, so a command
 is never lost or repeated; it ends with PSLVERR if the ``clk`` domain is in
 reset or refuses the command. A read of a register that lives in the ``clk``
-domain is also held until a snapshot of it has crossed. Each transfer takes at
-most 8 ``apb_clk`` cycles.
+domain is also held until a snapshot of it has crossed, and ends with PSLVERR
+while the ``clk`` domain is in reset. Each transfer takes at most 8
+``apb_clk`` cycles.
 
 11.2 Register map
 -----------------
@@ -465,8 +468,9 @@ is set from the command until the results are in; DONE and FAIL then hold
 until the next START. Each failing bank sets its bit in BIST_FAIL. BIST leaves
 the banks holding zeros. Start BIST with the response stream idle, because a
 beat of a new tag at the head of the stream waits behind the BIST and can hold
-back an open tag behind it. A power-down command while BIST is busy ends with
-PSLVERR.
+back an open tag behind it. A power-down command or a second START while BIST
+is busy ends with PSLVERR. If power-good is lost during BIST, the run ends
+with DONE and FAIL set and every bit of BIST_FAIL set.
 
 13 Conflicts on One Address or Resource
 =======================================
