@@ -26,8 +26,8 @@ Parameter              Value  Meaning
 ``TAGS``               1      response tags in flight (message model)
 =====================  =====  ===========================================
 
-The models follow the ordering, fence and flow-control rules of the plan
-as they stand. W beats are taken only for a held AW. Every write is marked
+The models follow the ordering, fence and flow-control rules of the
+specification. W beats are taken only for a held AW. Every write is marked
 with the fence epoch at acceptance. The top counts unlanded gateway beats
 for each epoch, and each slice counts its own unwritten core writes for each
 epoch and reports the count for the epoch that the top names, together with
@@ -211,11 +211,11 @@ One epoch bit
   models check that an epoch is reused only with zero counts.
 
 Spacing of fences
-  ``fence_ack`` is a one-cycle pulse, and the requester lowers ``fence_req``
-  in the cycle after it. The top ignores ``fence_req`` from the pulse until
-  it has seen it low, so a request that is still high in the cycle after the
-  pulse does not open a second fence. A new fence therefore needs
-  ``fence_req`` low for at least one cycle.
+  ``fence_ack`` is a one-cycle pulse. The models open a new fence only after
+  ``fence_req`` has been low for a cycle. The design also takes a request
+  that stays high in the cycle after the pulse as the next fence, counted
+  from that cycle (Interface Reference, section 8). That sequence is left
+  to the testbench (case ``fence/fence_back_to_back``).
 
 Core reads and epochs
   Only core writes are counted in an epoch. Core reads wait in the same skid
