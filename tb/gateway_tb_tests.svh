@@ -649,50 +649,50 @@
   // Run: stalls
   // ===================================================================
 
+  // Both core ports of every slice and a gateway read stream keep bank 0
+  // busy, so its write buffers drain slower than a beat stream fills them
+  task automatic bank_zero_load(logic [7:0] enables);
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      for (int k = 0; k < 120; k++) begin
+        core_write(p, CORE_BASE + (p % 2) * (REGION / 2) + 4 * (k % 32), random_word(), enables);
+      end
+      for (int k = 0; k < 32; k++) begin
+        core_read(p, CORE_BASE + (p % 2) * (REGION / 2) + 4 * k);
+      end
+    end
+    for (int i = 0; i < 60; i++) begin
+      axi_read(SHARED_BASE + 4 * (i % 64), 1);
+    end
+  endtask
+
   task automatic test_stalls();
     int  stalls;
     int  last_beat_edge;
     $display("case stalls/w_stall");
-    for (int p = 0; p < CORE_PORTS; p++) begin
-      for (int k = 0; k < 90; k++) begin
-        core_write(p, CORE_BASE + (p % 2) * (REGION / 2) + (k % 64), random_word(), 8'h0F);
-      end
-      for (int k = 0; k < 64; k++) begin
-        core_read(p, CORE_BASE + (p % 2) * (REGION / 2) + k);
-      end
-    end
-    axi_random_reads(12, STREAM_BASE);
+    bank_zero_load(8'h0F);
     stalls = w_stall_cycles;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 12; i++) begin
       axi_write(AXI_BASE + 16 * i, 16);
     end
-    wait_idle(3000, "stalls/w_stall");
+    wait_idle(4000, "stalls/w_stall");
     $display("W stall cycles in mid-burst: %0d", w_stall_cycles - stalls);
     if (w_stall_cycles == stalls) begin
       model.fail("stalls/w_stall: W never stalled in mid-burst, the case did not run");
     end
-    axi_sweep(AXI_BASE, 64, "stalls/w_stall read");
+    axi_sweep(AXI_BASE, 192, "stalls/w_stall read");
 
     $display("case stalls/rsp_stall");
-    for (int p = 0; p < CORE_PORTS; p++) begin
-      for (int k = 0; k < 90; k++) begin
-        core_write(p, CORE_BASE + (p % 2) * (REGION / 2) + (k % 64), random_word(), 8'hF0);
-      end
-      for (int k = 0; k < 64; k++) begin
-        core_read(p, CORE_BASE + (p % 2) * (REGION / 2) + k);
-      end
-    end
-    axi_random_reads(12, AXI_BASE);
+    bank_zero_load(8'hF0);
     stalls = rsp_stall_cycles;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 12; i++) begin
       rsp_fetch(STREAM_BASE + 16 * i, 16);
     end
-    wait_idle(3000, "stalls/rsp_stall");
+    wait_idle(4000, "stalls/rsp_stall");
     $display("response stalls in mid-tag: %0d", rsp_stall_cycles - stalls);
     if (rsp_stall_cycles == stalls) begin
       model.fail("stalls/rsp_stall: the stream never stalled in mid-tag, the case did not run");
     end
-    axi_sweep(STREAM_BASE, 64, "stalls/rsp_stall read");
+    axi_sweep(STREAM_BASE, 192, "stalls/rsp_stall read");
 
     $display("case stalls/single_bank_reads");
     model.clear_statistics();
