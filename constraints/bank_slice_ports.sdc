@@ -59,3 +59,12 @@ set_input_delay  {*}$clk_edge -max 4400 [get_ports scan_in*]
 set_input_delay  {*}$clk_edge -min 0    [get_ports scan_in*]
 set_output_delay {*}$clk_edge -max 4430 [get_ports scan_out*]
 set_output_delay {*}$clk_edge -min 0    [get_ports scan_out*]
+
+if {!$scan_shift} {
+  # Outside shift, scan_in reaches only the scan inputs of the chains,
+  # which scan_en = 0 deselects.
+  set_false_path -from [get_ports scan_in*]
+  # Outside shift, scan_out shows the last flop of each chain, which
+  # nothing reads.
+  set_false_path -to [get_ports scan_out*]
+}

@@ -17,4 +17,5 @@ source [file join $here bank_slice_clocks.sdc]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+set scan_shift 1
 source [file join $here bank_slice_ports.sdc]

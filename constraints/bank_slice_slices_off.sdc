@@ -20,15 +20,5 @@ set_case_analysis 0 [get_ports test_mode]
 # the reset is released, and this mode times that window.
 set_case_analysis 0 [get_ports rst_n]
 
+set scan_shift 0
 source [file join $here bank_slice_ports.sdc]
-
-# ---------------------------------------------------------------------
-# Scan ports
-# ---------------------------------------------------------------------
-
-# scan_in reaches only the scan inputs of the chains, which scan_en = 0
-# deselects.
-set_false_path -from [get_ports scan_in*]
-# scan_out shows the last flop of each chain, which nothing reads
-# outside scan shift.
-set_false_path -to [get_ports scan_out*]

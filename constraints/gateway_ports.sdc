@@ -107,7 +107,8 @@ if {$scan_shift} {
 
 # Chains 0 to 38 shift on clk and chain 39 on apb_clk. The chip's scan
 # routing and the tester take 4 ns of the 10 ns shift period on each
-# side, which leaves the gateway about 2 ns to cross its row.
+# side of a chain. The delays stand in every mode, and outside shift the
+# scan ports are cut below.
 set clk_chain_inputs  {}
 set clk_chain_outputs {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -123,3 +124,12 @@ set_input_delay  {*}$apb_clk_edge -max 4000 [get_ports {scan_in[39]}]
 set_input_delay  {*}$apb_clk_edge -min 0    [get_ports {scan_in[39]}]
 set_output_delay {*}$apb_clk_edge -max 4000 [get_ports {scan_out[39]}]
 set_output_delay {*}$apb_clk_edge -min 0    [get_ports {scan_out[39]}]
+
+if {!$scan_shift} {
+  # Outside shift, scan_in reaches only the scan inputs of the chains,
+  # which scan_en = 0 deselects.
+  set_false_path -from [get_ports scan_in*]
+  # Outside shift, scan_out shows the last flop of each chain, which
+  # nothing reads.
+  set_false_path -to [get_ports scan_out*]
+}

@@ -31,14 +31,3 @@ set_case_analysis 1 [get_pins {g_lane*.u_control_north.clock_enable_q*/QN}]
 
 set scan_shift 0
 source [file join $here gateway_ports.sdc]
-
-# ---------------------------------------------------------------------
-# Scan ports
-# ---------------------------------------------------------------------
-
-# scan_in reaches only the scan inputs of the chains, which scan_en = 0
-# deselects.
-set_false_path -from [get_ports scan_in*]
-# scan_out shows the last flop of each chain, which nothing reads
-# outside scan shift.
-set_false_path -to [get_ports scan_out*]

@@ -73,18 +73,17 @@ input_ns = [0.0, 0.17]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5.0
 
-# Scan shift: the gateway's 4 ns, its scan wire and the clamp
+# Scan: the gateway's 4 ns, its scan wire and the clamp, cut outside shift
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
-modes     = ["shift"]
 input_ns  = [0.0, 4.4]
 output_ns = [0.0, 4.43]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
-# Clock and test ports, and the scan ports outside shift
+# Clock and test controls
 [[timing.port]]
-name    = ["clk", "scan_en", "test_mode", "scan_in", "scan_out"]
+name    = ["clk", "scan_en", "test_mode"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

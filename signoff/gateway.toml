@@ -56,19 +56,25 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
-# The tester's share of the 10 ns shift period, and the resets that it
-# drives in test mode
+# The tester's share of the 10 ns shift period, on the scan ports in
+# every mode and on the resets that it drives in test mode
 [[timing.port]]
-name      = ["scan_in", "scan_out", "rst_n", "apb_rst_n"]
-modes     = ["shift"]
+name      = ["scan_in", "scan_out"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5.0
 
-# Clocks, asynchronous inputs, the rail request and the test ports
 [[timing.port]]
-name    = ["clk", "apb_clk", "rst_n", "apb_rst_n", "pwr_sw_good", "pwr_sw_off_req", "scan_en", "test_mode", "scan_in", "scan_out"]
+name     = ["rst_n", "apb_rst_n"]
+modes    = ["shift"]
+input_ns = [0.0, 4.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5.0
+
+# Clocks, asynchronous inputs, the rail request and the test controls
+[[timing.port]]
+name    = ["clk", "apb_clk", "rst_n", "apb_rst_n", "pwr_sw_good", "pwr_sw_off_req", "scan_en", "test_mode"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
