@@ -41,6 +41,10 @@ gateway_PLACE        = flow/gateway/regions.tcl flow/gateway/pins.tcl \
                        flow/common/wire_rc.tcl
 gateway_CTS          = flow/common/cts_repair.tcl
 
+# Picture widths in pixels: the top's cells show only from about 2,400.
+bank_slice_IMAGE_WIDTH = 400
+gateway_IMAGE_WIDTH    = 2400
+
 # ---------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------
@@ -144,13 +148,13 @@ ir-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 # A picture of the placed or the finished design.
 image-place-$(1): $$($(1)_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< LAYOUT_IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) \
 	  LAYOUT_IMAGE=$$($(1)_REPORTS)/3_place.png RUN_LOG_NAME_STEM=3_image run
 
 .PHONY: image-final-$(1)
 image-final-$(1): $$($(1)_RESULTS)/6_final.def
 	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
-	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/layout_image.tcl LAYOUT_DEF=$$< LAYOUT_IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) \
 	  LAYOUT_IMAGE=$$($(1)_REPORTS)/6_final.png RUN_LOG_NAME_STEM=6_image run
 endef
 

@@ -45,24 +45,27 @@ export SYNTH_DONT_USE_CELLS = SDFH*
 # Floorplan
 # ---------------------------------------------------------------------
 
-# 459.324 x 183.87 um, 2.50:1. Eight routed slices of 5,143 um2 and the
-# top's estimated 2,750 um2 fill the core at 52%. The slices stand in
-# one row from 6.912 um, 5.508 um apart but for 10.692 um between slices
-# 4 and 5, so that seven of them lie under a column of the 50 um bump
-# grid and can take VDD_SW bumps (bumps.tcl); with even channels only
-# six can. Every x is a multiple of the site and M5 pitches (0.432 um).
-# The row's lower edge is at 8.64 um, a common multiple of the row and
-# M6 pitches, so that the slices' reserved M6 bands lie on the top's
-# tracks. The north strip is what remains above them, 21.63 um.
-export DIE_AREA             = 0 0 459.324 183.87
-export CORE_AREA            = 0.54 0.54 458.784 183.33
+# 472.284 x 189.0 um, 2.50:1. Eight routed slices of 5,143 um2 and the
+# top's 5,308 um2 from its first synthesis (its flip-flops counted as
+# scan flops) fill the core at 52.5%. The slices stand in one row from
+# 13.392 um, 5.508 um apart but for 10.692 um between slices 4 and 5,
+# so that seven of them lie under a column of the 50 um bump grid and
+# can take VDD_SW bumps (bumps.tcl); with even channels only six can.
+# Every x is a multiple of the site and M5 pitches (0.432 um). The row's
+# lower edge is at 8.64 um, a common multiple of the row and M6 pitches,
+# so that the slices' reserved M6 bands lie on the top's tracks. The
+# north strip is what remains above them, 26.76 um.
+export DIE_AREA             = 0 0 472.284 189.0
+export CORE_AREA            = 0.54 0.54 471.744 188.46
 export SLICE_ROW_Y          = 8.64
-export SLICE_X              = 6.912 62.640 118.368 174.096 229.824 290.736 346.464 402.192
+export SLICE_X              = 13.392 69.120 124.848 180.576 236.304 297.216 352.944 408.672
 
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 0 0
-# No rows in the channels, which carry wires only.
-export MACRO_ROWS_HALO_X    = 4
+# No rows beside the slices: the channels carry wires only, and cells in
+# the 10.7 um channel or the edge margins would hang on thin VDD rails
+# far from any VDD strap on M8, which the slice row gives to VDD_SW.
+export MACRO_ROWS_HALO_X    = 13
 export MACRO_ROWS_HALO_Y    = 1
 
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl

@@ -11,11 +11,20 @@ source [file join [file dirname [info script]] ../../constraints/gateway_func.sd
 # paths from the clk domain into the APB outputs that no mode has.
 unset_case_analysis [get_ports scan_en]
 
-# Free, scan enable needs a delay of its own at the functional clock.
-# It enters at the east edge and reaches the flops of both strips and
-# every slice, so 300 ps leaves it most of the period for its tree.
-set_input_delay {*}$clk_edge -max 300 [get_ports scan_en]
-set_input_delay {*}$clk_edge -min 0   [get_ports scan_en]
+# Free, scan enable needs a delay of its own. It changes only between
+# shift and capture at the 10 ns shift period, and reaches the flops of
+# both strips and the deep scan-enable trees of all eight slices from
+# the east edge, so its setup is checked against that period, with the
+# tester's 4 ns outside, like the scan ports below.
+set_input_delay {*}$clk_edge -max 4000 [get_ports scan_en]
+set_input_delay {*}$clk_edge -min 0    [get_ports scan_en]
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9  -hold  -from [get_ports scan_en]
+# Its delay counts from clk, so its setup into the apb_clk chain would
+# fall under the 1 ns bound between the two clocks. That chain shifts
+# only in shift mode, which sign-off times on its own clock, so only
+# its hold is kept here.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 
 # The functional constraints take the scan ports out of timing. The
 # layout times them too, so that the first and last flop of each chain

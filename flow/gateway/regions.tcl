@@ -38,11 +38,14 @@ proc fence_group { name box pattern } {
 }
 
 # The lower edge of the first row above y, or the upper edge of the
-# last row below it, among the rows that the floorplan left.
-proc row_edge { y direction } {
+# last row below it, among the rows that the floorplan left at x.
+proc row_edge { y direction x } {
   set edge ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
+    if { [$box xMin] > $x || [$box xMax] < $x } {
+      continue
+    }
     if { $direction eq "above" && [$box yMin] >= $y && ($edge eq "" || [$box yMin] < $edge) } {
       set edge [$box yMin]
     }
@@ -61,14 +64,14 @@ foreach inst [$block getInsts] {
   set slice [$inst getBBox]
 
   lassign [[$inst findITerm clk] getAvgXY] found clock_x clock_y
-  set bottom [row_edge [$slice yMax] above]
+  set bottom [row_edge [$slice yMax] above $clock_x]
   fence_group slice_control_north_$index \
     [list [expr { $clock_x - $half_width }] $bottom \
           [expr { $clock_x + $half_width }] [expr { $bottom + $rows * $row_height }]] \
     "^g_lane\\\[$index\\\]\\.u_control_north\\."
 
   set middle [expr { ([$slice xMin] + [$slice xMax]) / 2 }]
-  set top [row_edge [$slice yMin] below]
+  set top [row_edge [$slice yMin] below $middle]
   fence_group slice_control_south_$index \
     [list [expr { $middle - $half_width }] [expr { $top - $rows * $row_height }] \
           [expr { $middle + $half_width }] $top] \

@@ -11,8 +11,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(LAYOUT_DEF)
 
 # Cells and macros only: the supply grid and the M6 blockages would
-# cover them.
-save_image -width 400 \
+# cover them. Cells too small for a pixel are not drawn at all.
+save_image -width [expr { [info exists ::env(LAYOUT_IMAGE_WIDTH)] ? $::env(LAYOUT_IMAGE_WIDTH) : 400 }] \
   -display_option { Nets/Power false } \
   -display_option { Nets/Ground false } \
   -display_option { Misc/Instances/Blockages false } \
