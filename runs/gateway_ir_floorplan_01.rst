@@ -14,10 +14,12 @@ The top's supply grid was built on its floorplan and its static drop solved
 from the bumps by ``make ir-gateway``, which runs the script
 ``flow/gateway/ir_grid.tcl`` on the floorplan database. The run sees the
 eight placed slices and the grid. The top's own cells are not placed at the
-floorplan, so VDD was solved only once they were, after a trial placement.
-The floorplan came from a trial synthesis of the top without its ordering
-table, whose RTL was not yet written. The slices and the grid, which alone
-decide VDD_SW and VSS here, do not depend on it.
+floorplan, so VDD was solved only once they were, in run gateway_place_01.
+The steps of section 2 ran on a first outline of 459.3 x 183.9 um, built from
+a trial synthesis of the top without its ordering table, whose RTL was not
+yet written. The slices and the grid, which alone decide VDD_SW and VSS
+here, do not depend on it. Section 3 gives the run on the final outline of
+472.3 x 189.0 um, built from the complete top.
 
 Currents are those of the peak workload at the upper end of the
 specification's estimate (section 6.4), shared by cell count. Every figure
@@ -72,24 +74,25 @@ The final map, by row (y) and column (x) in um, is given in the following
 table. It has 14 VDD_SW, 14 VSS and 8 VDD bumps.
 
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
-y        32.25   82.25   132.25  182.25  232.25  282.25  332.25  382.25  432.25
+y        38.75   88.75   138.75  188.75  238.75  288.75  338.75  388.75  438.75
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
-173.06   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
-123.06   VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
-73.06    VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VDD_SW  VDD_SW  VSS
-23.06    VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
+175.62   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+125.62   VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
+75.62    VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VDD_SW  VDD_SW  VSS
+25.62    VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-The following table gives the drop at each slice's pins on VDD_SW.
+On the final outline VDD_SW dropped 1.92% and VSS 1.62%. The following
+table gives the drop at each slice's pins on VDD_SW.
 
 ======= ====== ====== ====== ====== ====== ====== ====== ======
 Slice   0      1      2      3      4      5      6      7
 ======= ====== ====== ====== ====== ====== ====== ====== ======
-Drop    1.03%  1.20%  0.99%  1.56%  1.96%  1.71%  1.25%  1.12%
+Drop    0.98%  1.16%  0.94%  1.51%  1.92%  1.66%  1.19%  1.05%
 ======= ====== ====== ====== ====== ====== ====== ====== ======
 
-After the trial placement VDD dropped 0.51%, VDD_SW 1.96% and VSS 1.62%.
-The straps that these figures fix are listed in the following table.
+After the placement of run gateway_place_01, VDD dropped 0.45%, VDD_SW
+1.92% and VSS 1.64%. The straps that these figures fix are listed in the following table.
 
 ====== ===================================== ==================================
 Layer  Straps                                Nets
@@ -104,7 +107,7 @@ M9     1.6 um, 5 um apart, 25 um period      VDD, VDD_SW, VSS, VDD_SW, VSS
 4 Not Run
 =========
 
-VDD_SW meets the top's 2.0% with 0.04% to spare, at the upper estimate of
+VDD_SW meets the top's 2.0% with 0.08% to spare, at the upper estimate of
 logic power, so the margin rests on that estimate. The drop inside the
 slices (their own 0.4%) was not solved here, and the sign-off IR check,
 which takes the workload's real power and sources of its own configuration,

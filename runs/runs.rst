@@ -13,13 +13,15 @@ Scratchpad Gateway: Runs
 Each run that decided something has a record of its own in this folder,
 named as in the first column. The following table gives the stage that each
 run reached and its figures. Setup is timed at the slow corner and hold at
-the fast corner, both in ps; the area counts cells, taps and macros in um2.
+the fast corner, in ps (TNS in ns); the area counts cells, taps and SRAMs
+in um2, but for the top its own cells and taps alone.
 
 ====================== ========= ======= ===== ====== ========= ===== ======
 Run                    Stage     WNS     TNS   Hold   Overflow  DRC   Area
 ====================== ========= ======= ===== ====== ========= ===== ======
 bank_slice_place_01    placed    +36.1   0     +7.6   0         -     4,831
 bank_slice_route_01    routed    +6.3    0     +10.3  0         0     5,143
+gateway_place_01       placed    -169.7  -15.4 +3.0   0         -     5,975
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -29,10 +31,11 @@ A run that has not been routed has no DRC count.
 
 Runs of the supply grid alone are recorded apart, since they have no
 timing. The following table lists them, with the worst static drop of each
-rail at the estimated peak workload.
+rail at the estimated peak workload, solved on the last stage that each
+run reached.
 
 ========================== ========== ======== ======== ========
 Run                        Stage      VDD      VDD_SW   VSS
 ========================== ========== ======== ======== ========
-gateway_ir_floorplan_01    floorplan  0.51%    1.96%    1.58%
+gateway_ir_floorplan_01    placed     0.45%    1.92%    1.64%
 ========================== ========== ======== ======== ========
