@@ -291,6 +291,11 @@
                            rsp_done_valid, fence_ack, pwr_sw_off_req, core_ready, core_rsp_valid));
     end
 
+    // The rail is requested off only with the slices isolated
+    if (!unknown_window && pwr_sw_off_req === 1'b1 && core_ready !== '0) begin
+      model.fail($sformatf("pwr_sw_off_req high while core_ready is %h", core_ready));
+    end
+
     // Four-phase rail handshake
     if (pwr_sw_off_req === 1'b1 && off_req_prev !== 1'b1) begin
       good_fell_since_request = 1'b0;

@@ -1316,6 +1316,12 @@
     model.memory.all_zero();
     axi_sweep(AXI_BASE, 16, "bist/bist_fault zeros");
 
+    $display("case bist/bist_results_kept");
+    check_register(REG_BIST_STATUS, BIST_DONE | BIST_FAILED, "bist/bist_results_kept after traffic");
+    apb_reset(3);
+    check_register(REG_BIST_STATUS, BIST_DONE | BIST_FAILED, "bist/bist_results_kept after the APB reset");
+    check_register(REG_BIST_FAIL, 32'h1 << (8 * 2 + 5), "bist/bist_results_kept after the APB reset");
+
     $display("case bist/test_mode_rail");
     power_down("bist/test_mode_rail");
     if (pwr_sw_off_req !== 1'b1) begin
