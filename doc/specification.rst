@@ -34,8 +34,8 @@ table, the power sequencer, the APB registers and the BIST control. The slices
 sit on the switched supply VDD_SW, which the board regulator removes while the
 cluster idles, and the top stays on VDD.
 
-The main figures of the block are listed in the following table. Figures
-marked as estimates are replaced from the runs (section 11).
+The main figures of the block are listed in the following table. The
+measured figures and the runs that gave them are collected in section 11.
 
 =============================== ===========================================
 Item                            Value
@@ -45,9 +45,9 @@ Core clock                      1.0 GHz
 APB clock                       100 MHz, asynchronous to the core clock
 Banks                           32 x ``fakeram_256x64`` (16.72 x 42.0 um)
 Partitions                      8 bank slices and the top
-Cells (planned)                 22,000 a slice, 19,000 in the top
 Throughput                      one 512-bit beat a cycle in each direction
-Outline                         439.8 x 173.6 um, section 9.1
+Size                            about 116,900 placed cells, section 9.1
+Outline                         472.284 x 189.0 um, section 9.1
 =============================== ===========================================
 
 The parameters that set queue and table depths are listed in the Interface
@@ -64,27 +64,36 @@ The top contains the following units, each in its own module.
 ======================= ===================================================
 Unit                    Function
 ======================= ===================================================
-``axi_ingress``         AW, W and AR registers, each a first stage followed
-                        by a three-entry skid buffer with registered ready.
-                        The first W stage captures every cycle.
+``axi_ingress``         AW, W and AR paths, each a first stage followed by
+                        an ``ingress_buffer``, a three-entry skid with
+                        registered ready. The first W stage captures every
+                        cycle.
 ``response_ingress``    response stream registers, built like the W path
-``beat_distributor``    sends each beat on the AXI or the response write
-                        lane of every slice once all eight slices hold a
-                        write credit for its bank
+``beat_distributor``    the write credit counters of every slice and bank,
+                        and the choice of the next AXI and response beat
+                        for the two write lanes of every slice
 ``read_gather``         a three-entry buffer in every lane that pops its
                         own slice's read return queue, and the R beat
-                        formed once every lane holds a word, with a copy
-                        of the beat control in every lane
+                        formed once every lane holds a word
 ``ordering_table``      write and read bursts and response tags in flight,
-                        landing queues, B and tag completion, R ID and
-                        RLAST, fence epochs and the SLVERR cases
+                        landing queues, B and tag completion, read issue
+                        against the read credits, R ID and RLAST, fence
+                        epochs and the SLVERR cases
 ``power_sequencer``     isolation, slice reset, slice clock enable and the
-                        rail request
+                        rail request, as commands to the per-slice control
+``slice_control_north`` one above each slice: its own ``rst_n``
+                        synchronizer, the isolation, reset and clock-enable
+                        registers and the slice clock gate
+``slice_control_south`` one below each slice: the isolation and core-port
+                        registers of its core outputs
+``isolation_clamp``     AND gates on every slice output and on each core
+                        valid into a slice, on VDD
 ``apb_registers``       register file in the ``apb_clk`` domain and the
-                        command and snapshot handshakes into ``clk``
+                        requester of the command and snapshot handshakes
+``register_bridge``     the ``clk`` side of those handshakes
 ``bist_control``        starts the slice BIST engines and collects the 32
                         bank results
-``isolation_clamp``     AND gates on every slice output, on VDD
+``reset_synchronizer``  internal reset of one clock domain
 ======================= ===================================================
 
 2.2 Bank slice
@@ -98,15 +107,17 @@ Unit                    Function
 ``core_port`` (2)       two-entry request skid register and the read
                         response register of one core port
 ``gateway_port``        AXI and response write lane registers, read command
-                        queue, read return queue, credit pulses, fence epoch
-                        of core writes and the idle report
+                        store, read return queue, credit pulses, fence
+                        epoch of core writes and the idle report
 ``bank_controller`` (4) write buffer of WB_DEPTH entries, bank arbiter,
                         read-modify-write sequencer and the SRAM wrapper
 ``bist_engine``         March C- over the slice's four banks
 ======================= ===================================================
 
 The SRAM, the clock gates and the synchronizers are used only through their
-wrappers (``sram_bank``, ``clock_gate``, ``sync_bit``).
+wrappers (``sram_bank``, ``clock_gate``, ``sync_bit``). The simulation model
+of the SRAM returns the old word on its output during a write and holds its
+output while ``ce_in`` is low.
 
 3 Data Flow
 ===========
@@ -119,31 +130,39 @@ accepted beat has its line address. The beat goes to the same bank index and
 row in all eight slices, with lane ``s`` of the data and strobes going to
 slice ``s``. The distributor sends it when every slice holds a write credit
 for that bank, and records the beat in that bank's landing queue with its
-burst and fence epoch. In each slice the beat enters the bank's write buffer
-without a handshake, and the buffer head competes for the bank like any other
-requester. The slice returns one credit for the bank when the word has been
-written. The beat has landed when all eight slices have returned its credit.
+burst and fence epoch. The slices take the beat's data straight from the skid
+entry that the distributor has just taken, through one 3:1 multiplexer, so
+the wide data path has no register of its own in the distributor. In each
+slice the beat enters the bank's write buffer without a handshake, and the
+buffer head competes for the bank like any other requester. The slice returns
+one credit for the bank when the word has been written. The beat has landed
+when all eight slices have returned its credit.
 
-The following table gives the stages of one write beat without conflict, in
-clock edges after the edge at which the first ingress stage captures it.
-Edges 2 to 5 are slice edges 0 to 3 of the Interface Reference, section 14.3.
+The following table gives the stages of one write beat with full strobes and
+without conflict, in clock edges after the edge at which the first ingress
+stage captures it. Edges 3 to 6 are slice edges 0 to 3 of the Interface
+Reference, section 14.3.
 
 ===== ============================================================
 Edge  Stage
 ===== ============================================================
 0     first W stage (or first response stage)
-1     sent by the distributor, credit taken, landing queue entry
-2     slice write lane register
-3     write buffer entry, head requests its bank
-4     SRAM address and data captured
-5     ``gw_credit`` pulse from the slice
-6     credit counter in the top, the beat has landed
+1     skid entry, credits checked at the centre of the north strip
+2     sent: credit taken, landing queue entry, lane valid registered
+3     slice write lane register
+4     write buffer entry, head request registered
+5     grant, SRAM write
+6     ``gw_credit`` pulse from the slice
+7     credit counter in the top, the beat has landed
+8     the returned credit sends the next beat to that bank
 ===== ============================================================
 
 A write burst receives its B, in AW order, once every one of its beats has
-landed (Interface Reference, section 5.2). A beat whose strobes are all low
-is carried through the buffer and returns its credit without writing. A beat
-whose strobes are partly set is written by read-modify-write (section 3.5).
+landed (Interface Reference, section 5.2). A beat whose strobes are partly set
+is written by read-modify-write (section 3.5), so its SRAM write and its
+credit come one edge later. A beat whose strobes are all low is dropped at
+the head of the buffer without a grant and returns its credit at edge 6, like
+a full write.
 
 3.2 Response beat
 -----------------
@@ -153,40 +172,55 @@ beat and a response beat can be sent in the same cycle. When both target
 the same bank, the distributor sends them in alternate cycles, because the
 write buffer takes one beat a cycle. Each beat is counted against its tag in
 the ordering table, and the tag's completion is offered on ``rsp_done_*`` once
-its last beat has been accepted and all its beats have landed.
+its last beat has been accepted and all its beats have landed (section 4.1).
 
 3.3 Read burst
 --------------
 
 The ordering table sends one read command a cycle for the oldest read burst
-that has beats left, to all eight slices at once, provided every slice has a
-free entry in its read return queue. The slice allocates the entry in command
-order, reads its word of the line and fills the entry. Each lane of the read
-gather pops its own slice's queue into a three-entry lane buffer whenever it
-has room, so a pop never depends on another slice. The R beat is formed one
+that has beats left, to all eight slices at once, while its read credit
+counter is above zero. The single counter starts at RQ_DEPTH and covers every
+slice, because all slices receive the same commands. A credit is taken when a
+command is sent and returns when its beat transfers on R.
+
+In the slice, a command enters the request register, or the command store
+behind it while a read waits. Reads go to the banks in command order, at
+most one a cycle, so a read that waits for its bank (up to three grants,
+about 7 cycles) holds back the reads behind it. This keeps the return queue
+a plain queue, and without core traffic reads still run at one a cycle. The
+return queue is a registered head with RQ_DEPTH - 1 stored entries behind it,
+and the command store has RQ_DEPTH - 1 entries as well. These sizes rely on
+the top never having more than RQ_DEPTH reads open and never asserting
+``gw_rq_pop`` while ``gw_rq_valid`` is low. Assertions in the slice check
+both.
+
+Each lane of the read gather pops its own slice into a three-entry lane
+buffer whenever it has room, so ``gw_rq_pop`` depends on its own lane alone.
+Popping all eight slices together would need the eight head flags and the pop
+to cross the 470 um of the die and back in one cycle. The R beat is formed one
 cycle after every lane holds a word, and each lane keeps its own copy of that
-decision, so ``s_axi_rready`` drives only a few flops in each lane. The
-following table gives the stages of the first beat without conflict, in edges
-after the AR is accepted.
+decision, so ``s_axi_rready`` drives about 8 flops in each lane. The following
+table gives the stages of the first beat without conflict, in edges after the
+AR is accepted.
 
 ===== ============================================================
 Edge  Stage
 ===== ============================================================
-0     AR register
-1     read command sent by the ordering table
+0     first AR stage
+1     read command sent by the ordering table, read credit taken
 2     slice read command register
-3     SRAM address captured
-4     data written into the slice read return queue
+3     grant, SRAM address captured
+4     head of the slice read return queue
 5     popped into the lane buffer
 6     R beat formed, first ``s_axi_rvalid``
 ===== ============================================================
 
 The first beat is therefore valid 6 cycles after acceptance against the limit
-of 8 (Interface Reference, section 5.3). A slice's queue entry taken at edge 1
-is freed by the pop at edge 5 and can be used at edge 6, so the read loop is
-five cycles long. The RQ_DEPTH entries of 8 cover that loop with three to
-spare, so reads run at one beat a cycle, and the lane buffers and queues
-absorb a stalled R channel without loss.
+of 8 (Interface Reference, section 5.3). A credit taken at edge 1 returns when
+the beat transfers at edge 6, is counted at edge 7 and sends the next command
+at edge 8. The loop is 7 cycles against 8 credits, so reads run at one beat a
+cycle, and the lane buffers and queues absorb a stalled R channel without
+loss.
 
 3.4 Core access
 ---------------
@@ -210,19 +244,32 @@ pass through the top without a register, so the same count holds at the
 top's ports (Interface Reference, section 7). Each core write counts in the
 slice's fence epoch until it is written.
 
+A core write whose byte enables are not all high is a read-modify-write. This
+includes a write with every enable low, which writes the word back unchanged.
+The port holds such a write for both of its cycles, so the port's next
+request starts one cycle later.
+
+``core_rdata`` keeps its last value while ``core_rsp_valid`` is low, and
+``gw_rq_data`` likewise while ``gw_rq_valid`` is low. Neither has a reset, so
+``core_rdata`` is unknown after reset until the port's first read. The top
+clamps it to 0 while the slice is isolated. The lane payload registers on the
+gateway side capture every cycle, and only the valid signals beside them
+carry meaning.
+
 3.5 Bank arbitration
 --------------------
 
 Every bank controller arbitrates round robin over four requesters: core port
 0, core port 1, the gateway read and the head of the write buffer. The grant
 and the SRAM address leave the arbiter in the cycle after the request
-register, so the arbiter, the address mux and the wire to the SRAM pins form
-one cycle. No requester waits for more than three grants of the others, so a
-stream of reads to one bank cannot hold buffered writes back, and B and the
-fence still come. A write with partial strobes reads the word, merges it and
-writes it back in the next cycle, and the bank is held for both cycles. The
-bound on a core read under conflict is given in the Interface Reference,
-section 7, and the outcome when requests meet on one word in section 13.
+register, so the arbiter, the address multiplexer and the wire to the SRAM
+pins form one cycle. No requester waits for more than three grants of the
+others, so a stream of reads to one bank cannot hold buffered writes back,
+and B and the fence still come. A write with partial strobes reads the word,
+merges it and writes it back in the next cycle, and the bank is held for both
+cycles. During BIST the arbiter grants nothing (section 7). The bound on a
+core read under conflict is given in the Interface Reference, section 7, and
+the outcome when requests meet on one word in section 13.
 
 3.6 Throughput
 --------------
@@ -231,10 +278,9 @@ A 16-beat burst rotates through the four banks, so at the target of 12 beats
 in 16 cycles each bank takes 12 / 16 / 4 = 0.19 writes a cycle. With the core
 ports busy on half of every bank's cycles and no remote read queued, the
 write-buffer head gets the other half, 0.5 writes a cycle, which is 2.7 times
-what the target needs. The credit loop (section 4.2) allows WB_DEPTH / 6
-writes a cycle in each bank, at least 0.67 for any depth from 4 up, so at
-least 2.7 beats a cycle for a rotating burst, and the distributor's one beat
-a cycle is the binding limit. The testbench measures the loaded figure
+what the target needs. The credit loop of section 4.2 allows one write a cycle
+in each bank at the built depth, so a rotating burst is limited by the
+distributor's one beat a cycle. The testbench measures the loaded figure
 (section 11).
 
 4 Ordering, Fence and Credits
@@ -247,39 +293,74 @@ Every beat goes to the same bank index in all eight slices, so the write
 buffers of one bank hold the same sequence of beats in every slice, and a
 bank's landing queue in the top lists them in the same order. When a beat has
 landed in all slices, the head of that landing queue is retired and counted
-for its burst or tag and for its fence epoch. B is sent in AW order once a
-burst's beats have all landed, so a read accepted after the B returns the
-data. R beats return in AR order. Where requests from different ports meet on
-one word, the order is free and each access is atomic on its word.
+for its burst or tag and for its fence epoch. The queue is popped in the same
+cycle as the credit that completes the beat is counted, because a pop one
+cycle later would let a new beat find the queue full. At most 32 beats of
+each write lane are sent and not yet landed.
+
+B is sent in AW order once a burst's beats have all landed, so a read accepted
+after the B returns the data. R beats return in AR order. An SLVERR read
+burst waits until the beats of earlier bursts have left, and later bursts
+wait behind it. ``s_axi_rid``, ``s_axi_rresp`` and ``s_axi_rlast`` are
+registered. A burst's table slot is freed one cycle after its B or RLAST.
+
+Tag completions come in the order of the tags' last beats, behind an in-order
+mark of landed beats. The completion queue holds 64 entries, so the stream
+never waits for ``rsp_done_ready``. A last beat waits at the ingress while 16
+tags are waiting for their beats to land. Where requests from different ports
+meet on one word, the order is free and each access is atomic on its word.
 
 4.2 Credits and the single-bank rate
 ------------------------------------
 
-The top holds one credit counter for each slice and bank, loaded to WB_DEPTH
-when slice reset is released. A credit taken when a beat is sent (edge 1 in
-section 3.1) is counted back at edge 6 and can be used for the next beat at
-edge 7, so the credit loop of dispatch, lane register, write buffer, SRAM,
-credit return and counter is six cycles long. A stream of beats that all target one bank is
-therefore limited to WB_DEPTH beats in six cycles. At the built depth of 6
-this is 1.0 beats a cycle while the bank has no other requester, and every
-core or read grant that the stream's writes wait for lengthens the loop by a
-cycle. At a depth of 4 the limit would be 0.67 beats a cycle, and at 2 it
-would be 0.33. The one-beat-a-cycle figures are guaranteed only for bursts
-and response sequences that rotate through the banks.
+The top holds one credit counter for each slice and bank, 32 in all. They sit
+at the centre of the north strip, where the check of all eight slices'
+credits and the choice of the next beat take one cycle, so that only
+registered values cross the die afterwards. The counters are loaded to
+WB_DEPTH while the slices come out of reset and emptied on a loss of
+power-good.
+
+A slice pulses ``gw_credit`` one edge after the SRAM write of the beat. That is
+3 edges after the slice captures a full write into an empty buffer, and 4 for
+a partial one. A credit taken when a beat is sent (edge 2 in section 3.1) is
+counted back at edge 7 and sends the next beat at edge 8, so the credit loop
+of dispatch, lane register, write buffer, SRAM, credit return and counter is
+six cycles long. A stream of beats that all target one bank is therefore
+limited to WB_DEPTH / 6 beats a cycle, which is 1.0 at the built depth of 6
+while the bank has no other requester. Every core or read grant that the
+stream's writes wait for, and every partial write, lengthens the loop by a
+cycle. The one-beat-a-cycle figures are guaranteed only for bursts and
+response sequences that rotate through the banks.
 
 4.3 Fence
 ---------
 
 Every write is marked at acceptance with the current fence epoch, whatever
 port it comes in on. The top counts the writes of each epoch that have not
-landed, and each slice reports, for each epoch, whether it holds core writes
-of that epoch that are not yet written. The first cycle of ``fence_req``
-switches the epoch, and the slices take the new epoch two cycles later.
+landed, updating the counts from registered events one cycle after each
+handshake. The first cycle of ``fence_req`` switches the epoch, and the
+slices take the new epoch two cycles later.
+
+Each slice counts its core writes of each epoch that are not yet written,
+taking the epoch from the bit stored with each skid entry. ``gw_core_busy[e]``
+includes a write accepted at the same edge and falls one cycle after the
+last epoch-``e`` write is written. In any cycle in which ``gw_epoch_seen``
+shows the new epoch and ``gw_core_busy`` of the old epoch is 0, every
+old-epoch core write of that slice has landed. The top trusts a slice's
+report one cycle after every slice shows the new epoch, because a slice that
+has not yet seen the epoch reports a zero count for the wrong one. A partial
+write whose read cycle lies before the fence and whose write cycle lies after
+it is counted until its write cycle. Core reads never delay the fence.
+
 ``fence_ack`` is given once the old epoch's count in the top is zero and
-every slice reports its old-epoch core writes written. Writes of the new epoch
-never hold the acknowledge back, so a fence completes under continuous
-traffic. Only one fence is open at a time. The exact coverage, including the
-two cycles of core writes, is given in the Interface Reference, section 8.
+every slice reports its old-epoch core writes written. Writes of the new
+epoch never hold the acknowledge back, so a fence completes under continuous
+traffic. Only one fence is open at a time, so one epoch bit is enough, since
+an epoch is reused only after its counts are zero everywhere. A
+``fence_req`` still high in the cycle after the pulse opens the next fence.
+While the slices are isolated, a fence is acknowledged in the next cycle. The
+exact coverage, including the two cycles of core writes, is given in the
+Interface Reference, section 8.
 
 4.4 Model checking
 ------------------
@@ -287,9 +368,11 @@ two cycles of core writes, is given in the Interface Reference, section 8.
 The ordering table, the credits and the fence are model-checked in Murphi at
 two slices, two banks, a write-buffer depth of two and two bursts, once at
 message level and once as the cycle-level pipeline with its credits, fence
-epochs, four-way arbiter and read-modify-write lock. The models, what they
-leave out and the decisions they forced are described in the Model Checking
-report, and every counterexample is kept as a testbench case.
+epochs, four-way arbiter and read-modify-write lock. The landing-queue pop,
+the epoch in the slice report, the single epoch bit and the three-grant bound
+for the gateway read above were decided there. The models, what they leave
+out and the remaining decisions are described in the Model Checking report,
+and every counterexample is kept as a testbench case.
 
 5 Clocks and Resets
 ===================
@@ -320,11 +403,17 @@ the Constraints, sections 1, 2 and 7.
 5.2 Resets
 ----------
 
-``rst_n`` and ``apb_rst_n`` are each synchronized to their own clock on both
-edges, so the internal reset of a domain asserts and releases at a clock edge
+``rst_n`` and ``apb_rst_n`` are each synchronized to their own clock by two
+flops, so the internal reset of a domain asserts and releases at a clock edge
 and never changes a handshake output inside a neighbour's setup window. Every
 flop in the ``clk`` domain has a synchronous reset, as no ASAP7 scan flop has
-an asynchronous one. The slice reset is a registered output of the top.
+an asynchronous one.
+
+The top's logic takes its reset from one synchronizer at the north centre.
+Each slice's ``slice_control_north`` has its own two-flop synchronizer of
+``rst_n``, which drives that slice's reset and both of its clamp groups,
+because one synchronizer cannot reach slice 7's south clamps within the
+budget. The copies can differ by one cycle only through metastability.
 
 A reset of one domain alone leaves the other domain running. During the core
 reset every ready and valid output of the ``clk`` domain is low, the slices
@@ -336,6 +425,25 @@ is low and the ``clk`` domain, with the power state, errors and BIST results,
 keeps running. A command in flight across the handshake is neither lost nor
 repeated when either side is reset. The cycle-exact rules are given in the
 Interface Reference, section 10.
+
+Inside a slice, ``core_ready`` is low during the slice reset and in the first
+cycle after it. The write lanes and read commands are captured from the first
+edge after the reset. ``gw_idle`` is registered and resets to 0. It is low
+while the slice holds anything, including a core response in flight, a
+pending credit pulse, a BIST start or run, and any gateway input that was
+valid in the previous cycle.
+
+5.3 APB crossing
+----------------
+
+A transfer that needs the ``clk`` domain (a command, a W1C write or a read of
+a ``clk``-domain register) takes 4 ``apb_clk`` cycles alone and 6 back to
+back. Any such transfer during a core reset ends with PSLVERR. After its own
+reset the ``clk`` side serves a request only once it has seen the request
+low, so a request raised before the reset is not served twice. A write to a
+read-only register completes with OKAY and has no effect. Writes of
+PWR_TIMEOUT and PWR_SETTLE are not checked against the power state, so the
+rule of the Interface Reference, section 11.2, is kept by software.
 
 6 Power
 =======
@@ -360,18 +468,21 @@ supply port and the block holds no switch cell. The power state table has two
 states, RUN with both supplies on and SLICES_OFF with VDD_SW off. Each slice
 has three isolation strategies in the parent, on VDD, clamping to 0: the
 north outputs, the core read data and ``core_ready``, each controlled by its
-own per-slice pass signal. The clamps are the AND gates that
-``isolation_clamp`` holds in the RTL, so no isolation cell is inserted later.
-No level shifter is needed, because both supplies are 0.7 V when on.
+own per-slice pass signal. The clamps are the AND gates of
+``isolation_clamp``, instances ``g_lane[s].u_clamp_north``,
+``u_clamp_south``, ``u_clamp_core_ready`` and ``u_gate_core_valid``, whose
+hierarchy synthesis keeps for the UPF, so no isolation cell is inserted
+later. No level shifter is needed, because both supplies are 0.7 V when on.
 
 6.2 Isolation and slice control
 -------------------------------
 
 Every slice output is clamped to 0 in the top, so valid, credit, idle and busy
 signals read as 0 while a slice is isolated. Isolation resets to on. For each
-slice the isolation enable, slice reset and clock enable are held in their own
-registers beside that slice's clamps and clock gate in the north and south
-strips, and the sequencer loads them one cycle ahead. A single set of
+slice the isolation enable, slice reset and clock enable are held in
+``slice_control_north`` above the slice's clock pin, and the isolation and
+core-port registers of its core outputs in ``slice_control_south`` below the
+slice's middle. The sequencer loads them one cycle ahead. A single set of
 registers at the west end could not reach slice 7's south clamps within the
 core output budget.
 
@@ -385,32 +496,51 @@ reaches a slice that is draining, off or in its power-up window.
 
 In normal operation the sequencer stays in ON. A power-down stops new AXI
 bursts and new response tags, holds the core ports off and lets the open
-bursts and tags finish. Once no burst or tag is open, the ingress registers
-are empty, every credit has returned, every epoch count is zero and every
-slice reports idle, it isolates the slices, asserts slice reset, stops the
-slice clocks and raises ``pwr_sw_off_req``. OFF is entered when the
-synchronized ``pwr_sw_good`` is seen low. A power-up lowers the request, waits
-for power-good and a settle count, runs the slice clocks with reset held for
-16 cycles, reloads every credit counter, releases reset and then isolation.
+bursts and tags finish. A tag whose first beat was dropped in DRAIN still has
+its later beats written, and completes with an error. The drain condition is that no burst or tag is open,
+the ingress registers are empty, every credit has returned, every epoch count
+is zero and every slice reports idle. DRAIN moves to DOWN only after 8
+consecutive cycles with the condition met, which covers the latency of the
+idle reports and a core request accepted just before the ports closed. DOWN
+runs in steps: it isolates the slices, then asserts slice reset and stops
+the slice clocks, then raises ``pwr_sw_off_req``. OFF is entered when the
+synchronized ``pwr_sw_good`` is seen low, and the TIMEOUT count runs from the
+request.
+
+A power-up lowers the request and waits in UP_WAIT for power-good. The
+UP_WAIT timeout counts consecutive cycles without power-good. UP_SETTLE then
+counts the settle cycles, and a fall of power-good restarts that count
+without leaving the state. The sequencer then runs the slice clocks with reset
+held for 16 cycles, reloads every credit counter, releases reset and then
+isolation.
 
 If power-good is lost while the slices are up, isolation is applied at once,
-the sticky error LOSS is set and everything in flight is retired with errors.
-The landing queues, epoch counts and read state are then cleared, slice reset
-is asserted, the rail request is raised and OFF is entered once power-good is
-low. The slice outputs can be unknown for at most five cycles between the
-fall of ``pwr_sw_good`` and isolation. These are up to one cycle to the first
-sampling edge, two synchronizer stages, the sequencer state and the per-slice
-isolation register. The states, their codes and the behaviour at the ports in
-each are given in the Interface Reference, section 9.
+the sticky error LOSS is set and FAULT retires everything in flight with
+errors. An R beat, B or completion already on offer is delivered unchanged.
+An AW or AR accepted while ON but taken up after the slices were lost gets
+SLVERR. Every open tag completes with ``rsp_done_err``, and a tag whose last
+beat has not yet arrived completes when it does. The landing queues, epoch
+counts and read state are cleared, slice reset is asserted, the rail request
+is raised and OFF is entered once power-good is low. FAULT lasts at least 2
+cycles, so that the retirement also clears what the slices' last unclamped
+outputs reached.
+
+The slice outputs can be unknown for at most five cycles between the fall of
+``pwr_sw_good`` and isolation. These are up to one cycle to the first sampling
+edge, two synchronizer stages, the sequencer's command register and the
+per-slice isolation register. The states,
+their codes and the behaviour at the ports in each are given in the Interface
+Reference, section 9.
 
 6.4 Power estimate
 ------------------
 
 The peak workload runs full-rate AXI writes, the response stream and all 16
-core ports every cycle. Its two write lanes and the core ports reach all 32
-SRAMs in one cycle. The following table gives the estimate of its power at
-1.0 GHz. Every SRAM figure is an estimate, because it rests on the typical-only
-abstract model of ``fakeram_256x64``.
+core ports every cycle. Its two write lanes and the core ports can reach all
+32 SRAMs in one cycle. The following table gives the estimate of its power at
+1.0 GHz, with every SRAM counted in every cycle. Every SRAM figure is an
+estimate, because it rests on the typical-only abstract model of
+``fakeram_256x64``.
 
 =================================== =================== ===================
 Part                                Peak workload       1.25 x peak
@@ -420,12 +550,13 @@ Logic (estimate)                    60 to 100 mW        75 to 125 mW
 Total (estimate)                    156 to 196 mW       195 to 245 mW
 =================================== =================== ===================
 
-The slices hold about nine tenths of the planned cells (176,000 of 195,000),
-so VDD_SW carries 150 to 186 mW of the peak, about 95% of the total. Over the
-outline of section 9.1 (0.076 mm2) the density is 2.0 to 2.6 W/mm2, and over
-the slices (0.062 mm2) 2.4 to 3.0 W/mm2. The routed slice has about 14,000
-cells against the 22,000 planned (section 11), so the logic estimate is likely
-high.
+Over the outline (0.089 mm2) this is 1.75 to 2.2 W/mm2. The planned cell
+counts put nine tenths of the logic in the slices, so VDD_SW would carry 150
+to 186 mW, about 95% of the total, and the grid runs so far share the logic
+power that way. The placed counts put about 69% of the cells in the slices
+(section 9.1), which moves part of the logic power from VDD_SW to VDD. The
+placed design has about 60% of the planned cells, so the logic estimate is
+likely high.
 
 6.5 IR-drop budget
 ------------------
@@ -443,13 +574,21 @@ SRAM current is an estimate.
 =============
 
 BIST is started over APB and runs only with the slices on and the gateway
-quiet. Every slice runs March C- over its four banks in parallel, 10
-operations a word, so 2,560 operations and about 2,600 cycles (2.6 us) for
-the whole array. The ``bist_engine`` drives its banks through the same SRAM
-wrappers as traffic, and ``sram_bank`` can hold one data bit stuck in
-simulation, so the testbench shows that a fault is reported in the right
-bit of BIST_FAIL. The command, status and result registers and the behaviour
-of traffic during BIST are given in the Interface Reference, section 12.
+quiet. From the command on, the top holds off new AXI bursts, new response
+tags and core requests. While the slices run March C- nothing is issued to
+them, so beats of open tags also wait. The quiet condition does not require
+zero epoch counts. Every slice runs March C- over its four banks in parallel,
+10 operations a word and 2,560 operations a bank, and ``bist_done`` rises
+about 2,561 cycles after ``bist_start``. Each bank's arbiter is held from the
+``bist_start`` edge until one cycle after the engine finishes. Requests that
+reach a slice during BIST wait and are not lost.
+
+The ``bist_engine`` drives its banks through the same SRAM wrappers as
+traffic, and ``sram_bank`` can hold one data bit stuck in simulation, so the
+testbench shows that a fault is reported in the right bit of BIST_FAIL. A
+START while BIST is busy ends with PSLVERR. A loss of power-good during BIST
+ends it with DONE, FAIL and every bit of BIST_FAIL set. The command, status
+and result registers are given in the Interface Reference, section 12.
 
 8 Test
 ======
@@ -459,8 +598,8 @@ synchronizer stages, which have no reset. The only storage outside the
 chains is the SRAM arrays, which BIST covers, and the latch inside each
 clock-gate cell.
 
-The chains are listed in the following table. Chain lengths come from scan
-insertion (section 11).
+The chains are listed in the following table. Their lengths are given in
+section 11.
 
 =========== ======== =========== ==========================================
 Level       Chains   Clock       Top-level chains
@@ -471,9 +610,12 @@ top         7        ``clk``     32 to 38
 top         1        ``apb_clk`` 39
 =========== ======== =========== ==========================================
 
-No chain crosses the slice boundary, because a chain through two supplies
-would break whenever VDD_SW is off. ``test_mode`` overrides the functional
-controls as the following table shows.
+The layout replaces every flop by a scan flop and stitches the chains by
+location after a first global placement. Until then the RTL ties
+``scan_out[39:32]`` low, so the top's chains exist only in the layout
+netlist. No chain crosses the slice boundary, because a chain through two
+supplies would break whenever VDD_SW is off. ``test_mode`` overrides the
+functional controls as the following table shows.
 
 =================== =======================================================
 Control             Value in test mode, and the reason
@@ -486,41 +628,63 @@ resets              taken from ``rst_n`` and ``apb_rst_n`` without the
                     the sequencer's flops must never remove VDD_SW
 =================== =======================================================
 
-Clock gates are ASAP7 ICG cells behind ``clock_gate``, with the test enable
-on ``test_mode``. The scan shift simulation runs every chain and checks that
-``pwr_sw_off_req`` stays low throughout.
+Clock gates are ASAP7 ICG cells behind ``clock_gate``. Those in the slice take
+``scan_en | test_mode`` as their test enable, and the eight slice clock gates
+in the top take ``test_mode``. The scan shift simulation runs every chain and
+checks that ``pwr_sw_off_req`` stays low throughout.
 
 9 Floorplan
 ===========
 
-9.1 Outline
------------
+9.1 Size and outline
+--------------------
+
+The planned cell counts and those measured are compared in the following
+table. The whole design counts eight slices and the top's own cells.
+
+================= ========== ===================== =====================
+Level             Planned    Synthesized           Placed
+================= ========== ===================== =====================
+Slice             22,000     8,772 (Run            10,149 (Run
+                             bank_slice_place_01)  bank_slice_place_01)
+Top, own cells    19,000     28,531 (Run           35,720 (Run
+                             gateway_place_01)     gateway_place_01)
+Whole design      195,000    98,707                about 116,900
+================= ========== ===================== =====================
+
+The write-buffer depth moves the size most. The slice's first synthesis at 4
+entries a bank (commit 7e91abf) gave 7,806 cells, far below the plan, so
+WB_DEPTH was set to 6, the largest that the specification accepts, to come
+as near the planned size as the design allows. No logic was added to reach a
+size. The placed design thus has 60% of the planned cells, with the slices
+smaller and the top larger than estimated.
 
 The outline holds the content of eight slices and the top at 52% utilization,
 in a rectangle of 2.5:1, so its width is the square root of 2.5 times the
-content over 0.52. The planning estimates gave about 470 x 188 um. The slice's
-first synthesis (Run bank_slice_place_01) has replaced the slice estimate,
-and the top's estimate stands until the top is synthesized. The following
-table gives both derivations.
+content over 0.52. The following table gives the derivation from the planning
+estimates and from the measured areas of the routed slice (Run
+bank_slice_route_01) and the synthesized top with scan flops (Run
+gateway_place_01).
 
 =============================== ====================== ======================
-Content                         Planned                First slice synthesis
+Content                         Planned                Measured
 =============================== ====================== ======================
-One slice                       5,400 um2 (22,000      4,664 um2 (cells with
-                                cells and 4 SRAMs)     scan flops 1,855, SRAMs
-                                                       2,809)
-Eight slices                    43,200 um2             37,312 um2
-Top (estimate)                  2,750 um2              2,750 um2
-Core at 52%                     88,365 um2             77,036 um2
-Outline at 2.5:1                470 x 188 um           439 x 176 um
+One slice                       5,400 um2 (22,000      5,143 um2 routed
+                                cells and 4 SRAMs)
+Eight slices                    43,200 um2             41,144 um2
+Top                             2,750 um2 (19,000      5,308 um2
+                                cells)
+Core at 52%                     88,365 um2             89,331 um2
+Outline at 2.5:1                470 x 188 um           472.6 x 189.0 um
 =============================== ====================== ======================
 
-The slice is then what the strips, channels and margins of section 9.2 leave,
-rounded to whole placement sites in x and to whole periods of the M6
-reservation (4.8 um) in y. This gives a slice of 50.22 x 153.6 um and an
-outline of 439.8 x 173.6 um, 2.53:1 at 52.5%, which the figures below use.
-The outline is recomputed by the same steps once the top has been
-synthesized.
+The slice was fixed at 50.22 x 153.6 um from its first synthesis (Run
+bank_slice_place_01), in whole placement sites in x and whole periods of the
+M6 reservation (4.8 um) in y. The built outline is 472.284 x 189.0 um,
+2.50:1, with the slices kept at that size and the north strip and the west and
+east margins taking the rest. The placed cells and taps of the top fill
+5,975 um2, so all levels together fill 53.2% of the core (Run
+gateway_place_01).
 
 9.2 Slice row, strips and channels
 ----------------------------------
@@ -533,23 +697,34 @@ from the south edge.
 =============== ================== ==========================================
 Region          Size (um)          Contents
 =============== ================== ==========================================
-North strip     439.8 x 14,        lane logic above each slice, ordering table
-                y 159.6 to 173.6   at the centre, APB, sequencer and BIST
-                                   control at the west end, slice clock gates
+North strip     472.284 x 26.76,   lane logic above each slice, credit
+                y 162.24 to 189.0  counters and ordering table at the centre,
+                                   APB, sequencer and BIST control at the
+                                   west end, ``slice_control_north``
 Slice row       8 x (50.22 x       ``u_slice_0`` to ``u_slice_7``
-                153.6), y 6 to
-                159.6
-Channels        7 x 5              between slices, top wiring only
-South strip     439.8 x 6,         core-port buffers, clamps, valid gates and
-                y 0 to 6           the per-slice isolation registers
-Edge margins    2 x 1.5            west and east of the slice row
+                153.6), y 8.64 to
+                162.24
+Channels        6 x 5.508 and      between slices, top wiring only
+                1 x 10.692
+South strip     472.284 x 8.64,    core-port buffers, clamps, valid gates and
+                y 0 to 8.64        ``slice_control_south``
+Edge margins    2 x 13.392         west and east of the slice row, top wiring
+                                   only
 =============== ================== ==========================================
 
-Slice ``s`` starts at x = 1.5 + 55.22 s. A slice of 7,714 um2 holds 4,664 um2
-of content, 60% utilization. The top has the remaining 14,639 um2 for its
-estimated 2,750 um2 of cells, about 19%, because its strips are sized by
-wiring and pins rather than by cells. The channels are 5 um against the limit
-of 12 um.
+Slice ``s`` starts at x = 13.392 + 55.728 s for s up to 4, and 5.184 um
+further east from slice 5 on, which widens the channel between slices 4 and
+5. The uneven channel puts a column of the bump grid over seven of the
+eight slices (section 9.6). The row starts at y 8.64, a common multiple of the
+row and M6 pitches, so the slices' reserved M6 bands lie on the top's tracks.
+The channels are at most 10.692 um against the limit of 12 um.
+
+No row lies within 13 um beside a slice, so the channels and edge margins
+hold no cells. Cells placed there hung on thin VDD rails far from any M8
+strap of VDD (Run gateway_place_01, section 4). A slice of 7,714 um2 holds
+5,143 um2 of routed content, 67%. The top has the remaining 27,551 um2 for
+its 5,975 um2 of placed cells, about 22%, because its strips are sized by
+wiring and pins rather than by cells.
 
 9.3 Slice interior and SRAMs
 ----------------------------
@@ -572,27 +747,29 @@ SRAM control pins, inside the single cycle from request register to SRAM.
 Pins are placed by edge as the following table shows, with the port counts of
 the Interface Reference, section 4.
 
-====== =========================== ====== ======== ========= ================
-Edge   Ports                       Pins   Length   Per pin   Layers
-====== =========================== ====== ======== ========= ================
-North  ``s_axi_*``, ``rsp_*``,     1,792  439.8 um 0.245 um  M5 and M7
-       ``clk``, ``rst_n``
-South  ``core_*``, slice order     2,400  439.8 um 0.183 um  M5 and M7
-West   ``apb_*``, ``fence_*``,     94     173.6 um 1.85 um   M4 and M6
+====== =========================== ====== =============== ========= ===========
+Edge   Ports                       Pins   Span            Per pin   Layers
+====== =========================== ====== =============== ========= ===========
+North  ``s_axi_*``, ``rsp_*``,     1,792  50.22 um a      0.241 um  M5 and M7
+       ``clk``, ``rst_n``                 lane
+South  ``core_*``, slice order     2,400  55.728 um a     0.186 um  M5 and M7
+                                          slice
+West   ``apb_*``, ``fence_*``,     94     24.76 um        0.263 um  M4 and M6
        ``pwr_*``
-East   ``scan_*``, ``test_mode``   82     173.6 um 2.1 um    M4 and M6
-====== =========================== ====== ======== ========= ================
+East   ``scan_*``, ``test_mode``   82     24.76 um        0.302 um  M4 and M6
+====== =========================== ====== =============== ========= ===========
 
 On the north edge the 208 lane pins of slice ``s`` (``s_axi_wdata``,
 ``s_axi_wstrb``, ``s_axi_rdata``, ``rsp_data`` and ``rsp_strb`` lanes) sit
-above that slice, 0.241 um a pin, so the 512-bit buses run north to south
-without crossing the die. The 128 control pins and the clock sit at the
-centre, beside the ordering table. On the south edge the 300 pins of a
-slice's two core ports sit below it, 0.167 um a pin, which is 3.5 M5 tracks
-(0.048 um). The pins of both long edges therefore alternate between M5 and
-M7, which gives each core pin 7.0 M5 tracks or 5.2 M7 tracks (0.064 um) on
-its layer and leaves room for the wires beside it. The west and east pins are
-placed towards the north end of their edges, close to the strip they serve.
+above that slice, so the 512-bit buses run north to south without crossing
+the die. The 128 control pins, with the clock and reset, sit at the centre
+beside the ordering table, at 0.268 um a pin. They take part of the span of
+slices 3 and 4, whose lane pins close up to 0.185 and 0.160 um. On the south edge the
+300 pins of a slice's two core ports sit below it and half of each channel
+beside it, 3.9 M5 tracks (0.048 um) a pin. The pins of both long edges
+alternate between M5 and M7, which gives each core pin 7.7 M5 tracks or 5.8
+M7 tracks (0.064 um) on its layer and leaves room for the wires beside it.
+The west and east pins lie beside the north strip, which they serve.
 
 A slice has 270 pins on its north edge (gateway, clock, scan and BIST) and
 300 on its south edge (core ports), on M5. That is 0.186 and 0.167 um a pin
@@ -630,41 +807,56 @@ on M4 and M6).
 Each slice carries M1 and M2 rails under M5 and M6 straps, and its M6 straps
 are its supply pins. The top's M7 straps land on those pins, and M8 and M9
 carry all three supplies interleaved. VSS carries the return of both supplies
-and VDD_SW about 95% of the supply current (section 6.4), so over the slices
-the M8 and M9 straps are shared in proportion. VSS and VDD_SW take almost all
-of them, and VDD a minority sized to feed the south strip and the channels.
-The strap widths and pitches are fixed by a grid-only IR run at the floorplan
-stage, with the SRAM current marked as an estimate, before placement.
+and VDD_SW most of the supply current (section 6.4), so over the slices the
+M8 straps carry VDD_SW and VSS alone, and VDD takes the straps over the
+strips. The straps, fixed by the grid-only IR run at the floorplan stage (Run
+gateway_ir_floorplan_01), are listed in the following table.
 
-Bumps lie on a 50 um grid on M9, at x = 22.5 + 50 i (i = 0 to 8) and
-y = 15 + 50 j (j = 0 to 3), 36 sites. Each is modelled as a power source on
+====== ===================================== ==================================
+Layer  Straps                                Nets
+====== ===================================== ==================================
+M7     0.288 um, 2.4 um pitch over slices    VDD_SW and VSS, onto the slices'
+                                             M6 pins
+M7     0.288 um, 4.8 um pitch in the strips  VDD and VSS
+M8     2.0 um, 6.0 um pitch over the row     VDD_SW and VSS
+M8     1.6 um, 6.4 um pitch over the strips  VDD and VSS
+M9     1.6 um, 5 um apart, 25 um period      VDD, VDD_SW, VSS, VDD_SW, VSS
+====== ===================================== ==================================
+
+Bumps lie on a 50 um grid on M9, at x = 38.75 + 50 i (i = 0 to 8) and
+y = 25.62 + 50 j (j = 0 to 3), 36 sites. Each is modelled as a power source on
 the straps under a 16 um pad centred on its site. The north row (j = 3) lies
-over the north strip and takes VDD and VSS. The three rows over the slices
-take VDD_SW and VSS in a checkerboard. A VDD_SW site must lie over a slice at
-least 5 um inside its edge, which the columns x = 222.5 and x = 272.5 miss, so
-VDD takes their VDD_SW sites. The map is given in the following table, by row
-(y) and column (x), in um.
+over the north strip and alternates VDD and VSS. The three rows over the
+slices take VDD_SW and VSS in a checkerboard, with two exceptions. A VDD_SW
+site whose pad would reach into a channel goes to VDD, so every VDD_SW bump
+lies over one slice. At even spacing only six slices would lie under a
+column, so the channel between slices 4 and 5 is widened and the grid is
+placed in x until seven do. Slice 4, under no column, draws its VDD_SW along
+M8 from both sides, so the columns beside it take VDD_SW in every row over
+the slices. The map is given in the following table, by
+row (y) and column (x), in um.
 
-=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
-y (um)      22.5    72.5    122.5   172.5   222.5   272.5   322.5   372.5   422.5
-=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
-165         VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
-115         VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS     VDD_SW
-65          VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS
-15          VDD_SW  VSS     VDD_SW  VSS     VDD     VSS     VDD_SW  VSS     VDD_SW
-=========== ======= ======= ======= ======= ======= ======= ======= ======= =======
+======== ======= ======= ======= ======= ======= ======= ======= ======= =======
+y (um)   38.75   88.75   138.75  188.75  238.75  288.75  338.75  388.75  438.75
+======== ======= ======= ======= ======= ======= ======= ======= ======= =======
+175.62   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
+125.62   VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
+75.62    VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VDD_SW  VDD_SW  VSS
+25.62    VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
+======== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-This gives 11 VDD_SW, 8 VDD and 17 VSS bumps. The map is redrawn by the same
-rules when the outline changes.
+This gives 14 VDD_SW, 14 VSS and 8 VDD bumps.
 
 9.7 Clock distribution
 ----------------------
 
 The clock enters at the centre of the north edge and runs along the north
-strip. Each slice's clock passes its own clock gate in the strip directly
-above the slice's clock pin. The top's tree is balanced against the slices'
-insertion delay as their timing views give it, so the registers on both sides
-of a slice edge see the same mean clock.
+strip. Each slice's clock passes its own clock gate in
+``slice_control_north``, which stands with the slice's reset synchronizer and
+control registers in a fence 6 um wide directly above the slice's clock pin.
+The top's tree is balanced against the slices' insertion delay as their
+timing views give it, so the registers on both sides of a slice edge see the
+same mean clock.
 
 10 Timing Budgets
 =================
@@ -680,7 +872,7 @@ strip take about 80 ps, and the slice gets the remaining 490 ps. ``core_valid``
 also passes the valid gate of section 6.2, and a core output, registered in
 the slice, passes a clamp before the same buffer and wire. Each gate is taken
 as 30 ps at the slow corner, so the slice keeps 460 ps on ``core_valid`` and
-on its core outputs. The 80 ps and the 30 ps are estimates until the placed
+on its core outputs. The 80 ps and the 30 ps are estimates until the routed
 top gives their figures. The slice constraints that follow are given in the
 Constraints, section 6.1.
 
@@ -689,58 +881,137 @@ Constraints, section 6.1.
 
 The gateway-side ports of a slice and the scan ports are split between the
 levels in the same way, as the Constraints give in sections 6.2 and 6.3.
-Every crossing of a slice edge runs between the slice and the strip directly
-above or below it, where the lane registers, lane buffers, credit counters and
-per-slice control registers sit. The only slice input that depends on a slice
-output in the same cycle is ``gw_rq_pop``, and it depends on its own lane
-alone. The paths that span the die, such as the AND of the eight lane states
-that forms an R beat and the check of all eight slices' credits for a bank,
-run from register to register inside the top with the whole 970 ps.
+Most crossings of a slice edge run between the slice and the strip directly
+above or below it, where the lane registers, lane buffers and per-slice
+control registers sit. The credit pulses are the exception, because the
+counters sit at the centre of the north strip, so a credit from slice 0 or 7
+crosses about half the die in the cycle after the slice registers it. The
+only slice input that depends on a slice output in the same cycle is
+``gw_rq_pop``, and it depends on its own lane alone. The paths that span the
+die, such as the AND of the eight lane states that forms an R beat and the
+check of all eight slices' credits for a bank, run from register to register
+inside the top with the whole 970 ps.
 
 11 Figures from the Runs
 ========================
 
-The figures in the following table are estimates or limits, and the runs
-give the measured values. A figure that no run has produced yet stays "not
-yet measured". The slice figures come from its first synthesis (Run
-bank_slice_place_01) and its first routed layout (Run bank_slice_route_01).
+The following table compares each figure with its limit or estimate and names
+the run that measured it. Cells, areas and the outline are compared in
+section 9.1. Bench figures come from the testbench runs of the sign-off
+command's bench check on commit 731d13c (seed 1), in which all 11 runs
+passed. Layout figures come from the run records in runs/. A figure that no
+run has produced is marked as not measured.
 
-=================================== ===================== ==========================
-Figure                              Estimate or limit     Measured
-=================================== ===================== ==========================
-Slice cells                         22,000 (estimate)     8,772 synthesized,
-                                                          13,638 routed
-Top cells                           19,000 (estimate)     not yet measured
-Slice area, cells and SRAMs         5,400 um2 (estimate)  4,664 um2 synthesized,
-                                                          5,143 um2 routed
-Top area                            2,750 um2 (estimate)  not yet measured
-Outline                             52% at 2.5:1          439.8 x 173.6 um from the
-                                                          slice synthesis, top not
-                                                          yet measured
-Slice core utilization              none set              69% routed
-SLVT share of cells                 at most 28%           slice 0%, top not yet
-                                                          measured
-Longest scan chain, slice           none set              891 flops
-Longest scan chain, top             none set              not yet measured
-Loaded write beats in 16 cycles     at least 12           not yet measured
-Duplex write and read beats a cycle 1.0 each              not yet measured
-Response beats a cycle              1.0                   not yet measured
-Single-bank response beats a cycle  1.0 (at least 0.67)   not yet measured
-Core read latency                   3 (limit 5)           not yet measured
-Remote read latency                 6 (limit 8)           not yet measured
-SRAM accesses a cycle, peak run     32                    not yet measured
-Peak power, SRAMs                   96 mW (estimate)      not yet measured
-Peak power, logic                   60 to 100 mW          not yet measured
-                                    (estimate)
-Static IR drop, top, VDD            at most 2.0%          not yet measured
-Static IR drop, top, VDD_SW         at most 2.0%          not yet measured
-Static IR drop, slice, VDD_SW       at most 0.4%          not yet measured
-Top port buffer and wire            80 ps (estimate)      not yet measured
-Clamp and valid gate                30 ps (estimate)      not yet measured
-Clock insertion delay, slice        none set              275 ps slow, 150 ps fast
-Clock insertion delay, top          none set              not yet measured
-BIST cycles                         about 2,600           not yet measured
-=================================== ===================== ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 26 22
 
-Every measured figure that counts SRAM power or current will be marked as an
-estimate, because the SRAM model is typical-only and abstract.
+   * - Figure
+     - Limit or estimate
+     - Measured
+     - Run
+   * - Loaded write beats in 16 cycles
+     - at least 12
+     - 16.0
+     - bench ``throughput``
+   * - Duplex write and read beats a cycle
+     - 1.0 each
+     - 1.0 and 1.0
+     - bench ``throughput``
+   * - Response beats a cycle, rotating banks
+     - 1.0
+     - 1.0
+     - bench ``throughput``
+   * - Response beats a cycle, one bank
+     - 1.0 (section 4.2)
+     - 1.0
+     - bench ``workload``
+   * - Core read latency
+     - 3 (limit 5)
+     - 3
+     - bench ``latency``
+   * - Remote read latency
+     - 6 (limit 8)
+     - 6
+     - bench ``latency``
+   * - SRAM accesses a cycle, peak workload
+     - 32
+     - 26.7
+     - bench ``workload``
+   * - BIST, START to DONE
+     - about 2,600 cycles
+     - within 2,700 cycles
+     - bench ``bist``
+   * - Setup slack, slice, sign-off
+     - at least 0
+     - +30.8 ps
+     - bank_slice_route_01
+   * - Hold slack, slice, sign-off
+     - at least 0
+     - +5.6 ps
+     - bank_slice_route_01
+   * - Setup WNS, top, placed with ideal clocks and before repair
+     - at least 0
+     - -169.7 ps, on reset fan-out paths
+     - gateway_place_01
+   * - Slice core utilization
+     - none set
+     - 69% routed
+     - bank_slice_route_01
+   * - SLVT share of cells
+     - at most 28%
+     - 0% in the routed slice and the placed top
+     - bank_slice_route_01, gateway_place_01
+   * - Longest scan chain, slice
+     - none set
+     - 891 flops (four chains)
+     - bank_slice_place_01
+   * - Longest scan chain, top
+     - none set
+     - 1,257 flops on ``clk``, 73 on ``apb_clk``
+     - gateway_place_01
+   * - Clock insertion delay, slice
+     - none set
+     - 275 ps slow, 150 ps fast
+     - bank_slice_route_01
+   * - Clock insertion delay, top
+     - none set
+     - not measured, no tree built
+     -
+   * - Static IR drop, top, VDD
+     - at most 2.0%
+     - 0.45% (estimate)
+     - gateway_place_01
+   * - Static IR drop, top, VDD_SW
+     - at most 2.0%
+     - 1.92% (estimate)
+     - gateway_ir_floorplan_01
+   * - Static IR drop, top, VSS
+     - at most 2.0%
+     - 1.64% (estimate)
+     - gateway_place_01
+   * - Static IR drop, slice, VDD_SW
+     - at most 0.4%
+     - not measured
+     -
+   * - Peak power, SRAMs and logic
+     - section 6.4 (estimate)
+     - not measured
+     -
+   * - Top port buffer and wire
+     - 80 ps (estimate)
+     - not measured, top not routed
+     -
+   * - Clamp and valid gate
+     - 30 ps (estimate)
+     - not measured, top not routed
+     -
+
+The peak workload drove every core port every cycle and kept both write lanes
+at one beat a cycle, but core requests that met a gateway write on their bank
+waited for a grant, so 10,664 core requests were accepted in its 1,000
+cycles, against 16 offered in each. The IR figures come from the project's grid-only solver at the
+upper end of the logic estimate, shared by the planned cell counts. The
+sign-off IR check has not been run at either level. Every figure that counts
+SRAM power or current is an estimate, because the SRAM model is typical-only
+and abstract.
