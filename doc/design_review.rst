@@ -25,8 +25,18 @@ sound. Architecture changes made later get the same review and a row here.
 ==========
 
 Each finding is listed in the following table with its cover. Testbench cases
-are named as run and case of the Gateway Testbench: Plan, section 2. A finding
-stays open until every test or run that covers it exists and passes.
+are named RUN/CASE as in the Gateway Testbench: Plan, section 2, model runs as
+in the Model Checking of the Ordering Table and Fence, section 4, and layout
+runs by their record in runs/. A finding passes when every test or run that
+covers it exists and has passed, and stays open otherwise.
+
+The bench results are those of the sign-off command's bench check on commit
+731d13c, in which all 11 configured runs passed. An earlier run failed
+``stalls/w_stall`` and ``stalls/rsp_stall`` because their stimulus never
+stalled the distributor. The stimulus was changed to load one bank fully,
+and both cases have passed since, with 68 and 65 stall cycles in mid-burst.
+The ``model_cases`` run is not among the configured runs yet, so its cases
+have no recorded result and the findings that they cover stay open.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +61,14 @@ stays open until every test or run that covers it exists and passes.
        it lands. ``fence_req`` switches the epoch, and the acknowledge waits
        for the old epoch in the top and in every slice.
      - ``fence/fence_w_before_aw``, ``fence/fence_last_beat``,
-       ``fence/fence_continuous``, ``fence/fence_core_skid``,
-       ``ports/w_before_aw``. Murphi message and pipeline models, with each
-       counterexample kept as a bench case.
+       ``fence/fence_continuous``, ``fence/fence_core_skid`` and
+       ``ports/w_before_aw`` pass. Model runs ``msg_axi_fence``,
+       ``msg_response_fence`` and ``pipe_writes_fence`` pass, and
+       ``msg_wrong_ack_on_issue``, ``msg_wrong_stale_report`` and
+       ``pipe_wrong_ack_on_issue`` are rejected. The counterexample cases
+       ``model_cases/fence_beat_in_flight``, ``model_cases/fence_core_lag``,
+       ``model_cases/fence_last_beat`` and
+       ``model_cases/fence_under_traffic`` have not run.
      - open
    * - DR-2
      - The gateway slot of a bank always chose a queued read. A stream of
@@ -64,8 +79,12 @@ stays open until every test or run that covers it exists and passes.
      - Round robin in every bank over core port 0, core port 1, the gateway
        read and the write-buffer head, so no requester waits more than three
        grants.
-     - ``stalls/single_bank_reads``, with its bound on the longest wait.
-       Liveness in the Murphi pipeline model.
+     - ``stalls/single_bank_reads`` passes, with a longest core read wait
+       of 4 cycles. Model run ``pipe_read_stream`` passes its three-grant and
+       B and fence bounds, which stand in for liveness, and
+       ``pipe_wrong_priority`` is rejected. The cases
+       ``model_cases/read_vs_core_reads`` and
+       ``model_cases/read_stream_with_fence`` have not run.
      - open
    * - DR-3
      - One shared inbound lane per slice gave AXI writes and response beats
@@ -75,8 +94,12 @@ stays open until every test or run that covers it exists and passes.
      - high
      - Separate AXI and response write lanes into every slice. When both
        beats target one bank, they are sent in alternate cycles.
-     - ``workload/peak`` prints SRAM accesses a cycle.
-       ``throughput/response_stream``.
+     - ``workload/peak`` and ``throughput/response_stream`` pass, and both
+       write lanes run at one beat a cycle at once. The peak run reaches
+       26.7 SRAM accesses a cycle, not 32, because core requests that meet
+       a gateway write on their bank wait for a grant. The power estimate
+       still counts all 32 SRAMs, and the sign-off power and IR checks have
+       not run.
      - open
    * - DR-4
      - The response stream had no tag, last flag or strobes. The ordering
@@ -88,7 +111,7 @@ stays open until every test or run that covers it exists and passes.
        its beats have landed. Partial lanes use read-modify-write.
      - ``ports/rsp_partial_line``, ``ports/rsp_interleaved``,
        ``fence/tag_after_fence``.
-     - open
+     - passes
    * - DR-5
      - A loss of power-good in mid-traffic isolated the slices with beats in
        the write buffers and a read half returned. B, RLAST and the fence
@@ -101,7 +124,7 @@ stays open until every test or run that covers it exists and passes.
        section 6.3.
      - ``power_loss/loss_mid_burst``, ``power_loss/loss_credits``,
        ``power_loss/after_loss``.
-     - open
+     - passes
    * - DR-6
      - Power-up did not wait for the rail to go down. A power-up 50 ns after
        a power-down saw the old power-good still high and released isolation
@@ -111,7 +134,7 @@ stays open until every test or run that covers it exists and passes.
        synchronized power-good is low, with a timeout, and power-up is
        accepted only in OFF.
      - ``power_cycle/slow_regulator``, ``power_cycle/timeouts``.
-     - open
+     - passes
    * - DR-7
      - After ``rst_n`` fell, the registered ready outputs and the slice reset
        followed one or two edges later, so a port accepted a transfer while
@@ -122,7 +145,7 @@ stays open until every test or run that covers it exists and passes.
        DR-18).
      - ``resets/core_reset_traffic``, ``resets/core_reset_first``,
        ``resets/apb_reset_traffic``, ``resets/apb_reset_first``.
-     - open
+     - passes
    * - DR-8
      - One isolation enable at the west end had to reach slice 7's south
        clamps, about 590 um away, within the 400 ps core output budget. It
@@ -132,9 +155,12 @@ stays open until every test or run that covers it exists and passes.
      - Per-slice isolation, reset and clock-enable registers beside each
        slice's clamps and clock gate, loaded one cycle ahead by the
        sequencer.
-     - Placed timing of the clamp-enable and slice-control arcs at the slow
-       corner. ``power_cycle/down_up`` and the four-state power-cycle
-       simulation of the netlist.
+     - Run gateway_place_01 placed the per-slice registers in fences above
+       and below each slice, before any timing repair and with ideal clocks.
+       Its worst paths, at -169.7 ps, carry the reset to the lanes and the
+       slices, so the clamp-enable and slice-control arcs are not yet
+       closed. ``power_cycle/down_up`` passes. The four-state power-cycle
+       simulation of the netlist has not run.
      - open
    * - DR-9
      - VDD_SW carries most of the current, 2.1 to 2.6 W/mm2 over the slices,
@@ -146,8 +172,10 @@ stays open until every test or run that covers it exists and passes.
        slices the bumps and the M8 and M9 straps favour VDD_SW and VSS, with
        VDD on the north row, and sources lie across each bump's pad. A
        grid-only IR run at the floorplan stage fixes the straps.
-     - Sign-off IR check at both levels. The floorplan IR run and its record
-       in runs/.
+     - Run gateway_ir_floorplan_01 and the placed top of run
+       gateway_place_01 give 1.92% on VDD_SW, 0.45% on VDD and 1.64% on VSS
+       against the top's 2.0%, as estimates. The drop inside the slices and
+       the sign-off IR check at both levels have not run.
      - open
    * - DR-10
      - ``s_axi_rready`` had to reach the enables of about 1,040 R skid flops
@@ -158,8 +186,11 @@ stays open until every test or run that covers it exists and passes.
      - The first response stage captures every cycle, like W. The R skid
        has a copy of its control flops in every lane, so a port input
        drives one flop in each lane.
-     - Placed timing of the ``s_axi_rready``, ``s_axi_wvalid`` and
-       ``rsp_valid`` paths at the slow corner.
+     - Run gateway_place_01, placed with ideal clocks and before repair,
+       has the R lanes behind ``s_axi_rready`` as its next worst paths after
+       the reset fan-out, at +14 ps in its first placement. The
+       ``s_axi_rready``, ``s_axi_wvalid`` and ``rsp_valid`` paths are not
+       yet closed.
      - open
    * - DR-11
      - An unconditional first W stage behind a two-entry skid with
@@ -168,18 +199,19 @@ stays open until every test or run that covers it exists and passes.
      - medium
      - Three-entry skids behind the unconditional first stages.
      - ``stalls/w_stall``, ``stalls/rsp_stall``.
-     - open
+     - passes
    * - DR-12
      - A response stream aimed at one bank is limited by the credit loop of
        about six cycles, 0.67 to 0.8 beats a cycle at WB_DEPTH 4, against a
        claim of one beat a cycle.
      - medium
      - None in the design, because the rate follows from the write-buffer
-       depth. The Specification states the loop length and the single-bank
-       rate (section 4.2), and the one-beat target applies to sequences that
-       rotate through the banks.
-     - ``workload/single_bank_stream`` prints the single-bank rate.
-     - open
+       depth. The Specification states the loop length of six cycles and the
+       single-bank rate, 1.0 beat a cycle at the built depth of 6 (section
+       4.2), and the one-beat target applies to sequences that rotate
+       through the banks.
+     - ``workload/single_bank_stream`` passes and prints 1.0 beat a cycle.
+     - passes
    * - DR-13
      - Clamping a core port's ready without also blocking its valid let a
        slice take requests that the core still held during power-down and
@@ -190,14 +222,14 @@ stays open until every test or run that covers it exists and passes.
        is released.
      - ``power_cycle/down_core_read_held``, with the bench's check of one
        response for each accepted read.
-     - open
+     - passes
    * - DR-14
      - Scan shift drove the rail-off request through the sequencer's flops,
        so a shift pattern could remove VDD_SW in the middle of a test.
      - high
      - ``test_mode`` forces ``pwr_sw_off_req`` low after its last flop.
-     - Scan shift simulation through all 40 chains, with a check that the
-       request stays low. ``bist/test_mode_rail``.
+     - ``bist/test_mode_rail`` passes. The scan shift simulation through
+       all 40 chains, with a check that the request stays low, has not run.
      - open
    * - DR-15
      - A power-down could isolate the slices while an accepted AR had not yet
@@ -208,7 +240,7 @@ stays open until every test or run that covers it exists and passes.
        ones complete. The drain condition includes no open burst or tag and
        empty ingress registers.
      - ``power_cycle/down_ar_last``, ``power_cycle/down_write_open``.
-     - open
+     - passes
    * - DR-16
      - After a loss of power-good neither power command brought the block
        back, and stale landing-queue entries would have been matched against
@@ -218,7 +250,7 @@ stays open until every test or run that covers it exists and passes.
        raises the rail request and enters OFF once power-good is low.
      - ``power_loss/loss_mid_burst``, ``power_loss/loss_in_drain``,
        ``power_loss/loss_credits``, ``power_loss/after_loss``.
-     - open
+     - passes
    * - DR-17
      - The sequencer state and the rail request after a core reset were not
        defined.
@@ -229,13 +261,14 @@ stays open until every test or run that covers it exists and passes.
        rail stays on.
      - ``resets/core_reset_power_up``, ``resets/core_reset_off``,
        ``power_loss/settle_glitch``.
-     - open
+     - passes
    * - DR-18
      - An asynchronous assertion of the internal reset changed handshake
        outputs inside the neighbours' setup windows.
      - medium
      - ``rst_n`` is synchronized on both edges, and the synchronized reset
        gates the ports, isolation and slice reset at a clock edge.
-     - ``resets/core_reset_traffic``. The four-state reset simulation of the
-       netlist, with no control output unknown after reset.
+     - ``resets/core_reset_traffic`` passes. The four-state reset
+       simulation of the netlist, with no control output unknown after
+       reset, has not run.
      - open
