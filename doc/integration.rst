@@ -10,14 +10,14 @@ Scratchpad Gateway: Integration Notes
 1 Design
 ========
 
-The gateway is one hardened block per cluster, 439.8 x 173.6 um in the ASAP7
-kit (until the top's first synthesis fixes the outline), holding eight bank
-slices on the switched supply VDD_SW under a top on VDD. It connects to the
-group interconnect on its north edge, to the cluster crossbar on its south
-edge, and to the cluster's control, APB and the board regulator on its west
-edge. Its behaviour at the ports and registers is given in the Interface
-Reference, and its design, floorplan and budgets in the Specification. This
-document lists what the chip needs to place, connect, time and operate it.
+The gateway is one hardened block per cluster, 472.284 x 189.0 um in the
+ASAP7 kit, holding eight bank slices on the switched supply VDD_SW under a top
+on VDD. It connects to the group interconnect on its north edge, to the
+cluster crossbar on its south edge, and to the cluster's control, APB and the
+board regulator on its west edge. Its behaviour at the ports and registers is
+given in the Interface Reference, and its design, floorplan and budgets in the
+Specification. This document lists what the chip needs to place, connect,
+time and operate it.
 
 2 Hand-off Views
 ================
@@ -27,8 +27,9 @@ Makefile from a clean checkout. Every view covers the whole block with its
 eight slices, and the slice views are delivered as well for flat timing. The
 layout views of a level are built in ``build/LEVEL/results/asap7/LEVEL/base/``
 by the targets ``gds-LEVEL`` and ``abstract-LEVEL``, with LEVEL ``bank_slice``
-or ``gateway``. Those targets exist for the slice, and the top's follow the
-same pattern. Locations not yet fixed by a target are marked as to be
+or ``gateway``. The slice has been built through both targets (Run
+bank_slice_route_01), and the top so far only to placement (Run
+gateway_place_01). Locations not yet fixed by a target are marked as to be
 confirmed.
 
 =================== ====================================== =========================
@@ -102,12 +103,14 @@ VDD_SW    0.7 V        the eight slices, removed by the board regulator on
 VSS       0 V          both
 ========= ============ ======================================================
 
-Bumps sit on a 50 um grid over the block, with 11 VDD_SW, 8 VDD and 17 VSS
-sites. VDD_SW bumps lie only over the slices, and VDD takes the row over the
-north strip. The site of every bump is given in the Specification, section
-9.6, relative to the block's south-west corner, and the block must be placed
-so that the chip's bump grid falls on these sites. The IR limit is shared between the levels,
-2.0% for the top and 0.4% for each slice at the peak workload, so the chip's
+Bumps sit on a 50 um grid over the block, with 14 VDD_SW, 8 VDD and 14 VSS
+sites. VDD_SW bumps lie only over the slices, and the row over the north
+strip takes VDD and VSS. The site of every bump is given in the
+Specification, section 9.6, relative to the block's south-west corner, and
+the block must be placed so that the chip's bump grid falls on these sites.
+The grid is not centred on the block, because its columns are set to lie over
+seven of the eight slices. The IR limit is shared between the levels, 2.0%
+for the top and 0.4% for each slice at the peak workload, so the chip's
 package and bumps are outside this budget and must be budgeted by the chip.
 
 3.3 Regulator handshake
@@ -228,8 +231,10 @@ The block is full scan with 40 chains on ``scan_in[39:0]`` and
 (chain ``k mod 4`` of slice ``k / 4``), chains 32 to 38 to the top on
 ``clk`` and chain 39 to the top on ``apb_clk`` (Interface Reference, section
 15), so the tester must clock both ``clk`` and ``apb_clk``. A chain may invert
-its data. The chain lengths are
-recorded in the Specification, section 11.
+its data. The chain lengths are recorded in the Specification, section 11.
+The top's chains are stitched in the layout, and the RTL ties
+``scan_out[39:32]`` low, so scan patterns must be made from the layout
+netlist.
 
 ``test_mode`` must be held high for the whole of scan test. It forces every
 clock gate on, isolation off and the rail request low, and takes the resets
