@@ -24,7 +24,11 @@ Scratchpad Gateway: Interface Reference         ports, registers and behaviour a
 Scratchpad Gateway: Constraints                 clocks, modes, port budgets and
                                                 exceptions of both levels
 Scratchpad Gateway: Design Review               faults found in the architecture, their
-                                                fixes and the tests that cover them
+                                                fixes, the tests that cover them and
+                                                their status
+Model Checking of the Ordering Table and Fence  Murphi models of the ordering table and
+                                                fence, their results, decisions and
+                                                bench cases
 Scratchpad Gateway: Integration Notes           hand-off views, supplies, bumps, clocks,
                                                 resets, software sequences and test hookup
 Gateway Testbench: Plan                         testbench runs, cases and printed figures
