@@ -63,9 +63,9 @@ have no recorded result and the findings that they cover stay open.
      - ``fence/fence_w_before_aw``, ``fence/fence_last_beat``,
        ``fence/fence_continuous``, ``fence/fence_core_skid`` and
        ``ports/w_before_aw`` pass. Model runs ``msg_axi_fence``,
-       ``msg_response_fence`` and ``pipe_writes_fence`` pass, and
-       ``msg_wrong_ack_on_issue``, ``msg_wrong_stale_report`` and
-       ``pipe_wrong_ack_on_issue`` are rejected. The counterexample cases
+       ``msg_response_fence`` and ``pipe_writes_fence`` pass, and their
+       three wrong fence variants (Model Checking, section 6) are rejected.
+       The counterexample cases
        ``model_cases/fence_beat_in_flight``, ``model_cases/fence_core_lag``,
        ``model_cases/fence_last_beat`` and
        ``model_cases/fence_under_traffic`` have not run.

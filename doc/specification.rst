@@ -76,9 +76,9 @@ Unit                    Function
                         own slice's read return queue, and the R beat
                         formed once every lane holds a word
 ``ordering_table``      write and read bursts and response tags in flight,
-                        landing queues, B and tag completion, read issue
-                        against the read credits, R ID and RLAST, fence
-                        epochs and the SLVERR cases
+                        landing queues, B and tag completion, read
+                        commands against the read credits, R ID and RLAST,
+                        fence epochs and the SLVERR cases
 ``power_sequencer``     isolation, slice reset, slice clock enable and the
                         rail request, as commands to the per-slice control
 ``slice_control_north`` one above each slice: its own ``rst_n``
@@ -368,11 +368,11 @@ Interface Reference, section 8.
 The ordering table, the credits and the fence are model-checked in Murphi at
 two slices, two banks, a write-buffer depth of two and two bursts, once at
 message level and once as the cycle-level pipeline with its credits, fence
-epochs, four-way arbiter and read-modify-write lock. The landing-queue pop,
-the epoch in the slice report, the single epoch bit and the three-grant bound
-for the gateway read above were decided there. The models, what they leave
-out and the remaining decisions are described in the Model Checking report,
-and every counterexample is kept as a testbench case.
+epochs, four-way arbiter and read-modify-write lock. The landing-queue pop of
+section 4.1, the epoch check on the slice reports, the single epoch bit and
+the three-grant bound for the gateway read were decided there. The models,
+what they leave out and the remaining decisions are described in the Model
+Checking report, and every counterexample is kept as a testbench case.
 
 5 Clocks and Resets
 ===================
@@ -497,13 +497,14 @@ reaches a slice that is draining, off or in its power-up window.
 In normal operation the sequencer stays in ON. A power-down stops new AXI
 bursts and new response tags, holds the core ports off and lets the open
 bursts and tags finish. A tag whose first beat was dropped in DRAIN still has
-its later beats written, and completes with an error. The drain condition is that no burst or tag is open,
-the ingress registers are empty, every credit has returned, every epoch count
-is zero and every slice reports idle. DRAIN moves to DOWN only after 8
+its later beats written, and completes with an error. The drain condition is
+that no burst or tag is open, the ingress registers are empty, every credit
+has returned, every epoch count is zero and every slice reports idle. DRAIN
+moves to DOWN only after 8
 consecutive cycles with the condition met, which covers the latency of the
 idle reports and a core request accepted just before the ports closed. DOWN
-runs in steps: it isolates the slices, then asserts slice reset and stops
-the slice clocks, then raises ``pwr_sw_off_req``. OFF is entered when the
+runs in steps: it isolates the slices, then asserts slice reset and stops the
+slice clocks, then raises ``pwr_sw_off_req``. OFF is entered when the
 synchronized ``pwr_sw_good`` is seen low, and the TIMEOUT count runs from the
 request.
 
@@ -528,9 +529,8 @@ outputs reached.
 The slice outputs can be unknown for at most five cycles between the fall of
 ``pwr_sw_good`` and isolation. These are up to one cycle to the first sampling
 edge, two synchronizer stages, the sequencer's command register and the
-per-slice isolation register. The states,
-their codes and the behaviour at the ports in each are given in the Interface
-Reference, section 9.
+per-slice isolation register. The states, their codes and the behaviour at
+the ports in each are given in the Interface Reference, section 9.
 
 6.4 Power estimate
 ------------------
@@ -575,7 +575,7 @@ SRAM current is an estimate.
 
 BIST is started over APB and runs only with the slices on and the gateway
 quiet. From the command on, the top holds off new AXI bursts, new response
-tags and core requests. While the slices run March C- nothing is issued to
+tags and core requests. While the slices run March C- nothing is sent to
 them, so beats of open tags also wait. The quiet condition does not require
 zero epoch counts. Every slice runs March C- over its four banks in parallel,
 10 operations a word and 2,560 operations a bank, and ``bist_done`` rises
@@ -610,12 +610,13 @@ top         7        ``clk``     32 to 38
 top         1        ``apb_clk`` 39
 =========== ======== =========== ==========================================
 
-The layout replaces every flop by a scan flop and stitches the chains by
-location after a first global placement. Until then the RTL ties
-``scan_out[39:32]`` low, so the top's chains exist only in the layout
-netlist. No chain crosses the slice boundary, because a chain through two
-supplies would break whenever VDD_SW is off. ``test_mode`` overrides the
-functional controls as the following table shows.
+At both levels the layout replaces every flop by a scan flop and stitches the
+chains by location after a first global placement. The RTL ties
+``scan_out[39:32]`` low, and the top's stitching drives them from the ends of
+its chains, so the top's chains exist only in the layout netlist. No chain
+crosses the slice boundary, because a chain through two supplies would break
+whenever VDD_SW is off. ``test_mode`` overrides the functional controls as the
+following table shows.
 
 =================== =======================================================
 Control             Value in test mode, and the reason
@@ -653,7 +654,7 @@ Whole design      195,000    98,707                about 116,900
 ================= ========== ===================== =====================
 
 The write-buffer depth moves the size most. The slice's first synthesis at 4
-entries a bank (commit 7e91abf) gave 7,806 cells, far below the plan, so
+entries a bank (commit 7e91abf) gave 7,806 cells, far below the estimate, so
 WB_DEPTH was set to 6, the largest that the specification accepts, to come
 as near the planned size as the design allows. No logic was added to reach a
 size. The placed design thus has 60% of the planned cells, with the slices
@@ -661,7 +662,7 @@ smaller and the top larger than estimated.
 
 The outline holds the content of eight slices and the top at 52% utilization,
 in a rectangle of 2.5:1, so its width is the square root of 2.5 times the
-content over 0.52. The following table gives the derivation from the planning
+content over 0.52. The following table gives the derivation from the
 estimates and from the measured areas of the routed slice (Run
 bank_slice_route_01) and the synthesized top with scan flops (Run
 gateway_place_01).
@@ -674,6 +675,7 @@ One slice                       5,400 um2 (22,000      5,143 um2 routed
 Eight slices                    43,200 um2             41,144 um2
 Top                             2,750 um2 (19,000      5,308 um2
                                 cells)
+Content                         45,950 um2             46,452 um2
 Core at 52%                     88,365 um2             89,331 um2
 Outline at 2.5:1                470 x 188 um           472.6 x 189.0 um
 =============================== ====================== ======================
@@ -761,15 +763,15 @@ East   ``scan_*``, ``test_mode``   82     24.76 um        0.302 um  M4 and M6
 
 On the north edge the 208 lane pins of slice ``s`` (``s_axi_wdata``,
 ``s_axi_wstrb``, ``s_axi_rdata``, ``rsp_data`` and ``rsp_strb`` lanes) sit
-above that slice, so the 512-bit buses run north to south without crossing
-the die. The 128 control pins, with the clock and reset, sit at the centre
-beside the ordering table, at 0.268 um a pin. They take part of the span of
-slices 3 and 4, whose lane pins close up to 0.185 and 0.160 um. On the south edge the
+above that slice, so the 512-bit buses run north to south without crossing the
+die. The 128 control pins, with the clock and reset, sit at the centre beside
+the ordering table, at 0.268 um a pin. They take part of the span of slices 3
+and 4, whose lane pins close up to 0.185 and 0.160 um. On the south edge the
 300 pins of a slice's two core ports sit below it and half of each channel
 beside it, 3.9 M5 tracks (0.048 um) a pin. The pins of both long edges
-alternate between M5 and M7, which gives each core pin 7.7 M5 tracks or 5.8
-M7 tracks (0.064 um) on its layer and leaves room for the wires beside it.
-The west and east pins lie beside the north strip, which they serve.
+alternate between M5 and M7, which gives each core pin 7.7 M5 tracks or 5.8 M7
+tracks (0.064 um) on its layer and leaves room for the wires beside it. The
+west and east pins lie beside the north strip, which they serve.
 
 A slice has 270 pins on its north edge (gateway, clock, scan and BIST) and
 300 on its south edge (core ports), on M5. That is 0.186 and 0.167 um a pin
@@ -1009,9 +1011,9 @@ run has produced is marked as not measured.
 
 The peak workload drove every core port every cycle and kept both write lanes
 at one beat a cycle, but core requests that met a gateway write on their bank
-waited for a grant, so 10,664 core requests were accepted in its 1,000
-cycles, against 16 offered in each. The IR figures come from the project's grid-only solver at the
-upper end of the logic estimate, shared by the planned cell counts. The
-sign-off IR check has not been run at either level. Every figure that counts
-SRAM power or current is an estimate, because the SRAM model is typical-only
-and abstract.
+waited for a grant, so 10,664 core requests were accepted in its 1,000 cycles,
+against 16 offered in each. The IR figures come from the project's grid-only
+solver at the upper end of the logic estimate, shared by the planned cell
+counts. The sign-off IR check has not been run at either level. Every figure
+that counts SRAM power or current is an estimate, because the SRAM model is
+typical-only and abstract.
