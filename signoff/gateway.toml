@@ -114,6 +114,13 @@ from   = ["u_bridge.snapshot*", "u_bridge.refused*"]
 reason = "status snapshot and refusal, held while the acknowledge is high"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+modes  = ["func", "slices_off"]
+reason = "outside shift the slices' scan inputs are deselected by scan_en = 0 inside each slice, which the slice's view does not show"
+
+[[crossing]]
 scheme = "static"
 from   = ["u_apb.timeout_cycles*", "u_apb.settle_cycles*"]
 reason = "PWR_TIMEOUT and PWR_SETTLE are written only in ON or OFF, where the sequencer does not count with them"
