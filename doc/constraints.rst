@@ -145,9 +145,14 @@ From                            To                Scheme       Carried by
                                                                acknowledge
 ``u_apb.timeout_cycles``,       ``clk``           static       written only in ON or OFF, where
 ``u_apb.settle_cycles``                                        the sequencer does not read them
+``scan_in[31:0]``               slices' ``clk``   other        deselected by ``scan_en`` inside
+                                                               each slice outside ``shift``
 =============================== ================= ============ ===============================
 
-The resets are asynchronous in ``func`` and ``slices_off`` only. In
+The slices' scan inputs count as a crossing in ``func`` and ``slices_off``,
+because the false path of section 7 makes ``scan_in`` asynchronous there and
+a slice's timing view does not show the scan enable behind its pin. The
+resets are asynchronous in ``func`` and ``slices_off`` only. In
 ``shift`` they bypass their synchronizers and the tester drives them, so they
 carry input delays there (section 4). ``pwr_sw_off_req`` is a level that the
 regulator samples on its own clock, and the path from its register to the
