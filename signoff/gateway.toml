@@ -173,6 +173,11 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_awaddr[2]", "s_axi_awaddr
           "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_araddr[2]", "s_axi_araddr[3]", "s_axi_araddr[4]", "s_axi_araddr[5]"]
 reason = "every beat is a whole 64-byte line, so the byte offset of a burst address is ignored"
 
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_rresp[0]"]
+reason = "a read beat is answered OKAY or SLVERR only, so bit 0 of the response is always 0"
+
 # ---------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------
