@@ -49,7 +49,13 @@ if { [flow_var SYNTH_CLOCK_GATE_CELL] ne "" } {
 # Design
 # ---------------------------------------------------------------------
 
-read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$::env(VERILOG_FILES)
+# Partitions named here stay instances with the ports of their RTL, for a
+# top that is synthesized before its partitions have views.
+set blackboxes {}
+foreach module [flow_var SYNTH_BLACKBOXES] {
+  lappend blackboxes -blackbox $module
+}
+read_rtl -top $::env(DESIGN_NAME) -ignore_assertions {*}$blackboxes {*}$::env(VERILOG_FILES)
 
 # The constraints source the sign-off command's helper from its folder.
 set sdc_folders {}
