@@ -45,34 +45,6 @@ set south_ports { core_* }
 # Flow settings
 # ---------------------------------------------------------------------
 
-# Only plain assignments are read. A setting that is missing or that
-# refers to another variable fails the checks that use it.
-proc read_settings { file } {
-  if { ![file isfile $file] } {
-    error "no flow settings at $file"
-  }
-  set settings {}
-  set stream [open $file]
-  foreach line [split [read $stream] \n] {
-    if { [regexp {^\s*(?:override\s+)?export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value] } {
-      dict set settings $name $value
-    }
-  }
-  close $stream
-  return $settings
-}
-
-proc setting { name } {
-  if { ![dict exists $::settings $name] } {
-    error "the flow settings have no $name"
-  }
-  set value [dict get $::settings $name]
-  if { [string match {*$*} $value] || $value eq "" } {
-    error "$name is not a plain value: '$value'"
-  }
-  return $value
-}
-
 set settings [read_settings [required_env CHECK_CONFIG]]
 
 # ---------------------------------------------------------------------
@@ -264,38 +236,6 @@ check macros {
 # Pins
 # ---------------------------------------------------------------------
 
-proc port_edge { port } {
-  set die [[ord::get_db_block] getDieArea]
-  set pins [$port getBPins]
-  if { [llength $pins] == 0 } {
-    return none
-  }
-  set box [[lindex $pins 0] getBBox]
-  if { [$box yMax] == [$die yMax] } {
-    return north
-  } elseif { [$box yMin] == [$die yMin] } {
-    return south
-  } elseif { [$box xMin] == [$die xMin] } {
-    return west
-  } elseif { [$box xMax] == [$die xMax] } {
-    return east
-  }
-  return inside
-}
-
-proc port_x { port } {
-  return [[[lindex [$port getBPins] 0] getBBox] xCenter]
-}
-
-proc matches_any { name patterns } {
-  foreach pattern $patterns {
-    if { [string match $pattern $name] } {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Gateway, BIST, clock, reset and test pins on the north edge, core
 # ports on the south edge. A port that neither list names fails.
 check pin_sides {
@@ -389,54 +329,6 @@ check pin_order {
 # Chains are read backwards from each scan flop's scan input, through
 # buffers and inverters, to the output of the flop before it or to a
 # scan_in port.
-proc signal_pins { master io } {
-  return [lmap mterm [$master getMTerms] {
-    expr { [$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $io ? $mterm : [continue] }
-  }]
-}
-
-proc is_repeater { inst } {
-  set master [$inst getMaster]
-  if { [$master isBlock] } {
-    return 0
-  }
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] eq "CLOCK" } {
-      return 0
-    }
-  }
-  return [expr { [llength [signal_pins $master INPUT]] == 1 && [llength [signal_pins $master OUTPUT]] == 1 }]
-}
-
-# What drives a net, past repeaters: {port NAME}, {flop INSTANCE} for
-# the output of a scan flop, or {other TEXT}.
-proc scan_source { net } {
-  for { set depth 0 } { $depth < 32 } { incr depth } {
-    if { $net eq "NULL" } {
-      return { other "no net" }
-    }
-    foreach port [$net getBTerms] {
-      if { [$port getIoType] eq "INPUT" } {
-        return [list port [$port getName]]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" } {
-      return [list other "[$net getName] has no driver"]
-    }
-    set inst [$driver getInst]
-    if { [$inst findITerm SI] ne "NULL" } {
-      return [list flop $inst]
-    }
-    if { ![is_repeater $inst] } {
-      return [list other "[name_of $inst] ([[$inst getMaster] getName])"]
-    }
-    set input [lindex [signal_pins [$inst getMaster] INPUT] 0]
-    set net [[$inst findITerm [$input getName]] getNet]
-  }
-  return { other "a repeater chain of 32" }
-}
-
 check scan_chains {
   set faults {}
   set flops {}
@@ -457,9 +349,10 @@ check scan_chains {
     if { $port eq "NULL" } {
       error "the design has no port scan_out\[$chain\]"
     }
-    lassign [scan_source [$port getNet]] kind last
+    set source [scan_source [$port getNet]]
+    lassign $source kind last
     if { $kind ne "flop" } {
-      lappend faults "scan_out\[$chain\] is not driven by a scan flop: $kind $last"
+      lappend faults "scan_out\[$chain\] is not driven by a scan flop: [source_text $source]"
       continue
     }
     if { [string match $first_stage_names [name_of $last]] } {
@@ -483,7 +376,7 @@ check scan_chains {
         }
         break
       } else {
-        lappend faults "chain $chain is cut at the scan input of [name_of $flop]: $source"
+        lappend faults "chain $chain is cut at the scan input of [name_of $flop]: [source_text $before($flop)]"
         break
       }
     }
