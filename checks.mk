@@ -1,6 +1,6 @@
 # =====================================================================
 # checks.mk
-# Gate, equivalence, floorplan and fault checks of placed levels
+# Gate, equivalence, floorplan, early and fault checks of each level
 # =====================================================================
 
 # Included after flow.mk and tools.mk, whose stage rules and tool
@@ -12,6 +12,7 @@ CHECK_FAULTS  := $(FLOW_BUILD)/checks/faults
 CHECK_LOG     ?= 3_check
 
 include tools/equiv/equiv.mk
+include tools/early.mk
 
 # ---------------------------------------------------------------------
 # Levels
@@ -43,6 +44,42 @@ check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
 endef
 
 $(eval $(call check_level,bank_slice))
+
+# ---------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------
+
+# The top is synthesized by the flow's own script with the slices as
+# black boxes and the kit's libraries alone, so that its registers carry
+# the names that the constraints match, and CI need not route the slice
+# for its views. The result goes to a work folder of its own.
+EARLY_BUILD           := $(FLOW_BUILD)/gateway_early
+gateway_EARLY_RESULTS  = $(EARLY_BUILD)/results/asap7/gateway/base
+gateway_EARLY_NETLIST  = $(gateway_EARLY_RESULTS)/1_2_yosys.v
+gateway_EARLY_LOG      = $(EARLY_BUILD)/logs/asap7/gateway/base/1_2_yosys.log
+gateway_EARLY_SOURCES  = $(gateway_SOURCES) rtl/slice/bank_slice.sv
+
+$(gateway_EARLY_NETLIST): $(gateway_EARLY_SOURCES) $(gateway_SDC) $(SYNTH_SCRIPT) flow/gateway/config.mk tools/early.mk
+	mkdir -p $(dir $(gateway_EARLY_LOG))
+	$(call flow_make,gateway) WORK_HOME=$(EARLY_BUILD) VERILOG_FILES="$(abspath $(gateway_EARLY_SOURCES))" \
+	  $(call early_synth_vars,bank_slice) SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES)' \
+	  ADDITIONAL_LEFS= ADDITIONAL_LIBS= $(SYNTH_TARGET) > $(gateway_EARLY_LOG) 2>&1 \
+	  || { tail -n 30 $(gateway_EARLY_LOG); rm -f $@; exit 1; }
+	grep -h "$(EARLY_SYNTH_SUMMARY)" $(gateway_EARLY_LOG) || { rm -f $@; exit 1; }
+	test "$$(grep -c '^ *bank_slice u_slice_[0-7] ' $@)" -eq 8 \
+	  || { echo "$@ does not hold the eight slices as instances"; rm -f $@; exit 1; }
+	! grep -q '^module bank_slice' $@ || { echo "$@ holds the slice's logic"; rm -f $@; exit 1; }
+
+.PHONY: synth-gateway-early early-gateway early-bank_slice
+synth-gateway-early: $(gateway_EARLY_NETLIST)
+
+# Constraints of every mode against the limits, on the placed slice and
+# on the top's netlist. Each run writes to build/signoff/LEVEL.early.
+early-bank_slice: $(bank_slice_RESULTS)/3_place.def
+	signoff run signoff/bank_slice.toml --early $< -j $(FLOW_THREADS)
+
+early-gateway: $(gateway_EARLY_NETLIST)
+	signoff run signoff/gateway.toml --early $< -j $(FLOW_THREADS)
 
 # ---------------------------------------------------------------------
 # Bad inputs
