@@ -20,30 +20,41 @@ include tools/early.mk
 
 bank_slice_MODES = func slices_off shift
 
-# $(call check_level,LEVEL) defines the gate and the floorplan check of
-# a placed level. Its layout, constraints and settings can be pointed
-# at other files, which is how the fault cases run.
-define check_level
+bank_slice_FLOORPLAN_SCRIPT = $(CHECKS_DIR)/floorplan.tcl
+
+# $(call gate_check,LEVEL) defines the gate of a placed level. Its
+# layout and constraints can be pointed at other files, which is how
+# the fault cases run.
+define gate_check
 $(1)_CHECK_LAYOUT ?= $$($(1)_RESULTS)/3_place.odb
 $(1)_CHECK_SDC    ?= $$(foreach mode,$$($(1)_MODES),constraints/$(1)_$$(mode).sdc)
-$(1)_CHECK_CONFIG ?= flow/$(1)/config.mk
 
-.PHONY: gate-$(1) check-floorplan-$(1)
+.PHONY: gate-$(1)
 
 # Constraints of every mode, legal macros and connected supplies.
 gate-$(1): $$($(1)_RESULTS)/3_place.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$$(CHECKS_DIR)/gate.tcl \
 	  CHECK_LAYOUT=$$(abspath $$($(1)_CHECK_LAYOUT)) CHECK_SDC="$$(abspath $$($(1)_CHECK_SDC))" \
 	  RUN_LOG_NAME_STEM=$$(CHECK_LOG)_gate run
-
-# Utilization, keep-outs, pins, macros, scan chains and routing layers.
-check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb
-	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$$(CHECKS_DIR)/floorplan.tcl \
-	  CHECK_LAYOUT=$$(abspath $$($(1)_CHECK_LAYOUT)) CHECK_CONFIG=$$(abspath $$($(1)_CHECK_CONFIG)) \
-	  RUN_LOG_NAME_STEM=$$(CHECK_LOG)_floorplan run
 endef
 
-$(eval $(call check_level,bank_slice))
+# $(call floorplan_check,LEVEL) defines the floorplan and scan check of
+# a placed level, on its layout and flow settings.
+define floorplan_check
+$(1)_CHECK_LAYOUT ?= $$($(1)_RESULTS)/3_place.odb
+$(1)_CHECK_CONFIG ?= flow/$(1)/config.mk
+
+.PHONY: check-floorplan-$(1)
+
+# Utilization, keep-outs, pins, macros, scan chains and routing layers.
+check-floorplan-$(1): $$($(1)_RESULTS)/3_place.odb $$($(1)_CHECK_CONTENT)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$$($(1)_FLOORPLAN_SCRIPT) \
+	  CHECK_LAYOUT=$$(abspath $$($(1)_CHECK_LAYOUT)) CHECK_CONFIG=$$(abspath $$($(1)_CHECK_CONFIG)) \
+	  $$($(1)_FLOORPLAN_VARS) RUN_LOG_NAME_STEM=$$(CHECK_LOG)_floorplan run
+endef
+
+$(eval $(call gate_check,bank_slice))
+$(eval $(call floorplan_check,bank_slice))
 
 # ---------------------------------------------------------------------
 # Early sign-off
@@ -85,21 +96,27 @@ early-gateway: $(gateway_EARLY_NETLIST)
 # Bad inputs
 # ---------------------------------------------------------------------
 
-# Layouts with one fault each, from the placed slice.
-$(CHECK_FAULTS)/%.odb: $(CHECK_CASES)/%.tcl $(CHECK_CASES)/apply_fault.tcl $(bank_slice_RESULTS)/3_place.odb
-	mkdir -p $(@D)
-	$(call flow_make,bank_slice) $(PNR_TOOL_VARS) RUN_SCRIPT=$(abspath $(CHECK_CASES)/apply_fault.tcl) \
-	  FAULT_BASE=$(bank_slice_RESULTS)/3_place.odb FAULT_SCRIPT=$(abspath $<) FAULT_OUTPUT=$@ \
-	  RUN_LOG_NAME_STEM=fault_$* run
+# $(call fault_inputs,LEVEL) makes the bad inputs of a level's cases:
+# layouts with one fault each, from the placed level, and flow settings
+# with one line changed. A recipe that changes nothing is an error, so
+# that a stale pattern cannot pass.
+define fault_inputs
+$$(CHECK_FAULTS)/$(1)/%.odb: $$(CHECK_CASES)/%.tcl $$(CHECK_CASES)/apply_fault.tcl $$($(1)_RESULTS)/3_place.odb
+	mkdir -p $$(@D)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$$(abspath $$(CHECK_CASES)/apply_fault.tcl) \
+	  FAULT_BASE=$$($(1)_RESULTS)/3_place.odb FAULT_SCRIPT=$$(abspath $$<) FAULT_OUTPUT=$$@ \
+	  RUN_LOG_NAME_STEM=fault_$$* run
 
-# Flow settings and netlists with one line changed. A recipe that
-# changes nothing is an error, so that a stale pattern cannot pass.
-$(CHECK_FAULTS)/%.mk: $(CHECK_CASES)/%.mk.sed flow/bank_slice/config.mk
-	mkdir -p $(@D)
-	sed -f $< flow/bank_slice/config.mk > $@
-	! cmp -s flow/bank_slice/config.mk $@
+$$(CHECK_FAULTS)/$(1)/%.mk: $$(CHECK_CASES)/%.mk.sed flow/$(1)/config.mk
+	mkdir -p $$(@D)
+	sed -f $$< flow/$(1)/config.mk > $$@
+	! cmp -s flow/$(1)/config.mk $$@
+endef
 
-$(CHECK_FAULTS)/%.v: $(CHECK_CASES)/%.v.sed $(bank_slice_EQUIV_NETLIST)
+$(eval $(call fault_inputs,bank_slice))
+
+# Netlists with one line changed.
+$(CHECK_FAULTS)/bank_slice/%.v: $(CHECK_CASES)/%.v.sed $(bank_slice_EQUIV_NETLIST)
 	mkdir -p $(@D)
 	sed -f $< $(bank_slice_EQUIV_NETLIST) > $@
 	! cmp -s $(bank_slice_EQUIV_NETLIST) $@
@@ -109,6 +126,10 @@ $(CHECK_FAULTS)/%.v: $(CHECK_CASES)/%.v.sed $(bank_slice_EQUIV_NETLIST)
 # ---------------------------------------------------------------------
 
 # Each check must fail on its bad input with the expected message.
-.PHONY: check-faults
-check-faults: $(bank_slice_RESULTS)/3_place.odb $(bank_slice_EQUIV_NETLIST)
-	CHECK_MAKE="$(MAKE)" $(CHECKS_DIR)/faults.sh $(CHECK_CASES)/cases.txt $(CHECK_FAULTS)
+CHECK_MAKE ?= $(MAKE)
+
+.PHONY: check-faults check-faults-bank_slice
+check-faults-bank_slice: $(bank_slice_RESULTS)/3_place.odb $(bank_slice_EQUIV_NETLIST)
+	CHECK_MAKE="$(CHECK_MAKE)" $(CHECKS_DIR)/faults.sh $(CHECK_CASES)/cases.txt $(CHECK_FAULTS) bank_slice
+
+check-faults: check-faults-bank_slice

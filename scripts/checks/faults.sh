@@ -4,16 +4,18 @@
 # Runs each check on its bad input
 # =====================================================================
 
-# faults.sh CASES FOLDER
+# faults.sh CASES FOLDER LEVEL
 #
-# A case passes when its check exits non-zero and prints the expected
-# text. The bad inputs are made by make in FOLDER, and each run's output
-# is kept there beside them.
+# Runs the cases whose target ends in -LEVEL. A case passes when its
+# check exits non-zero and prints the expected text. The bad inputs are
+# made by make in FOLDER/LEVEL, and each run's output is kept there
+# beside them.
 
 set -uo pipefail
 
 cases=$1
-folder=$2
+level=$3
+folder=$2/$level
 make=(${CHECK_MAKE:-make})
 case_folder=$(dirname "$cases")
 mkdir -p "$folder"
@@ -24,7 +26,9 @@ while read -r name target kind message; do
   if [[ -z "$name" || "$name" == \#* ]]; then
     continue
   fi
-  level=${target##*-}
+  if [[ "${target##*-}" != "$level" ]]; then
+    continue
+  fi
   log="$folder/$name.$target.log"
 
   case "$kind" in
@@ -61,5 +65,5 @@ while read -r name target kind message; do
   fi
 done < "$cases"
 
-echo "check-faults: $passed passed, $failed failed"
+echo "check-faults-$level: $passed passed, $failed failed"
 (( failed == 0 && passed > 0 ))

@@ -15,5 +15,27 @@ proc sram { bank } {
   return $inst
 }
 
+# Two ports exchange their pin shapes.
+proc swap_pins { first_name second_name } {
+  set shapes {}
+  foreach name [list $first_name $second_name] {
+    set port [[ord::get_db_block] findBTerm $name]
+    if { $port eq "NULL" } {
+      error "no port $name"
+    }
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    lappend shapes [list $port [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach shape $shapes other [lreverse $shapes] {
+    set port [lindex $shape 0]
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin {*}[lrange $other 1 end]
+    $pin setPlacementStatus PLACED
+  }
+}
+
 source $::env(FAULT_SCRIPT)
 write_db $::env(FAULT_OUTPUT)
