@@ -21,6 +21,13 @@ include tools/early.mk
 bank_slice_MODES = func slices_off shift
 
 bank_slice_FLOORPLAN_SCRIPT = $(CHECKS_DIR)/floorplan.tcl
+gateway_FLOORPLAN_SCRIPT    = $(CHECKS_DIR)/floorplan_top.tcl
+
+# The top counts each slice's content from the routed slice, whose
+# abstract and timing views it was placed with.
+gateway_CHECK_SLICE_LAYOUT ?= $(bank_slice_RESULTS)/6_final.def
+gateway_CHECK_CONTENT       = $(FLOW_BUILD)/checks/bank_slice_content.txt
+gateway_FLOORPLAN_VARS      = CHECK_SLICE_CONTENT=$(gateway_CHECK_CONTENT)
 
 # $(call gate_check,LEVEL) defines the gate of a placed level. Its
 # layout and constraints can be pointed at other files, which is how
@@ -55,6 +62,13 @@ endef
 
 $(eval $(call gate_check,bank_slice))
 $(eval $(call floorplan_check,bank_slice))
+$(eval $(call floorplan_check,gateway))
+
+# Cells, taps and SRAMs of the routed slice.
+$(gateway_CHECK_CONTENT): $(gateway_CHECK_SLICE_LAYOUT) $(CHECKS_DIR)/content.tcl
+	mkdir -p $(@D)
+	$(call flow_make,bank_slice) $(PNR_TOOL_VARS) RUN_SCRIPT=$(CHECKS_DIR)/content.tcl \
+	  CHECK_LAYOUT=$(abspath $<) CONTENT_FILE=$@ RUN_LOG_NAME_STEM=$(CHECK_LOG)_content run
 
 # ---------------------------------------------------------------------
 # Early sign-off
@@ -114,6 +128,7 @@ $$(CHECK_FAULTS)/$(1)/%.mk: $$(CHECK_CASES)/%.mk.sed flow/$(1)/config.mk
 endef
 
 $(eval $(call fault_inputs,bank_slice))
+$(eval $(call fault_inputs,gateway))
 
 # Netlists with one line changed.
 $(CHECK_FAULTS)/bank_slice/%.v: $(CHECK_CASES)/%.v.sed $(bank_slice_EQUIV_NETLIST)
@@ -125,11 +140,16 @@ $(CHECK_FAULTS)/bank_slice/%.v: $(CHECK_CASES)/%.v.sed $(bank_slice_EQUIV_NETLIS
 # Fault cases
 # ---------------------------------------------------------------------
 
-# Each check must fail on its bad input with the expected message.
+# Each check must fail on its bad input with the expected message. The
+# slice's cases need only the placed slice; the top's need the placed
+# top, and so the routed slice.
 CHECK_MAKE ?= $(MAKE)
 
-.PHONY: check-faults check-faults-bank_slice
+.PHONY: check-faults check-faults-bank_slice check-faults-gateway
 check-faults-bank_slice: $(bank_slice_RESULTS)/3_place.odb $(bank_slice_EQUIV_NETLIST)
 	CHECK_MAKE="$(CHECK_MAKE)" $(CHECKS_DIR)/faults.sh $(CHECK_CASES)/cases.txt $(CHECK_FAULTS) bank_slice
 
-check-faults: check-faults-bank_slice
+check-faults-gateway: $(gateway_RESULTS)/3_place.odb $(gateway_CHECK_CONTENT)
+	CHECK_MAKE="$(CHECK_MAKE)" $(CHECKS_DIR)/faults.sh $(CHECK_CASES)/cases.txt $(CHECK_FAULTS) gateway
+
+check-faults: check-faults-bank_slice check-faults-gateway

@@ -15,6 +15,26 @@ proc sram { bank } {
   return $inst
 }
 
+proc slice { index } {
+  set inst [[ord::get_db_block] findInst "u_slice_$index"]
+  if { $inst eq "NULL" } {
+    error "no slice $index"
+  }
+  return $inst
+}
+
+# The scan flop at the end of a chain of the top, past repeaters.
+proc chain_end { chain } {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+  while { 1 } {
+    set inst [[$net getFirstOutput] getInst]
+    if { [$inst findITerm SI] ne "NULL" } {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Two ports exchange their pin shapes.
 proc swap_pins { first_name second_name } {
   set shapes {}
