@@ -111,3 +111,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+# The SRAM view has no power figures. Each bank counts at 3.0 mW, its
+# figure when accessed every cycle, above the workload's access rate, so
+# power and drop are estimates.
+macro_mw.fakeram_256x64 = 3.0
