@@ -258,8 +258,9 @@
                            rsp_done_valid, fence_ack, pwr_sw_off_req, core_ready, core_rsp_valid));
     end
 
-    // Held responses keep their payload
-    if (stability_on && !unknown_window) begin
+    // Held responses keep their payload. They come from the top's own
+    // registers, so the unknown window of the slice outputs does not apply.
+    if (stability_on) begin
       if (bvalid_prev === 1'b1 && !b_taken_prev
           && (s_axi_bvalid !== 1'b1 || {s_axi_bid, s_axi_bresp} !== b_payload_prev)) begin
         model.fail("B withdrawn or changed before its transfer");

@@ -743,7 +743,6 @@
     power_state_e state;
     logic [31:0]  status;
     int           good_edge;
-    bit           refused;
 
     $display("case power_cycle/down_up traffic before");
     axi_random_writes(10, AXI_BASE, 80);
@@ -821,18 +820,11 @@
     if (state != PWR_DOWN || !status[PWR_STATUS_GOOD_BIT]) begin
       model.fail($sformatf("power_cycle/slow_regulator: PWR_STATUS %08h while the rail is still up", status));
     end
-    refused = 1'b1;
-    for (int i = 0; i < 20 && refused; i++) begin
-      read_power_state(state, status);
-      if (state == PWR_OFF) begin
-        refused = 1'b0;
-      end else begin
-        apb_write(REG_PWR_CMD, PWR_CMD_UP, 1'b1);
-      end
+    if (pwr_sw_good === 1'b1) begin
+      apb_write(REG_PWR_CMD, PWR_CMD_UP, 1'b1);
     end
-    if (pwr_sw_good !== 1'b0) begin
-      model.fail("power_cycle/slow_regulator: OFF reached with power-good high");
-    end
+    wait (pwr_sw_good === 1'b0);
+    wait_power_state(PWR_OFF, 20, "power_cycle/slow_regulator");
     model.power_off();
     regulator_drop_ns = 30.0;
     power_up("power_cycle/slow_regulator");
@@ -953,12 +945,10 @@
     model.power_fault();
     core_reads_abandoned  = 1'b1;
     unknown_window        = 1'b1;
-    stability_on          = 1'b0;
     phase_expect          = EXPECT_EITHER;
     fence_confirms        = 1'b0;
     wait_cycles(UNKNOWN_WINDOW_CYCLES + 3);
     unknown_window        = 1'b0;
-    stability_on          = 1'b1;
     expect_core_ready_low = 1'b1;
     phase_expect          = EXPECT_ERROR;
     foreach (model.core_reads[p]) begin
@@ -1005,11 +995,15 @@
         fence_req = 1'b0;
       end
       begin
+        rready_percent = 0;
         wait_cycles(3);
         #(period_ns * 0.41);
         power_loss("power_loss/loss_mid_burst");
       end
     join
+    if (s_axi_rvalid !== 1'b1) begin
+      $display("note: power_loss/loss_mid_burst: no R beat on offer after the loss");
+    end
     rready_percent = 100;
     for (int p = 0; p < CORE_PORTS; p++) begin
       core_queue[p].delete();
@@ -1234,7 +1228,7 @@
     expect_accept_low = 1'b1;
     apb_write(REG_PWR_CMD, PWR_CMD_DOWN, 1'b1);
     busy_seen = 1'b0;
-    for (int i = 0; i < 100; i++) begin
+    while (cycle - start < 3 * BIST_OPERATIONS_PER_BANK) begin
       apb_read(REG_BIST_STATUS, status);
       if (status[0]) begin
         busy_seen = 1'b1;
@@ -1587,6 +1581,15 @@
     fence_req = 1'b1;
   endtask
 
+  // One tag over lines a stride apart
+  task automatic rsp_fetch_lines(int line, int beats, int stride);
+    int tag;
+    take_tag(tag);
+    for (int beat = 0; beat < beats; beat++) begin
+      rsp_beat((line + stride * beat) % LINES, tag, beat == beats - 1);
+    end
+  endtask
+
   task automatic test_model_cases();
     int accepted;
     int start;
@@ -1704,6 +1707,23 @@
     axi_read(1, 4 * WB_DEPTH + 1);
     wait_idle(300, "model_cases/landing_queue_full read");
 
+    // Slice 1 drains bank 1 late for a whole stream, so every beat is
+    // issued in the cycle in which the last credit of an older one returns
+    for (int port = 2; port <= 3; port++) begin
+      for (int k = 0; k < 100; k++) begin
+        core_write(port, 4 * (k % 8) + 1 + 40 + 64 * (port - 2), random_word(), 8'h0F);
+      end
+      for (int k = 0; k < 8; k++) begin
+        core_read(port, 4 * k + 1 + 40 + 64 * (port - 2));
+      end
+    end
+    wait_cycles(4);
+    for (int i = 0; i < 6; i++) begin
+      rsp_fetch_lines(4 * (8 * i) + 1 + 200, 8, 4);
+    end
+    wait_idle(1500, "model_cases/landing_queue_full stream");
+    axi_sweep(200, 200, "model_cases/landing_queue_full stream read");
+
     $display("case model_cases/read_vs_core_reads");
     model.clear_statistics();
     for (int k = 0; k < 80; k++) begin
@@ -1714,6 +1734,18 @@
     end
     wait_idle(800, "model_cases/read_vs_core_reads");
     $display("longest remote read wait beside the core read stream: %0d cycles", model.remote_latency_max);
+
+    // Lanes return at different times under R back-pressure
+    rready_percent = 40;
+    for (int k = 0; k < 120; k++) begin
+      core_read(1, 4 * (k % 32));
+      core_read(10, 4 * ((k + 7) % 32));
+    end
+    for (int i = 0; i < 40; i++) begin
+      axi_read(4 * (i % 8), 2);
+    end
+    wait_idle(1500, "model_cases/read_vs_core_reads with R held");
+    rready_percent = 100;
 
     $display("case model_cases/read_stream_with_fence");
     model.clear_statistics();

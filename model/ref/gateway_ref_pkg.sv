@@ -751,6 +751,7 @@ package gateway_ref_pkg;
     int             beats_returned;
     int             accept_edge;
     int             read_id;
+    bit             data_unchecked;
     allowed_queue_t allowed_words[$];
     int             versions[$];
   endclass
@@ -997,6 +998,7 @@ package gateway_ref_pkg;
       entry.beats_returned = 0;
       entry.accept_edge    = edge_index;
       entry.read_id        = memory.new_id();
+      entry.data_unchecked = 1'b0;
       if (!entry.supported) begin
         axi_err_set |= AXI_ERR_BURST;
       end else if (entry.expected != EXPECT_ERROR) begin
@@ -1047,7 +1049,7 @@ package gateway_ref_pkg;
         if (data !== '0) begin
           fail($sformatf("R beat of an unsupported burst (ID %0d) carries data", axi_id));
         end
-      end else if (response == RESP_OKAY && entry.expected != EXPECT_ERROR) begin
+      end else if (response == RESP_OKAY && entry.expected != EXPECT_ERROR && !entry.data_unchecked) begin
         line = burst_line(entry.address, entry.length, entry.burst, beat);
         for (int s = 0; s < SLICES; s++) begin
           index = word_of_lane(line, s);
@@ -1232,10 +1234,12 @@ package gateway_ref_pkg;
           write_bursts[i].expected = EXPECT_EITHER;
         end
       end
+      // Beats gathered while the slice outputs were unknown carry no data
       foreach (read_bursts[i]) begin
         if (read_bursts[i].expected == EXPECT_OKAY) begin
           read_bursts[i].expected = EXPECT_EITHER;
         end
+        read_bursts[i].data_unchecked = 1'b1;
       end
       foreach (tags[t]) begin
         if (tags[t].open && tags[t].expected == EXPECT_OKAY) begin
