@@ -12,6 +12,7 @@ module axi_ingress
 (
   input  wire                      clk,
   input  wire                      reset_n,
+  input  wire                      reset_pin_n,
 
   // AXI write address
   input  wire  [AXI_ID_BITS-1:0]   s_axi_awid,
@@ -162,7 +163,8 @@ module axi_ingress
     .TAKEN  (1'b0)
   ) u_aw (
     .clk        (clk),
-    .reset_n    (reset_n),
+    .reset_n     (reset_n),
+    .reset_pin_n (reset_pin_n),
     .in_valid   (s_axi_awvalid),
     .in_data    ({accept_new, s_axi_awid, s_axi_awaddr[15:6], s_axi_awlen, s_axi_awsize, s_axi_awburst}),
     .in_ready   (s_axi_awready),
@@ -185,7 +187,8 @@ module axi_ingress
     .TAKEN  (1'b1)
   ) u_w (
     .clk        (clk),
-    .reset_n    (reset_n),
+    .reset_n     (reset_n),
+    .reset_pin_n (reset_pin_n),
     .in_valid   (s_axi_wvalid),
     .in_data    ({accept_epoch, s_axi_wlast, s_axi_wstrb, s_axi_wdata}),
     .in_ready   (s_axi_wready),
@@ -206,7 +209,8 @@ module axi_ingress
     .TAKEN  (1'b0)
   ) u_ar (
     .clk        (clk),
-    .reset_n    (reset_n),
+    .reset_n     (reset_n),
+    .reset_pin_n (reset_pin_n),
     .in_valid   (s_axi_arvalid),
     .in_data    ({accept_new, s_axi_arid, s_axi_araddr[15:6], s_axi_arlen, s_axi_arsize, s_axi_arburst}),
     .in_ready   (s_axi_arready),

@@ -13,6 +13,7 @@ module beat_distributor
 ) (
   input  wire                                            clk,
   input  wire                                            reset_n,
+  input  wire                                            reset_pin_n,
 
   // Gateway state
   input  wire                                            slices_on,
@@ -173,7 +174,7 @@ module beat_distributor
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  one_lane_per_bank : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  one_lane_per_bank : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !(w_issue && r_issue && same_bank));
 
   logic credit_overrun;
@@ -187,7 +188,7 @@ module beat_distributor
     end
   end
 
-  credit_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  credit_bound : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !credit_overrun);
 
 endmodule

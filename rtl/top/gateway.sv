@@ -349,6 +349,7 @@ module gateway
   axi_ingress u_axi_ingress (
     .clk           (clk),
     .reset_n       (reset_n),
+    .reset_pin_n   (rst_n),
     .s_axi_awid    (s_axi_awid),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awlen   (s_axi_awlen),
@@ -392,6 +393,7 @@ module gateway
   response_ingress u_response_ingress (
     .clk          (clk),
     .reset_n      (reset_n),
+    .reset_pin_n  (rst_n),
     .rsp_valid    (rsp_valid),
     .rsp_ready    (rsp_ready),
     .rsp_addr     (rsp_addr),
@@ -426,6 +428,7 @@ module gateway
   ) u_distributor (
     .clk                (clk),
     .reset_n            (reset_n),
+    .reset_pin_n        (rst_n),
     .slices_on          (slices_on),
     .bist_hold          (bist_hold),
     .bist_running       (bist_running),
@@ -463,6 +466,7 @@ module gateway
   ) u_ordering (
     .clk                (clk),
     .reset_n            (reset_n),
+    .reset_pin_n        (rst_n),
     .slices_on          (slices_on),
     .retire             (retire),
     .bist_running       (bist_running),
@@ -532,6 +536,7 @@ module gateway
   read_gather u_read_gather (
     .clk          (clk),
     .reset_n      (reset_n),
+    .reset_pin_n  (rst_n),
     .retire       (retire),
     .gw_rq_valid  (rq_valid),
     .gw_rq_data   (rq_data),

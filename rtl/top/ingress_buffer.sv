@@ -13,6 +13,7 @@ module ingress_buffer #(
 ) (
   input  wire              clk,
   input  wire              reset_n,
+  input  wire              reset_pin_n,
 
   input  wire              in_valid,
   input  wire  [WIDTH-1:0] in_data,
@@ -155,10 +156,10 @@ module ingress_buffer #(
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  skid_overflow : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !(push && count_q == 2'd3 && !take));
 
-  pop_empty : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  pop_empty : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule

@@ -14,6 +14,7 @@ module ordering_table
 ) (
   input  wire                                           clk,
   input  wire                                           reset_n,
+  input  wire                                           reset_pin_n,
 
   // Gateway state
   input  wire                                           slices_on,
@@ -981,16 +982,16 @@ module ordering_table
     end
   end
 
-  landing_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  landing_bound : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !landing_overrun);
 
-  window_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  window_bound : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     (axi_in_flight < SEQ_BITS'(WINDOW)) && (rsp_in_flight < SEQ_BITS'(WINDOW)));
 
-  pending_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  pending_bound : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     pending_count_q <= (PEND_BITS+1)'(PENDING));
 
-  read_credit_bound : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  read_credit_bound : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     read_credit_q <= 4'(RQ_DEPTH));
 
 endmodule

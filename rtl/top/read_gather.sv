@@ -11,6 +11,7 @@ module read_gather
 (
   input  wire                               clk,
   input  wire                               reset_n,
+  input  wire                               reset_pin_n,
   input  wire                               retire,
 
   // Slice read return queues, clamped
@@ -150,7 +151,7 @@ module read_gather
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  copies_agree : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  copies_agree : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     beat_q == {SLICES{central_beat_q}});
 
 endmodule

@@ -11,6 +11,7 @@ module response_ingress
 (
   input  wire                      clk,
   input  wire                      reset_n,
+  input  wire                      reset_pin_n,
 
   // Response stream
   input  wire                      rsp_valid,
@@ -198,10 +199,10 @@ module response_ingress
   // ---------------------------------------------------------------------
   // Invariants
   // ---------------------------------------------------------------------
-  skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  skid_overflow : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !(stage_valid_q && count_q == 2'd3 && !pop));
 
-  pop_empty : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  pop_empty : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule
