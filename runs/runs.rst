@@ -21,13 +21,16 @@ Run                    Stage     WNS     TNS   Hold   Overflow  DRC   Area
 ====================== ========= ======= ===== ====== ========= ===== ======
 bank_slice_place_01    placed    +36.1   0     +7.6   0         -     4,831
 bank_slice_route_01    routed    +6.3    0     +10.3  0         0     5,143
+bank_slice_signoff_01  sign-off  +30.8   0     +5.6   -         0     5,143
 gateway_place_01       placed    -169.7  -15.4 +3.0   0         -     5,975
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
 and the overflow is that of a trial global route of the placed design. A
 routed run is timed on its extraction, and its DRC count is the router's.
-A run that has not been routed has no DRC count.
+A run that has not been routed has no DRC count. A sign-off run is timed
+by the sign-off command on its own extraction, and its DRC count is the
+kit deck's, beyond the markers that stock blocks also show.
 
 Runs of the supply grid alone are recorded apart, since they have no
 timing. The following table lists them, with the worst static drop of each
