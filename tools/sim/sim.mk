@@ -1,0 +1,18 @@
+# =====================================================================
+# sim.mk
+# Simulator commands of the project's own checks
+# =====================================================================
+
+# Included by sims.mk, after tools.mk has set POPPY.
+
+SIM_THREADS ?= 4
+
+# $(call sim_command,LIST,TOP,OPTIONS) compiles the files named in LIST
+# and runs TOP at once, in four states.
+sim_command = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
+
+# Gate-level netlists run without the cells' specify blocks.
+SIM_NETLIST_OPTIONS = -nospecify
+
+# Every register starts at zero instead of unknown.
+SIM_ZERO_START      = --x-initial 0
