@@ -1070,6 +1070,66 @@
       axi_sweep(AXI_BASE, 32, "power_loss/loss_in_drain read");
     end
 
+    $display("case power_loss/loss_in_up_reset");
+    power_down("power_loss/loss_in_up_reset");
+    phase_expect = EXPECT_ERROR;
+    apb_write(REG_PWR_CMD, PWR_CMD_UP);
+    wait (pwr_sw_good === 1'b1);
+    @(posedge clk);
+    good_edge = good_rise_edge;
+    while (cycle - good_edge < int'(PWR_SETTLE_RESET) + SLICE_RESET_CYCLES / 2 + 2) begin
+      @(posedge clk);
+    end
+    if (core_ready !== '0) begin
+      model.fail("power_loss/loss_in_up_reset: ports ready before the end of UP_RESET");
+    end
+    rail_fault = 1'b1;
+    wait (pwr_sw_good === 1'b0);
+    wait_cycles(UNKNOWN_WINDOW_CYCLES + 3);
+    expect_core_ready_low = 1'b1;
+    wait_power_state(PWR_OFF, 20, "power_loss/loss_in_up_reset");
+    check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_in_up_reset PWR_ERR");
+    apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+    power_up("power_loss/loss_in_up_reset");
+    axi_random_writes(4, AXI_BASE, 100);
+    wait_idle(400, "power_loss/loss_in_up_reset traffic");
+    axi_sweep(AXI_BASE, 32, "power_loss/loss_in_up_reset read");
+
+    $display("case power_loss/loss_glitch");
+    axi_random_writes(4, AXI_BASE, 100);
+    core_pairs(4, CORE_BASE, 100);
+    wait_cycles(8);
+    model.power_fault();
+    core_reads_abandoned = 1'b1;
+    unknown_window       = 1'b1;
+    phase_expect         = EXPECT_EITHER;
+    fence_confirms       = 1'b0;
+    good_glitch          = 1'b1;
+    #(8.0);
+    good_glitch          = 1'b0;
+    wait_cycles(UNKNOWN_WINDOW_CYCLES + 3);
+    unknown_window        = 1'b0;
+    expect_core_ready_low = 1'b1;
+    phase_expect          = EXPECT_ERROR;
+    foreach (model.core_reads[p]) begin
+      model.core_reads[p].delete();
+    end
+    core_reads_abandoned = 1'b0;
+    for (int p = 0; p < CORE_PORTS; p++) begin
+      core_queue[p].delete();
+    end
+    wait_idle(600, "power_loss/loss_glitch retire", 1'b0);
+    wait_power_state(PWR_OFF, 20, "power_loss/loss_glitch");
+    check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_glitch PWR_ERR");
+    apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+    model.power_off();
+    fence_next_cycle = 1'b1;
+    power_up("power_loss/loss_glitch");
+    wait_idle(400, "power_loss/loss_glitch held core requests", 1'b1);
+    axi_random_writes(4, AXI_BASE, 100);
+    wait_idle(400, "power_loss/loss_glitch traffic");
+    axi_sweep(AXI_BASE, 32, "power_loss/loss_glitch read");
+
     $display("case power_loss/settle_glitch");
     power_down("power_loss/settle_glitch");
     expect_core_ready_low = 1'b0;
