@@ -65,8 +65,8 @@ case values are set on QN as the complement of the register's value. The
 slice is timed in its power-up window, in which its clock runs for 16 cycles
 with its reset held.
 
-In ``shift`` every clock gate is forced on, isolation is forced off and the
-resets come straight from ``rst_n`` and ``apb_rst_n``. The functional ports
+In ``shift`` every clock gate is forced on, isolation is forced off and
+``rst_n`` and ``apb_rst_n`` assert the resets directly. The functional ports
 keep their budgets in ps, so the functional paths are timed as well, at the
 shift period.
 

@@ -237,7 +237,7 @@ The top's chains are stitched in the layout, and the RTL ties
 netlist.
 
 ``test_mode`` must be held high for the whole of scan test. It forces every
-clock gate on, isolation off and the rail request low, and takes the resets
-straight from ``rst_n`` and ``apb_rst_n``. ``scan_en`` and ``test_mode`` must
+clock gate on, isolation off and the rail request low, and lets ``rst_n``
+and ``apb_rst_n`` assert the resets directly. ``scan_en`` and ``test_mode`` must
 be low in functional operation. Memory BIST is run in functional mode over
 APB (section 5.4), not from the scan pins.

@@ -593,9 +593,9 @@ write lane to credit      3      full strobes, buffer empty, no conflict
 15 Test
 =======
 
-``test_mode`` forces every clock gate on, forces isolation off, takes every
-reset straight from ``rst_n`` (and ``apb_rst_n``) without the synchronizers, and
-holds ``pwr_sw_off_req`` low after its last flop, so the rail stays on
+``test_mode`` forces every clock gate on, forces isolation off, lets ``rst_n``
+(and ``apb_rst_n``) assert every reset at once, leaving the release to the
+synchronizer flops, which are on the chains, and holds ``pwr_sw_off_req`` low after its last flop, so the rail stays on
 throughout test. There are 40 scan chains. Chain ``k`` below 32 is chain
 ``k mod 4`` of slice ``k / 4`` and passes through the slice's output clamp.
 Chains 32 to 38 are the top's on ``clk`` and chain 39 the top's on

@@ -23,8 +23,11 @@ module reset_synchronizer (
     .q   (reset_sync_n)
   );
 
-  // Scan test takes the reset straight from its pin.
-  assign reset_n = test_mode ? reset_in_n : reset_sync_n;
+  // In scan test the pin asserts the reset at once, and the synchronizer,
+  // whose flops are on the chains, releases it. An AND of the two keeps
+  // the pin away from every register while test_mode is low, where a
+  // multiplexer built without hazards would keep it on a live pin.
+  assign reset_n = reset_sync_n & (reset_in_n | !test_mode);
 
 endmodule
 
