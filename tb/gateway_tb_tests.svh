@@ -1388,6 +1388,13 @@
     if (pwr_sw_off_req !== 1'b0) begin
       model.fail("bist/test_mode_rail: request not forced low by test_mode");
     end
+
+    // Scan shifts with both resets held, as on a tester; the slices'
+    // chains would otherwise drive scan data onto their credit outputs
+    wait_cycles(2);
+    @(negedge clk);
+    rst_n     = 1'b0;
+    apb_rst_n = 1'b0;
     fork
       begin
         repeat (200) begin
@@ -1408,8 +1415,6 @@
     @(negedge clk);
     scan_en   = 1'b0;
     scan_in   = '0;
-    rst_n     = 1'b0;
-    apb_rst_n = 1'b0;
     model.core_reset();
     model.power_off();
     expect_core_ready_low = 1'b0;
