@@ -38,8 +38,9 @@ gateway_FLOORPLAN    = flow/gateway/macros.tcl flow/gateway/pdn.tcl \
                        flow/common/scan.tcl
 gateway_PLACE        = flow/gateway/regions.tcl flow/gateway/pins.tcl \
                        flow/gateway/scan_stitch.tcl flow/common/scan.tcl \
-                       flow/common/wire_rc.tcl
+                       flow/common/wire_rc.tcl flow/gateway/place_repair.tcl
 gateway_CTS          = flow/common/cts_repair.tcl
+gateway_ECO          = flow/gateway/eco.tcl
 
 # Picture widths in pixels: the top's cells show only from about 2,400.
 bank_slice_IMAGE_WIDTH = 400
@@ -93,8 +94,19 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS) flow/$(1)/
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_1_grt
 
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(ROUTED_REPAIR)
-	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(ROUTED_REPAIR)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_2_route do-5_3_fillcell
+
+# A level with an ECO script repairs its routed layout in a stage of its
+# own, which the finishing steps then read as the routed database.
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_ECO)
+ifeq ($$($(1)_ECO),)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_route do-5_route.sdc
+else
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/$$($(1)_ECO) RUN_LOG_NAME_STEM=5_4_eco run
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$@
+	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/5_route.sdc
+endif
 
 $$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/5_route.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-finish
@@ -112,13 +124,14 @@ $$($(1)_RESULTS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.def scripts/flow/write_vie
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl \
 	  CORNERS=$$* ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=7_views_$$* run > /dev/null
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) gds-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) gds-$(1) abstract-$(1)
 synth-$(1): $$($(1)_RESULTS)/1_synth.odb
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1): $$($(1)_RESULTS)/3_place.odb
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
 grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
-route-$(1): $$($(1)_RESULTS)/5_route.odb
+route-$(1): $$($(1)_RESULTS)/5_3_fillcell.odb
+eco-$(1): $$($(1)_RESULTS)/5_route.odb
 gds-$(1): $$($(1)_RESULTS)/6_final.gds
 abstract-$(1): $$($(1)_RESULTS)/$(1).lef $$(foreach corner,slow typical fast,$$($(1)_RESULTS)/$(1)_$$(corner).lib)
 

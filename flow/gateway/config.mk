@@ -87,6 +87,7 @@ export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 export LAYOUT_HOLD_MARGIN   = 10
 export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)

@@ -55,3 +55,11 @@ set_multicycle_path 0 -hold  -to   [get_ports {scan_out[39]}]
 # share. The scan outputs are read only in shift, where the tester holds
 # the resets, so those paths are left out of the layout.
 set_false_path -from [get_ports { rst_n apb_rst_n }] -to [get_ports scan_out*]
+
+# In shift the tester drives both resets on the shift clocks, and their
+# hold into the synchronizers is checked from a zero delay. The layout
+# checks the same hold here, so that each reset pin gets the delay that
+# shift needs ahead of its synchronizers. Setup keeps the bound above.
+unset_path_exceptions -hold -from [get_ports { rst_n apb_rst_n }]
+set_input_delay {*}$clk_edge     -min 0 [get_ports rst_n]
+set_input_delay {*}$apb_clk_edge -min 0 [get_ports apb_rst_n]

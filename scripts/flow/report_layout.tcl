@@ -70,23 +70,111 @@ puts "== clock latency"
 foreach corner $::env(CORNERS) {
   report_clock_latency -scenes $corner -digits 1
 }
-# Register clock pins alone, each midway between its early and late
-# arrival, as the port budgets count them. Clock gates and macros are
-# left out by the helper that the constraints use.
+
+# With hardened blocks, the same again with their own trees counted,
+# as their timing views give them.
+set blocks [get_cells -quiet -filter "is_macro == true" *]
+if { [llength $blocks] > 0 } {
+  puts "== clock skew and latency with the blocks' own trees"
+  report_clock_skew -setup -include_internal_latency -digits 1
+  report_clock_skew -hold -include_internal_latency -digits 1
+  foreach corner $::env(CORNERS) {
+    report_clock_latency -scenes $corner -include_internal_latency -digits 1
+  }
+}
+
+# Clock tree delay inside a block at one corner, {min max} at a slew,
+# from the clock tree path tables of its timing view. Empty where the
+# view has none, as for an SRAM.
+proc view_tree_delay { master pin corner slew } {
+  set view ""
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if { [file tail $file] eq "${master}_$corner.lib" } {
+      set view $file
+    }
+  }
+  if { $view eq "" } {
+    return {}
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  set section [string range $text $start [string first "\n    pin(" $text [expr { $start + 1 }]]]
+  set delays {}
+  foreach kind { min max } {
+    if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"" \
+           $section -> template values] } {
+      return {}
+    }
+    regexp "lu_table_template\\($template\\).*?index_1\\(\"(\[^\"\]*)\"" $text -> index
+    set slews [split $index ,]
+    set values [split $values ,]
+    set delay [lindex $values end]
+    for { set i 1 } { $i < [llength $slews] } { incr i } {
+      if { $slew <= [lindex $slews $i] } {
+        set low [lindex $slews [expr { $i - 1 }]]
+        set share [expr { ($slew - $low) / ([lindex $slews $i] - $low) }]
+        set before [lindex $values [expr { $i - 1 }]]
+        set delay [expr { $before + $share * ([lindex $values $i] - $before) }]
+        break
+      }
+    }
+    lappend delays $delay
+  }
+  return $delays
+}
+
+# Register clock arrival midway between early and late, as the port
+# budgets count it, of the top's own registers and, through each
+# block's clock pin and its view, of the blocks' registers.
+proc mid_arrival { pin corner } {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    return [expr { ($early + $late) / 2 }]
+  }
+  return ""
+}
+
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 puts "== register clock arrival"
 dict for {corner pins} [::clock_arrival::sinks clk] {
   set times [dict values $pins]
   set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
   puts [format "%-8s %5d sinks, mean %6.1f, min %6.1f, max %6.1f, skew %5.1f ps" $corner \
-    [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-    [expr { [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times] }]]
+    [llength $times] $mean $low $high [expr { $high - $low }]]
   dict for {pin time} $pins {
     if { [get_property [$pin instance] ref_name] eq "fakeram_256x64" } {
       puts [format "         %s %6.1f ps" [get_full_name $pin] $time]
     }
   }
+
+  foreach block $blocks {
+    foreach pin [get_pins -quiet -of_objects $block -filter "direction == input"] {
+      if { ![sta::is_clock $pin] } {
+        continue
+      }
+      set arrival [mid_arrival $pin $corner]
+      if { $arrival eq "" } {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      set inside [view_tree_delay [get_property $block ref_name] [get_property $pin lib_pin_name] $corner $slew]
+      if { [llength $inside] != 2 } {
+        continue
+      }
+      lassign $inside fastest slowest
+      set low [expr { min($low, $arrival + $fastest) }]
+      set high [expr { max($high, $arrival + $slowest) }]
+      puts [format "         %-20s pin %6.1f, registers %6.1f to %6.1f, mean %6.1f ps" \
+        [get_full_name $pin] $arrival [expr { $arrival + $fastest }] [expr { $arrival + $slowest }] \
+        [expr { $arrival + ($fastest + $slowest) / 2 }]]
+    }
+  }
+  puts [format "%-8s both levels: min %6.1f, max %6.1f, skew %5.1f ps" $corner $low $high [expr { $high - $low }]]
 }
 
 # ---------------------------------------------------------------------

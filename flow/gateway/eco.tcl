@@ -1,0 +1,128 @@
+# =====================================================================
+# eco.tcl
+# Timing repair of the routed top, as its own stage
+# =====================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set hold_margin $::env(LAYOUT_HOLD_MARGIN)
+
+# ---------------------------------------------------------------------
+# Parasitics and misses
+# ---------------------------------------------------------------------
+
+# The routed layout is timed on its extraction, or on the parasitics of
+# an earlier sign-off run where ECO_SPEF_DIR names its folder. The
+# extraction reaches timing only through a SPEF, read for each corner.
+proc read_parasitics { } {
+  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
+    foreach { corner file } { slow SS.spef fast FF.spef } {
+      read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
+    }
+  } else {
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+proc report_slack { label } {
+  puts "== $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+read_parasitics
+report_slack "before the ECO"
+
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Timing repair can take out a port's buffer where it gains nothing,
+# which sign-off counts as a port without one, so a buffer goes back on
+# each such port first. The port buffering command adds one to every
+# output, so outputs are checked one by one. Edits from here on are
+# routed at the end.
+global_route -start_incremental
+buffer_ports -inputs
+
+# The cell that port buffering chose at placement
+set port_buffer BUFx3_ASAP7_75t_L
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -of_objects $port]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver] == 1 && ![get_property [get_cells -of_objects $driver] is_buffer] } {
+    regsub -all {[^A-Za-z0-9_]} [get_name $port] _ name
+    insert_buffer -net $net -buffer_cell $port_buffer \
+      -buffer_name eco_output_$name -net_name eco_output_$name
+  }
+}
+set port_buffers [expr { [llength [$block getInsts]] - [dict size $before] }]
+puts "ECO: $port_buffers ports buffered again"
+
+set repair [expr { $port_buffers > 0 || $setup_slack < 0 || $hold_slack < 0 }]
+
+# ---------------------------------------------------------------------
+# Repair round
+# ---------------------------------------------------------------------
+
+# Cells that the repair adds, resizes or moves get their nets routed
+# again, and every other wire stays as it is.
+if { $repair } {
+  remove_fillers
+  repair_timing -setup_margin 0 -hold_margin $hold_margin
+  detailed_placement
+  check_placement -verbose
+
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $nets] nets to route again"
+  dict for { name net } $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  read_parasitics
+  report_slack "after the ECO"
+} else {
+  global_route -end_incremental
+  puts "ECO: setup and hold met on the routed layout, nothing to repair"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
