@@ -362,6 +362,17 @@ landing queues, epoch counts and read state are cleared, slice reset is
 asserted, the slice clocks stop and ``pwr_sw_off_req`` is raised. OFF follows
 as soon as power-good is seen low, without any drain condition.
 
+The synchronized power-good goes low at the second rising edge of ``clk``
+after the fall of ``pwr_sw_good``, or at the third if its first flop resolves
+late, one cycle before the state becomes FAULT. From that edge on, no R beat
+with slice data is offered. A beat already on offer stays on offer, with its
+data and OKAY, until it is taken. Every later beat of the cut burst carries
+SLVERR and zero data, with RLAST on its last beat. An R beat is formed one
+cycle after its words are taken from the slices, so every beat offered before
+that edge holds words taken before the fall, unless the synchronizer needed
+the third edge. A BIST run that has not ended by that edge ends as failed in
+every bank (section 12).
+
 9.4 Behaviour while isolated
 ----------------------------
 

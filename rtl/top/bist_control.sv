@@ -15,6 +15,7 @@ module bist_control
   input  wire                          start,
   input  wire                          quiet,
   input  wire                          slices_on,
+  input  wire                          slices_lost,
 
   // Slice engines, clamped
   output logic                         slice_start,
@@ -37,7 +38,8 @@ module bist_control
     SETTLE,
     LAUNCH,
     CLEAR,
-    RUN
+    RUN,
+    FINISH
   } bist_state_t;
 
   // Eight quiet cycles in a row, as for a power-down, cover the latency
@@ -75,6 +77,9 @@ module bist_control
   // Sequence
   // ---------------------------------------------------------------------
   // A loss of the slices during a run ends it as failed in every bank.
+  // The result waits one cycle in FINISH, so that flags taken from the
+  // slices after their rail fell, before the loss is seen, never end a
+  // run as passed.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q       <= IDLE;
@@ -85,7 +90,7 @@ module bist_control
       fail_banks    <= '0;
     end else begin
       slice_start <= 1'b0;
-      if (state_q != IDLE && !slices_on) begin
+      if (state_q != IDLE && (!slices_on || slices_lost)) begin
         state_q    <= IDLE;
         done       <= 1'b1;
         failed     <= 1'b1;
@@ -123,11 +128,15 @@ module bist_control
 
           RUN: begin
             if (&done_q) begin
-              state_q    <= IDLE;
-              done       <= 1'b1;
-              failed     <= |collected;
+              state_q    <= FINISH;
               fail_banks <= collected;
             end
+          end
+
+          FINISH: begin
+            state_q <= IDLE;
+            done    <= 1'b1;
+            failed  <= |fail_banks;
           end
 
           default: begin

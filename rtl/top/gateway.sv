@@ -128,6 +128,7 @@ module gateway
   logic                 accept_new;
   logic                 credit_reload;
   logic                 retire;
+  logic                 slices_lost;
   logic                 timeout_error;
   logic                 loss_error;
   logic                 drain_ready;
@@ -201,7 +202,7 @@ module gateway
   logic                 r_issue;
   logic [SLICES-1:0][BANKS-1:0][CREDIT_BITS-1:0] credits;
   logic                 beat_valid;
-  logic                 beat_taken;
+  logic                 held_beat;
   logic                 wlast_error;
   logic                 burst_error;
 
@@ -267,6 +268,7 @@ module gateway
     .accept_new        (accept_new),
     .credit_reload     (credit_reload),
     .retire            (retire),
+    .slices_lost       (slices_lost),
     .timeout_error     (timeout_error),
     .loss_error        (loss_error)
   );
@@ -332,6 +334,7 @@ module gateway
     .start       (bist_start_command),
     .quiet       (bist_ready),
     .slices_on   (slices_on),
+    .slices_lost (slices_lost),
     .slice_start (slice_bist_start),
     .slice_done  (slice_bist_done),
     .slice_fail  (slice_bist_fail),
@@ -469,6 +472,7 @@ module gateway
     .reset_pin_n        (rst_n),
     .slices_on          (slices_on),
     .retire             (retire),
+    .slices_lost        (slices_lost),
     .bist_running       (bist_running),
     .axi_empty          (axi_empty),
     .response_empty     (response_empty),
@@ -508,7 +512,7 @@ module gateway
     .gw_rd_valid        (gw_rd_valid),
     .gw_rd_addr         (gw_rd_addr),
     .beat_valid         (beat_valid),
-    .beat_taken         (beat_taken),
+    .held_beat          (held_beat),
     .s_axi_rready       (s_axi_rready),
     .s_axi_rvalid       (s_axi_rvalid),
     .s_axi_rid          (s_axi_rid),
@@ -538,13 +542,13 @@ module gateway
     .reset_n      (reset_n),
     .reset_pin_n  (rst_n),
     .retire       (retire),
+    .held         (held_beat),
     .gw_rq_valid  (rq_valid),
     .gw_rq_data   (rq_data),
     .gw_rq_pop    (gw_rq_pop),
     .s_axi_rready (s_axi_rready),
     .s_axi_rdata  (s_axi_rdata),
-    .beat_valid   (beat_valid),
-    .beat_taken   (beat_taken)
+    .beat_valid   (beat_valid)
   );
 
   // ---------------------------------------------------------------------

@@ -19,6 +19,7 @@ module ordering_table
   // Gateway state
   input  wire                                           slices_on,
   input  wire                                           retire,
+  input  wire                                           slices_lost,
   input  wire                                           bist_running,
   input  wire                                           axi_empty,
   input  wire                                           response_empty,
@@ -68,7 +69,7 @@ module ordering_table
   output logic                                          gw_rd_valid,
   output logic [LINE_ADDR_BITS-1:0]                     gw_rd_addr,
   input  wire                                           beat_valid,
-  input  wire                                           beat_taken,
+  output wire                                           held_beat,
   input  wire                                           s_axi_rready,
   output wire                                           s_axi_rvalid,
   output wire  [AXI_ID_BITS-1:0]                        s_axi_rid,
@@ -759,6 +760,7 @@ module ordering_table
   logic [3:0]                           read_credit_q;
   logic [3:0]                           credit_if_taken;
   logic [3:0]                           credit_if_held;
+  logic                                 beat_taken;
 
   assign error_queued = (channel_q.valid & channel_q.error) | |(queue_error_q & queue_valid_q);
   assign ar_take      = ar_valid & ~active_q & (queue_count_q != SLOT_BITS'(QUEUE)) &
@@ -786,7 +788,7 @@ module ordering_table
       gw_rd_valid <= issue;
       if (retire) begin
         active_q      <= 1'b0;
-        read_credit_q <= (beat_valid && !s_axi_rready) ? 4'(RQ_DEPTH - 1) : 4'(RQ_DEPTH);
+        read_credit_q <= (held_beat && !s_axi_rready) ? 4'(RQ_DEPTH - 1) : 4'(RQ_DEPTH);
       end else begin
         read_credit_q <= beat_taken ? credit_if_taken : credit_if_held;
         if (ar_take && !ar_error) begin
@@ -836,14 +838,22 @@ module ordering_table
   channel_t if_held;
   channel_t channel_d;
   channel_t from_queue;
+  logic     lane_beat;
+  logic     held_q;
   logic     r_valid_int;
   logic     r_transfer;
   logic     queue_pop;
   logic     queue_ready;
 
+  // Once the slices are lost, the lanes may hold words taken after the
+  // rail fell, so no new beat of slice data is offered. A beat already on
+  // offer is kept by held_q, which does not depend on the lanes.
   assign queue_ready = (queue_count_q != '0);
-  assign r_valid_int = channel_q.valid & (channel_q.error | beat_valid);
+  assign lane_beat   = beat_valid & ~slices_lost;
+  assign r_valid_int = held_q | (channel_q.valid & (channel_q.error | lane_beat));
   assign r_transfer  = r_valid_int & s_axi_rready;
+  assign held_beat   = held_q & ~channel_q.error;
+  assign beat_taken  = r_transfer & ~channel_q.error;
   assign r_done      = r_transfer & channel_q.last;
   assign queue_push  = ar_take;
 
@@ -869,8 +879,8 @@ module ordering_table
     if (!channel_q.valid && queue_ready) begin
       if_held = from_queue;
     end else if (channel_q.valid && retire) begin
-      if_held.error_after = ~channel_q.error & beat_valid;
-      if_held.error       = channel_q.error | ~beat_valid;
+      if_held.error_after = held_beat;
+      if_held.error       = channel_q.error | ~held_beat;
     end
 
     if_taken            = channel_q;
@@ -893,6 +903,7 @@ module ordering_table
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       channel_q     <= '0;
+      held_q        <= 1'b0;
       queue_error_q <= '0;
       queue_valid_q <= '0;
       queue_read_q  <= '0;
@@ -900,6 +911,7 @@ module ordering_table
       queue_count_q <= '0;
     end else begin
       channel_q <= channel_d;
+      held_q    <= r_valid_int & ~s_axi_rready;
 
       if (queue_pop) begin
         queue_valid_q[queue_read_q] <= 1'b0;
@@ -993,6 +1005,9 @@ module ordering_table
 
   read_credit_bound : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
     read_credit_q <= 4'(RQ_DEPTH));
+
+  held_on_channel : assert property (@(posedge clk) disable iff (!reset_pin_n || reset_n !== 1'b1)
+    !held_q || channel_q.valid);
 
 endmodule
 

@@ -37,6 +37,7 @@ module power_sequencer (
   output logic       accept_new,
   output logic       credit_reload,
   output logic       retire,
+  output wire        slices_lost,
   output logic       timeout_error,
   output logic       loss_error
 );
@@ -67,6 +68,7 @@ module power_sequencer (
   logic [7:0]   settle_q;
   logic [7:0]   settle_d;
   logic         off_request_q;
+  logic         powered_q;
   logic         timed_out;
   logic         waiting;
 
@@ -221,6 +223,7 @@ module power_sequencer (
       clock_command     <= 1'b0;
       core_open_command <= 1'b0;
       off_request_q     <= 1'b0;
+      powered_q         <= 1'b0;
       slices_on         <= 1'b0;
       accept_new        <= 1'b0;
       credit_reload     <= 1'b0;
@@ -238,6 +241,8 @@ module power_sequencer (
       core_open_command <= (state_d == ON) && !bist_hold;
       off_request_q     <= (state_d == OFF || state_d == FAULT ||
                             (state_d == DOWN && step_d == 4'd2));
+      powered_q         <= (state_d == UP_RESET || state_d == UP_RELEASE || state_d == ON ||
+                            state_d == DRAIN);
       slices_on         <= (state_d == ON || state_d == DRAIN);
       accept_new        <= (state_d == ON);
       credit_reload     <= (state_d == UP_RESET);
@@ -246,6 +251,11 @@ module power_sequencer (
   end
 
   assign state = state_q;
+
+  // High from the cycle in which the synchronized power-good is seen low
+  // in a powered state, one cycle ahead of FAULT, until the retirement
+  // ends. The R channel and BIST stop trusting the slices from then on.
+  assign slices_lost = (powered_q & ~power_good) | retire;
 
   // Scan shift must never ask for the rail to be removed.
   assign pwr_sw_off_req = off_request_q & reset_n & ~test_mode;

@@ -12,7 +12,10 @@ module read_gather
   input  wire                               clk,
   input  wire                               reset_n,
   input  wire                               reset_pin_n,
+
+  // Retirement, and a slice beat on offer that must stay until taken
   input  wire                               retire,
+  input  wire                               held,
 
   // Slice read return queues, clamped
   input  wire  [SLICES-1:0]                 gw_rq_valid,
@@ -22,8 +25,7 @@ module read_gather
   // R data
   input  wire                               s_axi_rready,
   output wire  [SLICES-1:0][WORD_BITS-1:0]  s_axi_rdata,
-  output wire                               beat_valid,
-  output wire                               beat_taken
+  output wire                               beat_valid
 );
 
   localparam int DEPTH = 3;
@@ -31,6 +33,7 @@ module read_gather
   logic [SLICES-1:0]                        ready_one;
   logic [SLICES-1:0]                        ready_two;
   logic [SLICES-1:0]                        beat_q;
+  logic [SLICES-1:0]                        offer;
   logic [SLICES-1:0]                        take;
   logic [SLICES-1:0]                        room;
   logic [SLICES-1:0][1:0]                   count_q;
@@ -57,13 +60,16 @@ module read_gather
   // queue, the pop and the lane buffer stay within one lane. A beat is
   // formed when every lane holds a word, one cycle after the last of them
   // arrives, and each lane keeps its own copy of that decision so that
-  // s_axi_rready drives only a few flops per lane.
+  // s_axi_rready drives only a few flops per lane. A beat not taken is
+  // kept by its own flag rather than by the counts, which a word popped
+  // from a failing slice can leave unknown.
   always_comb begin
     for (int lane = 0; lane < SLICES; lane++) begin
       ready_one[lane] = (count_q[lane] != 2'd0);
       ready_two[lane] = (count_q[lane] >= 2'd2);
       room[lane]      = (count_q[lane] != 2'd3) & ~retire;
-      take[lane]      = beat_q[lane] & s_axi_rready;
+      offer[lane]     = retire ? held : beat_q[lane];
+      take[lane]      = offer[lane] & s_axi_rready;
     end
   end
 
@@ -74,20 +80,22 @@ module read_gather
   always_comb begin
     for (int lane = 0; lane < SLICES; lane++) begin
       if (retire) begin
-        // A beat on offer stays until it is taken, as AXI requires, and
-        // everything behind it is dropped.
-        count_d[lane] = {1'b0, beat_q[lane] & ~take[lane]};
-        write_d[lane] = beat_q[lane] ? next_index(read_q[lane]) : read_q[lane];
-        beat_d[lane]  = beat_q[lane] & ~take[lane];
+        // The lane may hold words taken after the rail fell, so it is
+        // rebuilt from the beat on offer alone: that beat stays until it
+        // is taken, as AXI requires, and everything else is dropped.
+        beat_d[lane]  = held & ~s_axi_rready;
+        count_d[lane] = {1'b0, beat_d[lane]};
+        read_d[lane]  = beat_d[lane] ? read_q[lane] : 2'd0;
+        write_d[lane] = beat_d[lane] ? next_index(read_q[lane]) : 2'd0;
       end else begin
         // s_axi_rready arrives late, so it only chooses between counts
         // prepared from the pop.
         count_d[lane] = take[lane] ? count_q[lane] + {1'b0, gw_rq_pop[lane]} - 2'd1
                                    : count_q[lane] + {1'b0, gw_rq_pop[lane]};
         write_d[lane] = gw_rq_pop[lane] ? next_index(write_q[lane]) : write_q[lane];
-        beat_d[lane]  = take[lane] ? all_two : all_one;
+        beat_d[lane]  = take[lane] ? all_two : (beat_q[lane] | all_one);
+        read_d[lane]  = take[lane] ? next_index(read_q[lane]) : read_q[lane];
       end
-      read_d[lane] = take[lane] ? next_index(read_q[lane]) : read_q[lane];
     end
   end
 
@@ -126,14 +134,13 @@ module read_gather
     if (!reset_n) begin
       central_beat_q <= 1'b0;
     end else if (retire) begin
-      central_beat_q <= central_beat_q & ~s_axi_rready;
+      central_beat_q <= held & ~s_axi_rready;
     end else begin
-      central_beat_q <= (central_beat_q & s_axi_rready) ? all_two : all_one;
+      central_beat_q <= (central_beat_q & s_axi_rready) ? all_two : (central_beat_q | all_one);
     end
   end
 
   assign beat_valid = central_beat_q;
-  assign beat_taken = central_beat_q & s_axi_rready;
 
   // ---------------------------------------------------------------------
   // R data
