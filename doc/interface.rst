@@ -401,16 +401,23 @@ After the release the sequencer starts in UP_WAIT and powers the slices up by
 itself, so ports stay held off until ON is reached (about PWR_SETTLE + 20
 cycles when power-good is already high). SRAM contents survive a core reset
 while VDD_SW stays on, but gateway writes still in the write buffers are lost.
-The APB domain keeps running. A command written over APB while the core
-domain is in reset ends with PSLVERR.
+Every register of section 11 other than ID returns to its reset value,
+PWR_TIMEOUT and PWR_SETTLE included. The APB domain keeps running, and an APB
+transfer that crosses into the ``clk`` domain (section 11.1) ends with PSLVERR
+while that domain is in reset.
 
 10.2 APB reset
 --------------
 
 ``apb_rst_n`` is synchronized to ``apb_clk`` in the same way. During the APB
-reset ``apb_pready`` is low. The APB registers PWR_TIMEOUT and PWR_SETTLE
-return to their reset values. The ``clk`` domain keeps running: the power
-state, sticky errors and BIST results live there and survive an APB reset.
+reset ``apb_pready`` is low. The ``clk`` domain keeps running and holds every
+register other than ID, so the power state, PWR_TIMEOUT, PWR_SETTLE, the
+sticky errors and the BIST results survive an APB reset. The ``clk`` domain
+takes no command from the APB domain while ``apb_rst_n`` is low, seen through
+a two-stage synchronizer, because the APB domain's registers hold no known
+value until its reset has acted. This holds whichever reset is released
+first. A transfer cut by the APB reset is abandoned, and the first transfer
+after it is served.
 
 10.3 Slice reset
 ----------------
@@ -428,19 +435,21 @@ outside ON, DRAIN and UP_RELEASE.
 Registers are 32 bits wide at word addresses. A read or write of an address
 not in the table ends with PSLVERR and has no effect. Writes honour
 ``apb_pstrb``, and a write to a read-only register ends with OKAY and has no
-effect. A write to a command register (PWR_CMD, BIST_CMD) is held with
-``apb_pready`` low until the ``clk`` domain has taken the command, so a command
-is never lost or repeated; it ends with PSLVERR if the ``clk`` domain is in
-reset or refuses the command. A read of a register that lives in the ``clk``
-domain is also held until a snapshot of it has crossed, and ends with PSLVERR
-while the ``clk`` domain is in reset. Each transfer takes at most 8
-``apb_clk`` cycles.
+effect. Every register other than ID lives in the ``clk`` domain. A write to
+PWR_CMD, PWR_ERR, PWR_TIMEOUT, PWR_SETTLE, BIST_CMD or AXI_ERR is held with
+``apb_pready`` low until the ``clk`` domain has taken it, so a command is
+never lost or repeated. It ends with PSLVERR if the ``clk`` domain is in reset
+or refuses the command. A read of PWR_STATUS, PWR_ERR, PWR_TIMEOUT,
+PWR_SETTLE, BIST_STATUS, BIST_FAIL or AXI_ERR is also held until a snapshot of
+the register has crossed, and ends with PSLVERR while the ``clk`` domain is in
+reset. Each transfer takes at most 8 ``apb_clk`` cycles.
 
 11.2 Register map
 -----------------
 
 The following table lists the registers. RO is read-only, WO write-only (reads
-0), RW read-write, W1C write one to clear.
+0), RW read-write, W1C write one to clear. The reset values are those after a
+core reset.
 
 ====== ============= ====== ========== =======================================
 Offset Name          Access Reset      Fields
@@ -460,10 +469,10 @@ Offset Name          Access Reset      Fields
 ====== ============= ====== ========== =======================================
 
 A power command that the state does not accept (DOWN outside ON, UP outside
-OFF) ends with PSLVERR and changes nothing. PWR_TIMEOUT and PWR_SETTLE may be
-written only while the state is ON or OFF, because the ``clk`` domain reads
-them without synchronizing. PWR_ERR, BIST and AXI_ERR are ``clk``-domain
-registers: W1C writes to PWR_ERR and AXI_ERR cross like commands.
+OFF) ends with PSLVERR and changes nothing. PWR_TIMEOUT and PWR_SETTLE can be
+written in any state and take effect in the next cycle. A wait that has
+already counted to a new PWR_TIMEOUT or beyond ends as a timeout, and a settle
+count that has reached a new PWR_SETTLE ends UP_SETTLE.
 
 12 Memory BIST
 ==============

@@ -25,19 +25,17 @@ module apb_registers (
   output wire  [31:0] apb_prdata,
   output wire         apb_pslverr,
 
-  // Four-phase request into the clk domain
+  // Four-phase request into the clk domain. request_data holds the
+  // lower half of the write data in [15:0] and its two byte strobes in
+  // [17:16].
   output logic        request,
   output logic        request_write,
   output logic [3:0]  request_index,
-  output logic [1:0]  request_data,
+  output logic [17:0] request_data,
   input  wire         acknowledge,
   input  wire         bridge_ready,
   input  wire         refused,
-  input  wire  [31:0] snapshot,
-
-  // Quasi-static settings read by the clk domain
-  output logic [15:0] timeout_cycles,
-  output logic [7:0]  settle_cycles
+  input  wire  [31:0] snapshot
 );
 
   // ---------------------------------------------------------------------
@@ -67,7 +65,6 @@ module apb_registers (
   logic [3:0]      index;
   logic            mapped;
   logic            crossing;
-  logic            local_write;
   crossing_state_t state_q;
   logic            error_q;
   logic [31:0]     snapshot_q;
@@ -106,44 +103,21 @@ module apb_registers (
   assign index  = apb_paddr[5:2];
   assign mapped = (apb_paddr[11:6] == 6'd0) && (index <= AXI_ERR);
 
+  // Every register but ID is in the clk domain, so an APB reset alone
+  // leaves the sequencer's settings as they are.
   always_comb begin
     if (apb_pwrite) begin
-      crossing = (index == PWR_CMD) || (index == PWR_ERR) ||
-                 (index == BIST_CMD) || (index == AXI_ERR);
+      crossing = (index == PWR_CMD) || (index == PWR_ERR) || (index == PWR_TIMEOUT) ||
+                 (index == PWR_SETTLE) || (index == BIST_CMD) || (index == AXI_ERR);
     end else begin
-      crossing = (index == PWR_STATUS) || (index == PWR_ERR) ||
-                 (index == BIST_STATUS) || (index == BIST_FAIL) || (index == AXI_ERR);
+      crossing = (index == PWR_STATUS) || (index == PWR_ERR) || (index == PWR_TIMEOUT) ||
+                 (index == PWR_SETTLE) || (index == BIST_STATUS) || (index == BIST_FAIL) ||
+                 (index == AXI_ERR);
     end
   end
 
-  // ---------------------------------------------------------------------
-  // Local registers
-  // ---------------------------------------------------------------------
-  assign local_write = apb_psel & apb_penable & apb_pwrite & mapped & reset_n;
-
-  always_ff @(posedge apb_clk) begin
-    if (!reset_n) begin
-      timeout_cycles <= 16'hFFFF;
-      settle_cycles  <= 8'h40;
-    end else if (local_write) begin
-      if (index == PWR_TIMEOUT) begin
-        if (apb_pstrb[0]) timeout_cycles[7:0]  <= apb_pwdata[7:0];
-        if (apb_pstrb[1]) timeout_cycles[15:8] <= apb_pwdata[15:8];
-      end
-      if (index == PWR_SETTLE && apb_pstrb[0]) begin
-        settle_cycles <= apb_pwdata[7:0];
-      end
-    end
-  end
-
-  always_comb begin
-    unique case (index)
-      ID:          local_data = ID_VALUE;
-      PWR_TIMEOUT: local_data = {16'd0, timeout_cycles};
-      PWR_SETTLE:  local_data = {24'd0, settle_cycles};
-      default:     local_data = 32'd0;
-    endcase
-  end
+  // Write-only registers read 0
+  assign local_data = (index == ID) ? ID_VALUE : 32'd0;
 
   // ---------------------------------------------------------------------
   // Crossing handshake
@@ -201,7 +175,7 @@ module apb_registers (
     if (state_q == IDLE) begin
       request_write <= apb_pwrite;
       request_index <= index;
-      request_data  <= apb_pwdata[1:0] & {2{apb_pstrb[0]}};
+      request_data  <= {apb_pstrb[1:0], apb_pwdata[15:0]};
     end
     if (state_q == WAIT_ACK && acknowledge_sync) begin
       snapshot_q <= snapshot;

@@ -139,7 +139,7 @@ module gateway
   logic                 request;
   logic                 request_write;
   logic [3:0]           request_index;
-  logic [1:0]           request_data;
+  logic [17:0]          request_data;
   logic                 acknowledge;
   logic                 bridge_ready;
   logic                 refused;
@@ -296,14 +296,13 @@ module gateway
     .acknowledge    (acknowledge),
     .bridge_ready   (bridge_ready),
     .refused        (refused),
-    .snapshot       (snapshot),
-    .timeout_cycles (timeout_cycles),
-    .settle_cycles  (settle_cycles)
+    .snapshot       (snapshot)
   );
 
   register_bridge u_bridge (
     .clk             (clk),
     .reset_n         (reset_n),
+    .apb_rst_n       (apb_rst_n),
     .request         (request),
     .request_write   (request_write),
     .request_index   (request_index),
@@ -325,7 +324,9 @@ module gateway
     .burst_error     (burst_error),
     .down_command    (down_command),
     .up_command      (up_command),
-    .bist_start      (bist_start_command)
+    .bist_start      (bist_start_command),
+    .timeout_cycles  (timeout_cycles),
+    .settle_cycles   (settle_cycles)
   );
 
   bist_control u_bist (

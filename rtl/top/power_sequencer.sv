@@ -75,7 +75,8 @@ module power_sequencer (
   // ---------------------------------------------------------------------
   // Next state
   // ---------------------------------------------------------------------
-  assign timed_out = (wait_q == timeout_cycles);
+  // A limit written below the count already reached ends the wait at once.
+  assign timed_out = (wait_q >= timeout_cycles);
 
   always_comb begin
     state_d       = state_q;
@@ -102,7 +103,7 @@ module power_sequencer (
             state_d       = OFF;
             timeout_error = 1'b1;
           end
-        end else if (settle_q == settle_cycles) begin
+        end else if (settle_q >= settle_cycles) begin
           state_d = UP_RESET;
           step_d  = '0;
         end else begin

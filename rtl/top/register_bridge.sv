@@ -9,12 +9,14 @@
 module register_bridge (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         apb_rst_n,
 
-  // Four-phase request from the APB domain
+  // Four-phase request from the APB domain. request_data holds the lower
+  // half of the write data in [15:0] and its two byte strobes in [17:16].
   input  wire         request,
   input  wire         request_write,
   input  wire  [3:0]  request_index,
-  input  wire  [1:0]  request_data,
+  input  wire  [17:0] request_data,
   output logic        acknowledge,
   output logic        bridge_ready,
   output logic        refused,
@@ -38,12 +40,18 @@ module register_bridge (
   // Accepted commands
   output logic        down_command,
   output logic        up_command,
-  output logic        bist_start
+  output logic        bist_start,
+
+  // Power settings
+  output logic [15:0] timeout_cycles,
+  output logic [7:0]  settle_cycles
 );
 
   localparam logic [3:0] PWR_CMD     = 4'd1;
   localparam logic [3:0] PWR_STATUS  = 4'd2;
   localparam logic [3:0] PWR_ERR     = 4'd3;
+  localparam logic [3:0] PWR_TIMEOUT = 4'd4;
+  localparam logic [3:0] PWR_SETTLE  = 4'd5;
   localparam logic [3:0] BIST_CMD    = 4'd6;
   localparam logic [3:0] BIST_STATUS = 4'd7;
   localparam logic [3:0] BIST_FAIL   = 4'd8;
@@ -53,7 +61,9 @@ module register_bridge (
   localparam logic [3:0] STATE_OFF = 4'd7;
 
   logic        request_sync;
+  logic        apb_active;
   logic        execute;
+  logic [1:0]  command_data;
   logic [1:0]  power_errors_q;
   logic [1:0]  axi_errors_q;
   logic [1:0]  power_clear;
@@ -69,12 +79,24 @@ module register_bridge (
     .q   (request_sync)
   );
 
+  sync_bit #(
+    .STAGES (2)
+  ) u_apb_reset_sync (
+    .clk (clk),
+    .d   (apb_rst_n),
+    .q   (apb_active)
+  );
+
   // ---------------------------------------------------------------------
   // Handshake
   // ---------------------------------------------------------------------
   // After a reset the bridge waits to see the request low before it
   // serves one, so a request raised before the reset is never executed.
-  assign execute = bridge_ready & request_sync & ~acknowledge;
+  // Nothing is executed while the APB reset pin is low either, because
+  // the APB domain's flops hold no known value until its reset has acted,
+  // which can be after the core reset has been released. The bridge stays
+  // ready meanwhile, so the first transfer after an APB reset is served.
+  assign execute = bridge_ready & request_sync & ~acknowledge & apb_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -93,6 +115,9 @@ module register_bridge (
   // ---------------------------------------------------------------------
   // Commands
   // ---------------------------------------------------------------------
+  // Command and W1C bits sit in byte 0 and count only with its strobe
+  assign command_data = request_data[1:0] & {2{request_data[16]}};
+
   always_comb begin
     down_command = 1'b0;
     up_command   = 1'b0;
@@ -103,16 +128,16 @@ module register_bridge (
     if (execute && request_write) begin
       unique case (request_index)
         PWR_CMD: begin
-          if (request_data == 2'b01 && power_state == STATE_ON && !bist_busy) begin
+          if (command_data == 2'b01 && power_state == STATE_ON && !bist_busy) begin
             down_command = 1'b1;
-          end else if (request_data == 2'b10 && power_state == STATE_OFF) begin
+          end else if (command_data == 2'b10 && power_state == STATE_OFF) begin
             up_command = 1'b1;
           end else begin
             accepted = 1'b0;
           end
         end
         BIST_CMD: begin
-          if (request_data[0]) begin
+          if (command_data[0]) begin
             if (power_state == STATE_ON && !bist_busy) begin
               bist_start = 1'b1;
             end else begin
@@ -120,10 +145,33 @@ module register_bridge (
             end
           end
         end
-        PWR_ERR: power_clear = request_data;
-        AXI_ERR: axi_clear   = request_data;
-        default: accepted    = 1'b0;
+        PWR_ERR:                 power_clear = command_data;
+        AXI_ERR:                 axi_clear   = command_data;
+        PWR_TIMEOUT, PWR_SETTLE: accepted    = 1'b1;
+        default:                 accepted    = 1'b0;
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Power settings
+  // ---------------------------------------------------------------------
+  // Written and read over the handshake and reset with the core, so the
+  // sequencer never reads a value from the other clock domain.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      timeout_cycles <= 16'hFFFF;
+      settle_cycles  <= 8'h40;
+    end else if (execute && request_write) begin
+      if (request_index == PWR_TIMEOUT && request_data[16]) begin
+        timeout_cycles[7:0] <= request_data[7:0];
+      end
+      if (request_index == PWR_TIMEOUT && request_data[17]) begin
+        timeout_cycles[15:8] <= request_data[15:8];
+      end
+      if (request_index == PWR_SETTLE && request_data[16]) begin
+        settle_cycles <= request_data[7:0];
+      end
     end
   end
 
@@ -147,6 +195,8 @@ module register_bridge (
     unique case (request_index)
       PWR_STATUS:  read_value = {22'd0, isolated, power_good, 4'd0, power_state};
       PWR_ERR:     read_value = {30'd0, power_errors_q};
+      PWR_TIMEOUT: read_value = {16'd0, timeout_cycles};
+      PWR_SETTLE:  read_value = {24'd0, settle_cycles};
       BIST_STATUS: read_value = {29'd0, bist_failed, bist_done, bist_busy};
       BIST_FAIL:   read_value = bist_fail_banks;
       AXI_ERR:     read_value = {30'd0, axi_errors_q};
