@@ -56,7 +56,8 @@
       "+test=bist",
       "+test=latency",
       "+test=throughput",
-      "+test=workload"
+      "+test=workload",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",
