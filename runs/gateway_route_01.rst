@@ -175,5 +175,5 @@ judged. Flat timing across the hierarchy was not run, and the slice
 registers' arrivals above rest on the views' clock tree path tables, not on
 the slices' own extraction. The reset bypass of ``reset_synchronizer`` in
 this netlist still has the consensus term that keeps ``rst_n`` live beyond
-the synchronizers (the pending crossing item). The RTL has since been
-changed, and the top must be synthesized and laid out again from it.
+the synchronizers (the pending crossing item). Run gateway_route_02 lays
+out the RTL that changed it.
