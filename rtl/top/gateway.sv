@@ -303,6 +303,7 @@ module gateway
     .clk             (clk),
     .reset_n         (reset_n),
     .apb_rst_n       (apb_rst_n),
+    .test_mode       (test_mode),
     .request         (request),
     .request_write   (request_write),
     .request_index   (request_index),

@@ -10,6 +10,7 @@ module register_bridge (
   input  wire         clk,
   input  wire         reset_n,
   input  wire         apb_rst_n,
+  input  wire         test_mode,
 
   // Four-phase request from the APB domain. request_data holds the lower
   // half of the write data in [15:0] and its two byte strobes in [17:16].
@@ -79,11 +80,13 @@ module register_bridge (
     .q   (request_sync)
   );
 
+  // In test mode the APB reset pin acts at once in its own domain, and
+  // the tester drives it on apb_clk, so it is kept off this clock there.
   sync_bit #(
     .STAGES (2)
   ) u_apb_reset_sync (
     .clk (clk),
-    .d   (apb_rst_n),
+    .d   (apb_rst_n | test_mode),
     .q   (apb_active)
   );
 
