@@ -65,7 +65,10 @@ module slice_control_north (
     .gated_clk   (slice_clk)
   );
 
-  assign slice_rst_n = test_mode ? rst_n : (~hold_reset_q & local_reset_n);
+  // Scan test releases the slice with the local reset, which the pin
+  // asserts at once. A multiplexer on the pin would keep it live past the
+  // synchronizer while test_mode is low.
+  assign slice_rst_n = local_reset_n & (~hold_reset_q | test_mode);
   assign north_pass  = test_mode | (~isolate_q & local_reset_n);
 
 endmodule
