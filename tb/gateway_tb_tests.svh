@@ -1189,6 +1189,8 @@
     axi_random_reads(20, AXI_BASE);
     core_pairs(20, CORE_BASE + REGION / 4, 80);
     rsp_random_fetches(20, STREAM_BASE, 80);
+    apb_write(REG_PWR_SETTLE, 32'h50);
+    apb_write(REG_PWR_TIMEOUT, 32'h2345);
     wait_cycles(120);
 
     $display("case resets/core_reset_command, core_reset_first, core_reset_power_up");
@@ -1198,6 +1200,8 @@
     phase_expect = EXPECT_EITHER;
     wait_for_on(400, "resets/core_reset_power_up");
     check_power_up_time(reset_release_edge, int'(PWR_SETTLE_RESET), "resets/core_reset_power_up");
+    check_register(REG_PWR_SETTLE, PWR_SETTLE_RESET, "resets/core_reset_power_up PWR_SETTLE");
+    check_register(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET, "resets/core_reset_power_up PWR_TIMEOUT");
     wait_idle(1000, "resets/core_reset_first");
     axi_random_writes(10, AXI_BASE, 80);
     core_pairs(6, CORE_BASE, 80);
@@ -1239,12 +1243,14 @@
     if (data !== ID_VALUE) begin
       model.fail($sformatf("resets/apb_reset_first: ID reads %08h in the first cycle after the APB reset", data));
     end
-    check_register(REG_PWR_SETTLE, PWR_SETTLE_RESET, "resets/apb_reset_traffic PWR_SETTLE");
-    check_register(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET, "resets/apb_reset_traffic PWR_TIMEOUT");
+    check_register(REG_PWR_SETTLE, 32'h30, "resets/apb_reset_traffic PWR_SETTLE kept");
+    check_register(REG_PWR_TIMEOUT, 32'h1234, "resets/apb_reset_traffic PWR_TIMEOUT kept");
     check_register(REG_PWR_STATUS, 32'h0000_0100 | PWR_ON, "resets/apb_reset_traffic PWR_STATUS");
     check_register(REG_AXI_ERR, AXI_ERR_BURST, "resets/apb_reset_traffic AXI_ERR kept");
     wait_idle(2000, "resets/apb_reset_traffic");
     apb_write(REG_AXI_ERR, AXI_ERR_BURST);
+    apb_write(REG_PWR_SETTLE, PWR_SETTLE_RESET);
+    apb_write(REG_PWR_TIMEOUT, PWR_TIMEOUT_RESET);
 
     $display("case resets/apb_reset_command");
     fork
