@@ -158,6 +158,13 @@ ir-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/flow/$(1)/ir_grid.tcl \
 	  IR_STAGE=$$(or $$(IR_STAGE),2_floorplan) RUN_LOG_NAME_STEM=$$(or $$(IR_STAGE),2_floorplan)_ir run
 
+# Sign-off feed points of the bumps, on the routed grid. The file is
+# generated and committed, since sign-off reads it from the project.
+.PHONY: sources-$(1)
+sources-$(1): $$($(1)_RESULTS)/6_final.def
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/power_sources.tcl \
+	  SOURCES_FILE=$(CURDIR)/signoff/$(1)_bumps.toml RUN_LOG_NAME_STEM=6_sources run
+
 # A picture of the placed or the finished design.
 image-place-$(1): $$($(1)_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \

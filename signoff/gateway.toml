@@ -3,7 +3,7 @@
 # Sign-off configuration of the gateway top
 # =====================================================================
 
-include = "signoff/gateway.limits.toml"
+include = ["signoff/gateway.limits.toml", "signoff/gateway_bumps.toml"]
 design  = "designs/gateway.json"
 
 [files]
