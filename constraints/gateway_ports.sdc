@@ -71,10 +71,9 @@ set_max_delay -ignore_clock_latency 1000 -to [get_ports pwr_sw_off_req]
 # ---------------------------------------------------------------------
 
 # The clocks are asynchronous. Commands cross as a synchronized request
-# with held data and return a synchronized acknowledge, status returns
-# as a held snapshot, and PWR_TIMEOUT and PWR_SETTLE change only while
-# the sequencer does not read them. Each path is bounded to one core
-# period so that the held data settles before its qualifier.
+# with held data and return a synchronized acknowledge, and status
+# returns as a held snapshot. Each path is bounded to one core period so
+# that the held data settles before its qualifier.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks apb_clk]
 # Hold between asynchronous clocks has no meaning at the synchronizers

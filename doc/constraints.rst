@@ -134,6 +134,7 @@ From                            To                Scheme       Carried by
 ``rst_n``                       ``clk``           synchronizer ``u_reset`` and the copy in each
                                                                ``slice_control_north``
 ``apb_rst_n``                   ``apb_clk``       synchronizer ``u_apb.u_reset``
+``apb_rst_n``                   ``clk``           synchronizer ``u_bridge.u_apb_reset_sync``
 ``u_apb.request``               ``clk``           synchronizer ``u_bridge.u_request_sync``
 ``u_bridge.acknowledge``,       ``apb_clk``       synchronizer ``u_apb.u_acknowledge_sync``,
 ``u_bridge.bridge_ready``                                      ``u_apb.u_ready_sync``
@@ -143,8 +144,6 @@ From                            To                Scheme       Carried by
 ``u_bridge.snapshot``,          ``apb_clk``       qualified    held while the acknowledge is
 ``u_bridge.refused``                                           high, taken on the synchronized
                                                                acknowledge
-``u_apb.timeout_cycles``,       ``clk``           static       written only in ON or OFF, where
-``u_apb.settle_cycles``                                        the sequencer does not read them
 ``scan_in[31:0]``               slices' ``clk``   other        deselected by ``scan_en`` inside
                                                                each slice outside ``shift``
 =============================== ================= ============ ===============================

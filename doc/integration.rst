@@ -184,8 +184,7 @@ SRAM contents are lost over the power cycle.
 ------------
 
 1. Check that the state code in PWR_STATUS is 7 (OFF).
-2. If needed, write PWR_SETTLE and PWR_TIMEOUT, which may be written only in
-   ON or OFF.
+2. If needed, write PWR_SETTLE and PWR_TIMEOUT.
 3. Write PWR_CMD with UP (0x2).
 4. Poll PWR_STATUS until the state code is 4 (ON).
 5. If the state returns to 7 and PWR_ERR shows TIMEOUT, power-good did not

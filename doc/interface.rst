@@ -260,7 +260,8 @@ any beat of the tag was dropped (section 9).
 
 The stream accepts one beat per cycle for beats that rotate through the banks.
 A stream aimed at one bank is limited by the credit loop of six cycles to
-WB_DEPTH beats per credit loop of about six cycles.
+WB_DEPTH beats per credit loop of six cycles, so it also runs at one beat a
+cycle at WB_DEPTH 6.
 
 When an AXI write beat and a response beat target the same bank, they are
 issued in alternate cycles. Beats on the two paths that target different
@@ -371,7 +372,8 @@ SLVERR and zero data, with RLAST on its last beat. An R beat is formed one
 cycle after its words are taken from the slices, so every beat offered before
 that edge holds words taken before the fall, unless the synchronizer needed
 the third edge. A BIST run that has not ended by that edge ends as failed in
-every bank (section 12).
+every bank (section 12). A core read accepted before the loss may or may not
+return a response.
 
 9.4 Behaviour while isolated
 ----------------------------
@@ -398,8 +400,9 @@ flight at that moment are lost, and the neighbours must abandon them.
 during and after the reset.
 
 After the release the sequencer starts in UP_WAIT and powers the slices up by
-itself, so ports stay held off until ON is reached (about PWR_SETTLE + 20
-cycles when power-good is already high). SRAM contents survive a core reset
+itself, so ports stay held off until ON is reached, between PWR_SETTLE + 16
+and PWR_SETTLE + 40 cycles after the release when power-good is already
+high. SRAM contents survive a core reset
 while VDD_SW stays on, but gateway writes still in the write buffers are lost.
 Every register of section 11 other than ID returns to its reset value,
 PWR_TIMEOUT and PWR_SETTLE included. The APB domain keeps running, and an APB
@@ -432,7 +435,8 @@ outside ON, DRAIN and UP_RELEASE.
 11.1 Access
 -----------
 
-Registers are 32 bits wide at word addresses. A read or write of an address
+Registers are 32 bits wide at word addresses. Bits not named in the table
+read as 0 and ignore writes. A read or write of an address
 not in the table ends with PSLVERR and has no effect. Writes honour
 ``apb_pstrb``, and a write to a read-only register ends with OKAY and has no
 effect. Every register other than ID lives in the ``clk`` domain. A write to
@@ -483,7 +487,8 @@ held off with their ready low, while open bursts and tags complete. When the
 gateway is quiet, as for DRAIN, every slice runs March C- over its four banks
 at once: a write of zeros, ascending (read 0, write 1), ascending (read 1,
 write 0), descending (read 0, write 1), descending (read 1, write 0), and a
-read of zeros, with all-zero and all-one words, 2,560 operations a bank. BUSY
+read of zeros, with all-zero and all-one words, 2,560 operations a bank, so
+DONE comes at least 2,560 cycles after START. BUSY
 is set from the command until the results are in; DONE and FAIL then hold
 until the next START. Each failing bank sets its bit in BIST_FAIL. BIST leaves
 the banks holding zeros. Start BIST with the response stream idle, because a
@@ -507,6 +512,8 @@ AXI read and core write, same word         order free, old or new word
 AXI write and core read, same word         order free, old or new word
 Core ports 0 and 1, same word              order free, each access atomic
 Response beat and AXI write, same line     order free per word
+Two AXI writes, same word                  land in acceptance order
+Two response beats, same word              land in acceptance order
 Response beat and AXI write, same bank     issued in alternate cycles
 AXI read after its B, same line            returns the written data
 Core read after fence_ack                  returns every covered write

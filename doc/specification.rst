@@ -441,9 +441,9 @@ a ``clk``-domain register) takes 4 ``apb_clk`` cycles alone and 6 back to
 back. Any such transfer during a core reset ends with PSLVERR. After its own
 reset the ``clk`` side serves a request only once it has seen the request
 low, so a request raised before the reset is not served twice. A write to a
-read-only register completes with OKAY and has no effect. Writes of
-PWR_TIMEOUT and PWR_SETTLE are not checked against the power state, so the
-rule of the Interface Reference, section 11.2, is kept by software.
+read-only register completes with OKAY and has no effect. PWR_TIMEOUT and
+PWR_SETTLE live in the ``clk`` domain, so a write takes effect in the next
+cycle in any state.
 
 6 Power
 =======

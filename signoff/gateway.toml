@@ -91,7 +91,7 @@ reason = "power-good from the board regulator, asynchronous to both clocks"
 scheme = "synchroniser"
 from   = ["rst_n", "apb_rst_n"]
 modes  = ["func", "slices_off"]
-reason = "each reset is synchronized to its own clock, and test mode takes it from the pin"
+reason = "each reset is synchronized to its own clock, apb_rst_n also to clk for the command bridge, and in test mode the pin only asserts the reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -120,10 +120,6 @@ to     = ["u_slice_*.scan_in"]
 modes  = ["func", "slices_off"]
 reason = "outside shift the slices' scan inputs are deselected by scan_en = 0 inside each slice, which the slice's view does not show"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_apb.timeout_cycles*", "u_apb.settle_cycles*"]
-reason = "PWR_TIMEOUT and PWR_SETTLE are written only in ON or OFF, where the sequencer does not count with them"
 
 # ---------------------------------------------------------------------
 # Macros
