@@ -6,6 +6,10 @@
 include = ["signoff/gateway.limits.toml", "signoff/gateway_bumps.toml"]
 design  = "designs/gateway.json"
 
+# The flat top holds about 160,000 cells, so every tool gets twice its
+# usual time.
+patience = 2
+
 [files]
 synth = "build/gateway/results/asap7/gateway/base/1_2_yosys.v"
 def   = "build/gateway/results/asap7/gateway/base/6_final.def"
