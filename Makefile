@@ -51,3 +51,53 @@ ci-top:
 # so they run side by side.
 ci:
 	$(MAKE) -j 3 bench ci-slice ci-top
+
+# ---------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------
+
+# GDS, LEF, Liberty by corner, netlist and SPEF of both levels, the SDC by
+# mode, the UPF, the pin order and the drop reports of the last sign-off.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc upf reports)
+	for level in $(LEVELS); do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  reports=build/$$level/reports/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/gds/$$level.gds; \
+	  cp $$results/$$level.lef $(HANDOFF)/lef/; \
+	  cp $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib $(HANDOFF)/lib/; \
+	  cp $$results/6_final.v $(HANDOFF)/netlist/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/spef/$$level.spef; \
+	  cp $$reports/pin_order.csv $(HANDOFF)/reports/$${level}_pin_order.csv; \
+	  if [ -d build/signoff/$$level/ir ]; then \
+	    cp -r build/signoff/$$level/ir $(HANDOFF)/reports/$${level}_ir; \
+	  fi; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	cp upf/gateway.upf $(HANDOFF)/upf/
+	cp signoff/gateway_bumps.toml $(HANDOFF)/reports/gateway_bumps.toml
+
+# ---------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------
+
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own checks. A failure of one step does not stop the
+# others, and the target fails at the end if any failed.
+OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
+              reset-x-netlist-gateway scan-shift-bank_slice vt-mix-bank_slice \
+              vt-mix-gateway check-floorplan-bank_slice check-floorplan-gateway \
+              check-faults sim-faults model
+
+signoff: handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -165,6 +165,12 @@ sources-$(1): $$($(1)_RESULTS)/6_final.def
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/power_sources.tcl \
 	  SOURCES_FILE=$(CURDIR)/signoff/$(1)_bumps.toml RUN_LOG_NAME_STEM=6_sources run
 
+# Pin order of the finished level, for integration.
+.PHONY: pins-$(1)
+pins-$(1): $$($(1)_RESULTS)/6_final.def
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/pin_order.tcl \
+	  PIN_ORDER_FILE=$$($(1)_REPORTS)/pin_order.csv RUN_LOG_NAME_STEM=6_pins run
+
 # A picture of the placed or the finished design.
 image-place-$(1): $$($(1)_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen $$(call flow_make,$(1)) OPENROAD_EXE=$$(shell command -v openroad) \
