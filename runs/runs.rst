@@ -22,6 +22,7 @@ Run                    Stage     WNS     TNS   Hold   Overflow  DRC   Area
 bank_slice_place_01    placed    +36.1   0     +7.6   0         -     4,831
 bank_slice_route_01    routed    +6.3    0     +10.3  0         0     5,143
 bank_slice_signoff_01  sign-off  +30.8   0     +5.6   -         0     5,143
+bank_slice_signoff_02  sign-off  +30.8   0     +5.6   -         0     5,143
 gateway_place_01       placed    -169.7  -15.4 +3.0   0         -     5,975
 gateway_place_02       placed    +68.3   0     +5.2   0         -     5,592
 gateway_route_01       routed    +41.1   0     +13.1  0         0     6,642
