@@ -62,10 +62,14 @@ export SLICE_X              = 13.392 69.120 124.848 180.576 236.304 297.216 352.
 
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 0 0
-# No rows beside the slices: the channels carry wires only, and cells in
+# No cells beside the slices: the channels carry wires only, and cells in
 # the 10.7 um channel or the edge margins would hang on thin VDD rails
-# far from any VDD strap on M8, which the slice row gives to VDD_SW.
-export MACRO_ROWS_HALO_X    = 13
+# far from any VDD strap on M8, which the slice row gives to VDD_SW. The
+# rows stop 6 um from the slices, so the channels have none and the edge
+# margins keep a short row at every height, which the placement check
+# of the sign-off needs (with none, it fails on a vector range); a hard
+# placement blockage (macros.tcl) keeps the cells out of those rows.
+export MACRO_ROWS_HALO_X    = 6
 export MACRO_ROWS_HALO_Y    = 1
 
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl

@@ -44,3 +44,15 @@ foreach slice [lsort -integer -index 0 $slices] {
   set x [lindex $columns $index]
   place_macro -macro_name $name -location [list $x $row_y] -orientation R0
 }
+
+# Margin rows carry no cells
+# The rows in the west and east margins beside the slice row only keep
+# the row grid whole, so hard blockages keep every cell out of them.
+set core [$block getCoreArea]
+set slice_master [[ord::get_db] findMaster bank_slice]
+set band_y0 [expr { [ord::microns_to_dbu $row_y] - [ord::microns_to_dbu 1.0] }]
+set band_y1 [expr { [ord::microns_to_dbu $row_y] + [$slice_master getHeight] + [ord::microns_to_dbu 1.0] }]
+set west_x [ord::microns_to_dbu [lindex $columns 0]]
+set east_x [expr { [ord::microns_to_dbu [lindex $columns end]] + [$slice_master getWidth] }]
+odb::dbBlockage_create $block [$core xMin] $band_y0 $west_x $band_y1
+odb::dbBlockage_create $block $east_x $band_y0 [$core xMax] $band_y1
