@@ -47,12 +47,16 @@ foreach slice [lsort -integer -index 0 $slices] {
 
 # Margin rows carry no cells
 # The rows in the west and east margins beside the slice row only keep
-# the row grid whole, so hard blockages keep every cell out of them.
+# the row grid whole. Blockages keep the placer's cells out of them; they
+# are soft, since the row-end cells that the tap step puts there are
+# fixed under them.
 set core [$block getCoreArea]
 set slice_master [[ord::get_db] findMaster bank_slice]
 set band_y0 [expr { [ord::microns_to_dbu $row_y] - [ord::microns_to_dbu 1.0] }]
 set band_y1 [expr { [ord::microns_to_dbu $row_y] + [$slice_master getHeight] + [ord::microns_to_dbu 1.0] }]
 set west_x [ord::microns_to_dbu [lindex $columns 0]]
 set east_x [expr { [ord::microns_to_dbu [lindex $columns end]] + [$slice_master getWidth] }]
-odb::dbBlockage_create $block [$core xMin] $band_y0 $west_x $band_y1
-odb::dbBlockage_create $block $east_x $band_y0 [$core xMax] $band_y1
+foreach { x0 x1 } [list [$core xMin] $west_x $east_x [$core xMax]] {
+  set blockage [odb::dbBlockage_create $block $x0 $band_y0 $x1 $band_y1]
+  $blockage setSoft
+}
