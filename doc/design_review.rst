@@ -21,7 +21,55 @@ landing, the clamps in shift mode, the pin pitches, the M6 reservation, the
 scan chain lengths and the cell total were worked through as well and found
 sound. Architecture changes made later get the same review and a row here.
 
-2 Findings
+2 Results
+=========
+
+The bench results are those of the sign-off command's bench check in run
+bank_slice_signoff_02, at commit cae43c5. All 12 configured runs passed,
+including ``model_cases``, which became the twelfth run in commit a08c9f7.
+The gate-level check of the same run passed all 24 runs on the slice's
+synthesized and final netlists. The testbench drives the whole gateway with
+the slice inside it, so these results cover the top's RTL as well. The top's
+layout results are those of run gateway_route_02, on which only the sign-off
+groups slack and electrical were run. The whole sign-off run on the layout of
+run gateway_route_03 has no result yet, and the rows that wait for it stay
+open.
+
+The project's own simulation checks were run after the top RTL fixes of
+commits 840228f and 014603b. Their results are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Check
+     - Design
+     - Result
+   * - ``reset-x-rtl``
+     - top and slice RTL
+     - passes, with no control output unknown after reset
+   * - ``reset-x-netlist-gateway``
+     - synthesized top
+     - passes, with no control output unknown after reset
+   * - ``power-x-rtl``
+     - top and slice RTL, slice outputs unknown while the rail is off
+     - passes for the off and on cycle and for the loss of power-good. No
+       top register or output is unknown while the slices are isolated,
+       and traffic is correct after power-up.
+   * - ``scan-mode-rtl``
+     - top RTL with ``test_mode`` high
+     - passes. ``pwr_sw_off_req`` stays low while every top register is
+       loaded at random in each cycle.
+   * - ``scan-shift-bank_slice``
+     - routed slice netlist
+     - passes. 512 bits were shifted through each of the four chains of
+       891 flops, and none came out wrong.
+   * - scan shift of the top
+     - top netlist
+     - not run
+
+3 Findings
 ==========
 
 Each finding is listed in the following table with its cover. Testbench cases
@@ -29,14 +77,6 @@ are named RUN/CASE as in the Gateway Testbench: Plan, section 2, model runs as
 in the Model Checking of the Ordering Table and Fence, section 4, and layout
 runs by their record in runs/. A finding passes when every test or run that
 covers it exists and has passed, and stays open otherwise.
-
-The bench results are those of the sign-off command's bench check on commit
-731d13c, in which all 11 configured runs passed. An earlier run failed
-``stalls/w_stall`` and ``stalls/rsp_stall`` because their stimulus never
-stalled the distributor. The stimulus was changed to load one bank fully,
-and both cases have passed since, with 68 and 65 stall cycles in mid-burst.
-The ``model_cases`` run is not among the configured runs yet, so its cases
-have no recorded result and the findings that they cover stay open.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +102,13 @@ have no recorded result and the findings that they cover stay open.
        for the old epoch in the top and in every slice.
      - ``fence/fence_w_before_aw``, ``fence/fence_last_beat``,
        ``fence/fence_continuous``, ``fence/fence_core_skid`` and
-       ``ports/w_before_aw`` pass. Model runs ``msg_axi_fence``,
-       ``msg_response_fence`` and ``pipe_writes_fence`` pass, and their
-       three wrong fence variants (Model Checking, section 6) are rejected.
-       The counterexample cases
+       ``ports/w_before_aw`` pass, and so do the counterexample cases
        ``model_cases/fence_beat_in_flight``, ``model_cases/fence_core_lag``,
        ``model_cases/fence_last_beat`` and
-       ``model_cases/fence_under_traffic`` have not run.
-     - open
+       ``model_cases/fence_under_traffic``. Model runs ``msg_axi_fence``,
+       ``msg_response_fence`` and ``pipe_writes_fence`` pass, and their
+       three wrong fence variants (Model Checking, section 6) are rejected.
+     - passes
    * - DR-2
      - The gateway slot of a bank always chose a queued read. A stream of
        single-beat reads to one bank took every gateway slot, so that bank's
@@ -80,12 +119,12 @@ have no recorded result and the findings that they cover stay open.
        read and the write-buffer head, so no requester waits more than three
        grants.
      - ``stalls/single_bank_reads`` passes, with a longest core read wait
-       of 4 cycles. Model run ``pipe_read_stream`` passes its three-grant and
-       B and fence bounds, which stand in for liveness, and
-       ``pipe_wrong_priority`` is rejected. The cases
-       ``model_cases/read_vs_core_reads`` and
-       ``model_cases/read_stream_with_fence`` have not run.
-     - open
+       of 4 cycles, and so do ``model_cases/read_vs_core_reads`` and
+       ``model_cases/read_stream_with_fence``. Model run
+       ``pipe_read_stream`` passes its three-grant and B and fence bounds,
+       which stand in for liveness, and ``pipe_wrong_priority`` is
+       rejected.
+     - passes
    * - DR-3
      - One shared inbound lane per slice gave AXI writes and response beats
        half the lane each when both ran. The peak workload then reached at
@@ -96,11 +135,14 @@ have no recorded result and the findings that they cover stay open.
        beats target one bank, they are sent in alternate cycles.
      - ``workload/peak`` and ``throughput/response_stream`` pass, and both
        write lanes run at one beat a cycle at once. The peak run reaches
-       26.7 SRAM accesses a cycle, not 32, because core requests that meet
-       a gateway write on their bank wait for a grant. The power estimate
-       still counts all 32 SRAMs, and the sign-off power and IR checks have
-       not run.
-     - open
+       26.664 SRAM accesses a cycle, not 32, because core requests that
+       meet a gateway write on their bank wait for a grant. Power and drop
+       count every SRAM at 3.0 mW, its figure when accessed every cycle, so
+       they rest on a heavier load than the 26.7 of 32 measured. The slice's
+       sign-off power and IR checks pass in run bank_slice_signoff_02
+       (0.27% against 0.4%, an estimate). The top's drop is covered under
+       DR-9.
+     - passes
    * - DR-4
      - The response stream had no tag, last flag or strobes. The ordering
        table could not track response tags, and a partial fetch (96 bytes)
@@ -155,12 +197,15 @@ have no recorded result and the findings that they cover stay open.
      - Per-slice isolation, reset and clock-enable registers beside each
        slice's clamps and clock gate, loaded one cycle ahead by the
        sequencer.
-     - Run gateway_place_01 placed the per-slice registers in fences above
-       and below each slice, before any timing repair and with ideal clocks.
-       Its worst paths, at -169.7 ps, carry the reset to the lanes and the
-       slices, so the clamp-enable and slice-control arcs are not yet
-       closed. ``power_cycle/down_up`` passes. The four-state power-cycle
-       simulation of the netlist has not run.
+     - Run gateway_route_02, with the per-slice registers in fences above
+       and below each slice, passed the sign-off groups slack and
+       electrical (setup +10.6 ps, hold +12.6 ps). The sequencer and the
+       slice control changed after it (commits 840228f, 014603b and
+       e136a83), and the whole sign-off run on run gateway_route_03
+       (+23.1 ps and +12.7 ps in the flow's routed timing) has no result
+       yet.
+       ``power_cycle/down_up`` and ``power-x-rtl`` pass. The four-state
+       power-cycle simulation of the netlist has not run.
      - open
    * - DR-9
      - VDD_SW carries most of the current, 2.1 to 2.6 W/mm2 over the slices,
@@ -172,10 +217,14 @@ have no recorded result and the findings that they cover stay open.
        slices the bumps and the M8 and M9 straps favour VDD_SW and VSS, with
        VDD on the north row, and sources lie across each bump's pad. A
        grid-only IR run at the floorplan stage fixes the straps.
-     - Run gateway_ir_floorplan_01 and the placed top of run
-       gateway_place_01 give 1.92% on VDD_SW, 0.45% on VDD and 1.64% on VSS
-       against the top's 2.0%, as estimates. The drop inside the slices and
-       the sign-off IR check at both levels have not run.
+     - The slice's sign-off IR check passes in run bank_slice_signoff_02,
+       with 0.27% against 0.4%, as an estimate. Run gateway_ir_floorplan_01
+       and the placed top of run gateway_place_01 give 1.92% on VDD_SW,
+       0.45% on VDD and 1.64% on VSS against the top's 2.0%, as estimates.
+       Run gateway_route_02 passed only the sign-off groups slack and
+       electrical (setup +10.6 ps), which judge no drop. The top's sign-off
+       IR check waits for the whole sign-off run on run gateway_route_03,
+       which has no result yet.
      - open
    * - DR-10
      - ``s_axi_rready`` had to reach the enables of about 1,040 R skid flops
@@ -186,11 +235,13 @@ have no recorded result and the findings that they cover stay open.
      - The first response stage captures every cycle, like W. The R skid
        has a copy of its control flops in every lane, so a port input
        drives one flop in each lane.
-     - Run gateway_place_01, placed with ideal clocks and before repair,
-       has the R lanes behind ``s_axi_rready`` as its next worst paths after
-       the reset fan-out, at +14 ps in its first placement. The
-       ``s_axi_rready``, ``s_axi_wvalid`` and ``rsp_valid`` paths are not
-       yet closed.
+     - Run gateway_route_02 passed the sign-off group slack (setup
+       +10.6 ps, on ``s_axi_awvalid``, hold +12.6 ps), so the
+       ``s_axi_rready``, ``s_axi_wvalid`` and ``rsp_valid`` paths met
+       timing at the slow corner on that layout. The R channel changed
+       after it (commit 840228f), and the whole sign-off run on run
+       gateway_route_03 (+23.1 ps and +12.7 ps in the flow's routed timing)
+       has no result yet.
      - open
    * - DR-11
      - An unconditional first W stage behind a two-entry skid with
@@ -198,7 +249,8 @@ have no recorded result and the findings that they cover stay open.
        mid-burst, so the burst came up one beat short and its B never came.
      - medium
      - Three-entry skids behind the unconditional first stages.
-     - ``stalls/w_stall``, ``stalls/rsp_stall``.
+     - ``stalls/w_stall`` and ``stalls/rsp_stall`` pass, with 68 and 65
+       stall cycles in mid-burst.
      - passes
    * - DR-12
      - A response stream aimed at one bank is limited by the credit loop of
@@ -228,8 +280,10 @@ have no recorded result and the findings that they cover stay open.
        so a shift pattern could remove VDD_SW in the middle of a test.
      - high
      - ``test_mode`` forces ``pwr_sw_off_req`` low after its last flop.
-     - ``bist/test_mode_rail`` passes. The scan shift simulation through
-       all 40 chains, with a check that the request stays low, has not run.
+     - ``bist/test_mode_rail`` and ``scan-mode-rtl`` pass.
+       ``scan-shift-bank_slice`` passes on the routed slice. No scan shift
+       simulation with a check of the request has run through the chains
+       of the top's netlist.
      - open
    * - DR-15
      - A power-down could isolate the slices while an accepted AR had not yet
@@ -266,9 +320,14 @@ have no recorded result and the findings that they cover stay open.
      - An asynchronous assertion of the internal reset changed handshake
        outputs inside the neighbours' setup windows.
      - medium
-     - ``rst_n`` is synchronized on both edges, and the synchronized reset
-       gates the ports, isolation and slice reset at a clock edge.
-     - ``resets/core_reset_traffic`` passes. The four-state reset
-       simulation of the netlist, with no control output unknown after
-       reset, has not run.
-     - open
+     - ``rst_n`` is synchronized for both its assertion and its release,
+       and the synchronized reset gates the ports, isolation and slice reset
+       at a clock edge. The test-mode bypass is an AND of the synchronized
+       reset with the pin or not ``test_mode`` (commits 98bb77b and
+       e136a83), so outside test mode the pin reaches only its
+       synchronizers.
+     - ``resets/core_reset_traffic``, ``reset-x-rtl`` and
+       ``reset-x-netlist-gateway`` pass. Sign-off's crossing check passes on
+       the top laid out with the AND form, and finds ``rst_n`` only at its
+       synchronizers.
+     - passes
