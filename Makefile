@@ -90,7 +90,7 @@ handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
 OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               reset-x-netlist-gateway scan-shift-bank_slice vt-mix-bank_slice \
               vt-mix-gateway check-floorplan-bank_slice check-floorplan-gateway \
-              check-faults sim-faults model
+              check-faults sim-faults flat-timing flat-timing-fault model
 
 signoff: handoff
 	status=0; \

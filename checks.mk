@@ -153,3 +153,42 @@ check-faults-gateway: $(gateway_RESULTS)/3_place.odb $(gateway_CHECK_CONTENT)
 	CHECK_MAKE="$(CHECK_MAKE)" $(CHECKS_DIR)/faults.sh $(CHECK_CASES)/cases.txt $(CHECK_FAULTS) gateway
 
 check-faults: check-faults-bank_slice check-faults-gateway
+
+# ---------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ---------------------------------------------------------------------
+
+# The top and its eight slices read as one design from their finished
+# netlists and parasitics, in every mode at the slow and the fast corner.
+FLAT_MODES   ?= func slices_off shift
+FLAT_CORNERS ?= slow fast
+FLAT_SDC_DIR ?= constraints
+FLAT_DIR     := $(FLOW_BUILD)/flat
+
+.PHONY: flat-timing
+flat-timing: $(gateway_RESULTS)/6_final.def $(bank_slice_RESULTS)/6_final.def
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    $(call flow_make,gateway) $(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/timing/flat_timing.tcl \
+	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(abspath $(FLAT_SDC_DIR))/gateway_$$mode.sdc \
+	      FLAT_TOP_NETLIST=$(gateway_RESULTS)/6_final.v FLAT_TOP_SPEF=$(gateway_RESULTS)/6_final.spef \
+	      FLAT_SLICE_NETLIST=$(bank_slice_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(bank_slice_RESULTS)/6_final.spef \
+	      FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.txt RUN_LOG_NAME_STEM=flat_$${mode}_$$corner run \
+	      > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep -h "^flat \|^FAIL\|^Error" $(FLAT_DIR)/$$mode.$$corner.log || { echo "no result for $$mode $$corner"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# The flat check must fail on the functional constraints with the clock
+# cut to 700 ps.
+.PHONY: flat-timing-fault
+flat-timing-fault:
+	if $(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	     FLAT_SDC_DIR=tests/cases/flat FLAT_DIR=$(FLOW_BUILD)/flat-fault; then \
+	  echo "FAULT flat timing: FAIL, the check passed at a 700 ps clock"; exit 1; \
+	else \
+	  echo "FAULT flat timing: PASS, the check failed at a 700 ps clock"; \
+	fi
