@@ -13,10 +13,14 @@ set die [$block getDieArea]
 # Pins by edge
 # ---------------------------------------------------------------------
 
-# Each pin goes to the edge its shape touches, and the pins of an edge
-# are listed west to east or south to north.
+# Each signal pin goes to the edge its shape touches, and the pins of an
+# edge are listed west to east or south to north. Supply pins are straps
+# over the block, not edge pins, and are left out.
 set rows {}
 foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in { POWER GROUND } } {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
     set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
