@@ -184,7 +184,5 @@ reason = "a read beat is answered OKAY or SLVERR only, so bit 0 of the response 
 
 [power]
 workload = "test=workload"
-# The SRAM view has no power figures. Each bank counts at 3.0 mW, its
-# figure when accessed every cycle, above the workload's access rate, so
-# power and drop are estimates.
-macro_mw.fakeram_256x64 = 3.0
+# The SRAMs sit inside the slices, whose power comes from their own
+# sign-off run, where each bank counts at 3.0 mW.
