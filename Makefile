@@ -19,9 +19,9 @@ include sims.mk
 # Function
 # ---------------------------------------------------------------------
 
-# Lock, design files, the testbench on the RTL and its mutants, at both
-# levels.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Lock, design files, the testbench on the RTL, its mutants and its
+# coverage, at both levels.
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 bench:
 	for level in $(LEVELS); do \
