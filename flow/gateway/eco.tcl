@@ -46,6 +46,8 @@ report_slack "before the ECO"
 
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+puts "ECO: $slew_misses pins over their slew limit"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -74,7 +76,7 @@ foreach port [get_ports -filter "direction == output"] {
 set port_buffers [expr { [llength [$block getInsts]] - [dict size $before] }]
 puts "ECO: $port_buffers ports buffered again"
 
-set repair [expr { $port_buffers > 0 || $setup_slack < 0 || $hold_slack < 0 }]
+set repair [expr { $port_buffers > 0 || $setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 }]
 
 # ---------------------------------------------------------------------
 # Repair round
@@ -84,6 +86,11 @@ set repair [expr { $port_buffers > 0 || $setup_slack < 0 || $hold_slack < 0 }]
 # again, and every other wire stays as it is.
 if { $repair } {
   remove_fillers
+  # Slew misses seen on sign-off's parasitics, which the flow's own
+  # extraction can miss, are mended first.
+  if { $slew_misses > 0 } {
+    repair_design -slew_margin 10
+  }
   repair_timing -setup_margin 0 -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
