@@ -322,6 +322,17 @@
     rsp_queue.push_back(item);
   endfunction
 
+  function automatic void rsp_beat_data(int line, int tag, bit last, logic [511:0] data, logic [63:0] strobe);
+    rsp_item_t item;
+    item.line   = 10'(line);
+    item.data   = data;
+    item.strobe = strobe;
+    item.tag    = 6'(tag);
+    item.last   = last;
+    item.gap    = 0;
+    rsp_queue.push_back(item);
+  endfunction
+
   function automatic void core_write(int port, int address, logic [63:0] data, logic [7:0] enables = 8'hFF,
                                      int gap = 0);
     core_item_t item;

@@ -357,6 +357,9 @@
     wait_idle(2000, "ports/rsp_interleaved");
     done_ready_percent = 100;
 
+    $display("case ports/single_byte_strobes");
+    single_byte_strobes(STREAM_BASE + 128, CORE_BASE, AXI_BASE);
+
     $display("case ports/same_word");
     for (int i = 0; i < 8; i++) begin
       int tag;
@@ -379,6 +382,50 @@
     $display("case ports/sweep");
     fence(200, "ports/sweep");
     axi_sweep(0, LINES, "ports/sweep");
+  endtask
+
+  // Response beats with one byte strobe, in every byte position and bank,
+  // while both core ports of every slice write the same bank with partial
+  // enables and single-beat AXI reads read it. With all four requesters
+  // busy, the write buffer is still full when its head is written, and
+  // every entry holds such a beat.
+  task automatic single_byte_strobes(int base, int core_base, int read_base);
+    logic [511:0] fill[32];
+    logic [7:0]   enables;
+    int           tag;
+    int           line;
+
+    take_tag(tag);
+    for (int i = 0; i < 32; i++) begin
+      fill[i] = random_line();
+      rsp_beat_data(base + i, tag, i == 31, fill[i], '1);
+    end
+    wait_idle(400, "ports/single_byte_strobes fill");
+
+    for (int bank = 0; bank < BANKS_PER_SLICE; bank++) begin
+      for (int p = 0; p < CORE_PORTS; p++) begin
+        for (int k = 0; k < 64; k++) begin
+          enables = 8'($urandom_range(254, 1));
+          core_write(p, core_base + 4 * (32 * (p % 2) + k % 32) + bank, random_word(), enables);
+        end
+      end
+      for (int k = 0; k < 64; k++) begin
+        axi_read(read_base + 4 * k + bank, 1);
+      end
+      for (int position = 0; position < 8; position++) begin
+        take_tag(tag);
+        for (int j = 0; j < 8; j++) begin
+          line = 4 * j + bank;
+          rsp_beat_data(base + line, tag, j == 7, ~fill[line], {8{8'(1 << position)}});
+        end
+      end
+      wait_idle(2000, "ports/single_byte_strobes");
+      fence(200, "ports/single_byte_strobes core writes");
+    end
+
+    axi_read(base, 16);
+    axi_read(base + 16, 16);
+    wait_idle(200, "ports/single_byte_strobes read");
   endtask
 
   // ===================================================================
