@@ -527,6 +527,27 @@
     axi_sweep(AXI_BASE, 64, "registers/slverr_bursts untouched");
     check_register(REG_AXI_ERR, AXI_ERR_BURST, "registers/slverr_bursts AXI_ERR");
 
+    // An SLVERR read waits in the read queue behind a long burst under R
+    // back-pressure, with a good burst behind it. Seven rounds of three
+    // bursts place the SLVERR burst once in every queue slot.
+    $display("case registers/slverr_read_queued");
+    begin
+      int errors_before;
+      errors_before  = model.r_error_bursts;
+      rready_percent = 30;
+      for (int i = 0; i < 7; i++) begin
+        axi_read(AXI_BASE + 6 * i, 16);
+        axi_read(AXI_BASE + 6 * i + 2, 2, BURST_FIXED);
+        axi_read(AXI_BASE + 6 * i + 5, 4);
+      end
+      wait_idle(2000, "registers/slverr_read_queued");
+      rready_percent = 100;
+      if (model.r_error_bursts != errors_before + 7) begin
+        model.fail($sformatf("registers/slverr_read_queued: %0d read bursts with SLVERR, expected 7",
+                             model.r_error_bursts - errors_before));
+      end
+    end
+
     $display("case registers/wlast_mismatch");
     axi_write_lasts(AXI_BASE + 80, 4, 1);
     axi_write_lasts(AXI_BASE + 90, 2, -1);
