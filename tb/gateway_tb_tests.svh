@@ -1252,18 +1252,39 @@
     core_pairs(8, CORE_BASE, 100);
     wait_idle(1000, "resets/core_reset_traffic fill");
     fence(100, "resets/core_reset_traffic fill");
+    apb_write(REG_PWR_SETTLE, 32'h50);
+    apb_write(REG_PWR_TIMEOUT, 32'h2345);
     bready_percent = 80;
     axi_random_writes(20, AXI_BASE, 80);
     axi_random_reads(20, AXI_BASE);
     core_pairs(20, CORE_BASE + REGION / 4, 80);
     rsp_random_fetches(20, STREAM_BASE, 80);
-    apb_write(REG_PWR_SETTLE, 32'h50);
-    apb_write(REG_PWR_TIMEOUT, 32'h2345);
-    wait_cycles(120);
+
+    // B, R and a completion on offer when the reset asserts must fall
+    // with it, before the registers behind them are cleared
+    $display("case resets/core_reset_held");
+    wait_cycles(40);
+    bready_percent     = 0;
+    rready_percent     = 0;
+    done_ready_percent = 0;
+    wait_cycles(40);
+    begin
+      int start;
+      start = cycle;
+      while (!(s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1 && rsp_done_valid === 1'b1) && cycle - start < 100) begin
+        @(posedge clk);
+      end
+      if (!(s_axi_bvalid === 1'b1 && s_axi_rvalid === 1'b1 && rsp_done_valid === 1'b1)) begin
+        model.fail($sformatf("resets/core_reset_held: B %b, R %b and completion %b not all on offer, the case did not run",
+                             s_axi_bvalid, s_axi_rvalid, rsp_done_valid));
+      end
+    end
 
     $display("case resets/core_reset_command, core_reset_first, core_reset_power_up");
     core_reset(10, 1'b1, 1'b1);
-    bready_percent = 100;
+    bready_percent     = 100;
+    rready_percent     = 100;
+    done_ready_percent = 100;
     wait_cycles(int'(PWR_SETTLE_RESET) / 2);
     phase_expect = EXPECT_EITHER;
     wait_for_on(400, "resets/core_reset_power_up");
