@@ -1471,6 +1471,15 @@
     check_register(REG_BIST_STATUS, BIST_DONE | BIST_FAILED, "bist/bist_results_kept after the APB reset");
     check_register(REG_BIST_FAIL, 32'h1 << (8 * 2 + 5), "bist/bist_results_kept after the APB reset");
 
+    // March C- finds a coupling from a lower aggressor row only because
+    // its first read-and-write element runs upwards
+    $display("case bist/bist_coupling");
+    sram_fault_pkg::inject_coupling(bank_instance(0, 1), 37, 200, 6'd13, 1'b1);
+    run_bist(32'h1 << (8 * 1 + 0), "bist/bist_coupling");
+    sram_fault_pkg::clear();
+    model.memory.all_zero();
+    axi_sweep(AXI_BASE, 16, "bist/bist_coupling zeros");
+
     $display("case bist/test_mode_rail");
     power_down("bist/test_mode_rail");
     if (pwr_sw_off_req !== 1'b1) begin

@@ -36,6 +36,17 @@ module fakeram_256x64 (
   endfunction
 
   // ---------------------------------------------------------------------
+  // Coupling from an aggressor row's rising bit
+  // ---------------------------------------------------------------------
+  function automatic bit coupling_fires(logic [7:0] row, logic [63:0] data);
+    if (sram_fault_pkg::coupling_instance.len() == 0 || int'(row) != sram_fault_pkg::coupling_aggressor) begin
+      return 1'b0;
+    end
+    return memory[row][sram_fault_pkg::coupling_bit] === 1'b0 && data[sram_fault_pkg::coupling_bit] === 1'b1
+           && sram_fault_pkg::coupling_matches(own_path);
+  endfunction
+
+  // ---------------------------------------------------------------------
   // Port
   // ---------------------------------------------------------------------
   // A write returns the old word on rd_out. Without ce_in the output holds.
@@ -44,6 +55,9 @@ module fakeram_256x64 (
       rd_out <= stored_word(addr_in);
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        if (coupling_fires(addr_in, wd_in)) begin
+          memory[sram_fault_pkg::coupling_victim][sram_fault_pkg::coupling_bit] <= sram_fault_pkg::coupling_value;
+        end
       end
     end
   end

@@ -1,6 +1,6 @@
 // =====================================================================
 // sram_fault_pkg.sv
-// Stuck-at fault selection for the SRAM model
+// Stuck-at and coupling faults for the SRAM model
 // =====================================================================
 
 `timescale 1ns / 1ps
@@ -23,8 +23,26 @@ package sram_fault_pkg;
     fault_row      = row;
   endfunction
 
+  // Coupling fault: a write that takes one bit of the aggressor row from
+  // 0 to 1 forces the same bit of the victim row to the given value.
+  string    coupling_instance  = "";
+  int       coupling_aggressor = 0;
+  int       coupling_victim    = 0;
+  bit [5:0] coupling_bit       = 6'd0;
+  bit       coupling_value     = 1'b0;
+
+  function automatic void inject_coupling(string bank_path, int aggressor_row, int victim_row, bit [5:0] bit_index,
+                                          bit forced_value);
+    coupling_instance  = bank_path;
+    coupling_aggressor = aggressor_row;
+    coupling_victim    = victim_row;
+    coupling_bit       = bit_index;
+    coupling_value     = forced_value;
+  endfunction
+
   function automatic void clear();
-    fault_instance = "";
+    fault_instance    = "";
+    coupling_instance = "";
   endfunction
 
   function automatic string normalize(string path);
@@ -43,16 +61,24 @@ package sram_fault_pkg;
   // Each part of the name must appear in the path, in order, so that a
   // flattened netlist's "u_g_bank[2]" still matches "g_bank[2]".
   function automatic bit path_matches(string path);
+    return name_matches(fault_instance, path);
+  endfunction
+
+  function automatic bit coupling_matches(string path);
+    return name_matches(coupling_instance, path);
+  endfunction
+
+  function automatic bit name_matches(string selected, string path);
     string name;
     string full;
     string part;
     int    from;
     int    found;
-    name = normalize(fault_instance);
-    full = normalize(path);
-    if (name.len() == 0) begin
+    if (selected.len() == 0) begin
       return 1'b0;
     end
+    name = normalize(selected);
+    full = normalize(path);
     from = 0;
     part = "";
     for (int i = 0; i <= name.len(); i++) begin
