@@ -3,9 +3,9 @@
 .. Top laid out again on the fixed RTL and a whole row grid
 .. =====================================================================
 
-=====================================================================
+======================================================================
 Run gateway_route_03: Top on the Fixed RTL, with a Row at Every Height
-=====================================================================
+======================================================================
 
 1 Run
 =====

@@ -28,6 +28,7 @@ gateway_place_02       placed    +68.3   0     +5.2   0         -     5,592
 gateway_route_01       routed    +41.1   0     +13.1  0         0     6,642
 gateway_route_02       routed    +8.6    0     +12.8  0         0     6,858
 gateway_route_03       routed    +23.1   0     +12.7  0         0     6,931
+gateway_signoff_01     sign-off  met     0     met    -         -     6,931
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
