@@ -201,7 +201,7 @@ var
   waited         : array [slice_t] of array [bank_t] of array [request_t] of wait_t;
 
 -- ============================================================================
--- Helpers
+-- Procedures
 -- ============================================================================
 
 function slot_after(base : slot_t; offset : 0..1) : slot_t;
