@@ -17,9 +17,10 @@ passing run bank_slice_signoff_02 as its level below. The power and
 drop checks stopped with no verdict, because the configuration still gave
 the SRAMs a power figure at the top, where they are no macros of the
 layout. With that figure removed, they were run again by ``signoff run
-signoff/gateway.toml --only power,ir -j 3``. Gate-level simulation, mutants,
-DRC and the remaining timing groups had not finished when this record was
-written.
+signoff/gateway.toml --only power,ir -j 3``. Gate-level simulation ended
+after 74 minutes with 0 of 24 runs passed, for the cause of section 3.
+Mutants, DRC, clocks and the constraint groups had not finished when this
+record was written.
 
 2 Results
 =========
@@ -48,7 +49,7 @@ slack           PASS      51 of 51, every mode at the slow, typical and fast cor
 electrical      FAIL      6 pins over the 320 ps slew limit at SS, worst 368 ps
 power           PASS      250.1 mW (slices 226.6 mW with 3.0 mW a bank, estimate)
 ir              FAIL      VDD_SW 3.83%, VSS 4.71%, against 2.0%
-gatesim         FAIL      the slices' RTL checks fire at the first edge
+gatesim         FAIL      0 of 24; the slices' RTL checks fire at the first edge
 =============== ========= ===========================================================
 
 The failing lines, in part:
