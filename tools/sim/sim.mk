@@ -12,7 +12,11 @@ SIM_THREADS ?= 4
 sim_command = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f $(1) --top $(2) $(3)
 
 # Gate-level netlists run without the cells' specify blocks.
-SIM_NETLIST_OPTIONS = -nospecify
+SIM_NETLIST_OPTIONS    = -nospecify
 
 # Every register starts at zero instead of unknown.
-SIM_ZERO_START      = --x-initial 0
+SIM_ZERO_START         = --x-initial 0
+
+# Every flop cell of the kit starts at zero as well. The cells' state
+# tables hold the complement, so the tables start at one.
+SIM_NETLIST_ZERO_START = $(SIM_ZERO_START) -initreg 1
