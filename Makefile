@@ -88,9 +88,9 @@ handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
 # then the project's own checks. A failure of one step does not stop the
 # others, and the target fails at the end if any failed.
 OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
-              reset-x-netlist-gateway scan-shift-bank_slice vt-mix-bank_slice \
-              vt-mix-gateway check-floorplan-bank_slice check-floorplan-gateway \
-              check-faults sim-faults flat-timing flat-timing-fault model
+              reset-x-netlist-gateway scan-shift-bank_slice scan-shift-gateway \
+              power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
+              check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
 signoff: handoff
 	status=0; \

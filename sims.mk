@@ -133,7 +133,14 @@ $(foreach level,$(LEVELS),$(eval $(call sim_level,$(level))))
 # Netlists
 # ---------------------------------------------------------------------
 
-.PHONY: reset-x-netlist-bank_slice scan-shift-bank_slice
+# The routed netlists, which these checks only read: a missing one fails
+# the check instead of starting the layout. The power cycle takes the
+# synthesized top until a routed one newer than it exists.
+gateway_FINAL_NETLIST    ?= $(gateway_RESULTS)/6_final.v
+bank_slice_FINAL_NETLIST ?= $(bank_slice_RESULTS)/6_final.v
+gateway_POWER_NETLIST    ?= $(call sim_newer,$(gateway_RESULTS)/6_final.v,$(gateway_RESULTS)/1_2_yosys.v,$(gateway_RESULTS)/1_2_yosys.v)
+
+.PHONY: reset-x-netlist-bank_slice scan-shift-bank_slice scan-shift-gateway power-x-netlist
 
 # The synthesized netlist from an unknown start, with the kit's cell
 # models
@@ -167,13 +174,52 @@ scan-shift-bank_slice: scan-mode-rtl $(filter %/3_place.odb.v,$(bank_slice_SCAN_
 	$(SIM_CHECK) scan-shift $(work)/run.log $(SIM_TIMEOUT) \
 	  $(call sim_command,$(work)/files.f,scan_shift_tb,$(SIM_NETLIST_OPTIONS))
 
+# A pattern through each of the top's 40 chains in its routed netlist,
+# with the slices' routed netlist behind the clamps of chains 0 to 31
+scan-shift-gateway: work = $(SIM_WORK)/scan-shift-gateway
+scan-shift-gateway: $(SIM_CELLS)
+	mkdir -p $(work)
+	CHECK_INPUTS="$(gateway_FINAL_NETLIST) $(bank_slice_FINAL_NETLIST)" $(SIM_CHECK) scan-chains $(work)/chains.log 60 \
+	  $(PYTHON) $(SIM_SCRIPTS)/scan_chains.py $(gateway_FINAL_NETLIST) $(work)/scan_chains.svh \
+	  --block $(bank_slice_FINAL_NETLIST)
+	@$(call sim_list,+incdir+$(SIM_SCRIPTS) +incdir+$(work) $(SIM_CELLS) $(sim_models) \
+	  $(abspath $(bank_slice_FINAL_NETLIST) $(gateway_FINAL_NETLIST)) $(SIM_SCRIPTS)/rail_pkg.sv \
+	  $(SIM_SCRIPTS)/scan_shift_gateway_tb.sv,$(work)/files.f)
+	$(SIM_CHECK) scan-shift $(work)/run.log $(SIM_TIMEOUT) \
+	  $(call sim_command,$(work)/files.f,scan_shift_gateway_tb,$(SIM_NETLIST_OPTIONS))
+
+# The power cycle of power-x-rtl on the top's netlist, with the slices
+# modelled as there. Every flop cell of the top is scanned, and the
+# isolation is read from the clamp enables traced in the netlist.
+power-x-netlist: work = $(SIM_WORK)/power-x-netlist
+power-x-netlist: logic = $(call sim_swap,rtl/slice/bank_slice.sv)
+power-x-netlist: $(SIM_CELLS)
+	mkdir -p $(work)
+	sed 's/^module bank_slice\b/module bank_slice_logic/' $(logic) > $(work)/bank_slice_logic.sv
+	grep -q '^module bank_slice_logic\b' $(work)/bank_slice_logic.sv
+	CHECK_INPUTS="$(gateway_POWER_NETLIST)" $(SIM_CHECK) netlist-probes $(work)/probes.log 60 \
+	  $(PYTHON) $(SIM_SCRIPTS)/netlist_probes.py $(gateway_POWER_NETLIST) $(work)/gateway_registers.svh \
+	  $(work)/gateway_clamps.svh
+	@$(call sim_registers,bank_slice,$(call sim_swap,$(sim_slice_rtl)),$(sim_blackboxes),SLICE_REGISTER,$(work)/bank_slice_registers.svh)
+	@$(call sim_list,+incdir+$(SIM_SCRIPTS) +incdir+$(work) +define+NETLIST_CLAMPS $(SIM_CELLS) \
+	  $(filter-out $(logic),$(call sim_swap,$(sim_slice_rtl))) $(sim_models) $(abspath $(gateway_POWER_NETLIST)) \
+	  $(SIM_SCRIPTS)/rail_pkg.sv $(work)/bank_slice_logic.sv $(SIM_SCRIPTS)/bank_slice_rail_model.sv \
+	  $(SIM_SCRIPTS)/power_x_tb.sv,$(work)/files.f)
+	status=0; \
+	for run in cycle loss; do \
+	  $(SIM_CHECK) power-x $(work)/$$run.log $(SIM_TIMEOUT) \
+	    $(call sim_command,$(work)/files.f,power_x_tb,$(SIM_NETLIST_OPTIONS) $(SIM_NETLIST_ZERO_START) +case=$$run) || status=1; \
+	done; \
+	exit $$status
+
 # ---------------------------------------------------------------------
 # All checks and their fault cases
 # ---------------------------------------------------------------------
 
 sims:
 	status=0; \
-	for target in reset-x-rtl reset-x-netlist-bank_slice power-x-rtl scan-shift-bank_slice vt-mix-bank_slice; do \
+	for target in reset-x-rtl reset-x-netlist-bank_slice power-x-rtl scan-shift-bank_slice vt-mix-bank_slice \
+	              scan-shift-gateway power-x-netlist; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

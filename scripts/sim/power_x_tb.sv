@@ -88,9 +88,16 @@ module power_x_tb;
     return text;
   endfunction
 
-  // All slice outputs clamped, north and south
+  // All slice outputs clamped, north and south. A netlist has no pass
+  // signals by name, so its clamp enables come from a traced list.
   function automatic bit slices_isolated();
     bit isolated = 1'b1;
+`ifdef NETLIST_CLAMPS
+    `define LANE_PASS(slice, north, south) \
+      isolated &= dut.north === 1'b0 && dut.south === 1'b0;
+    `include "gateway_clamps.svh"
+    `undef LANE_PASS
+`else
     `define LANE_CLAMPED(lane) \
       isolated &= dut.g_lane[lane].north_pass === 1'b0 && dut.g_lane[lane].south_pass === 1'b0;
     `LANE_CLAMPED(0)
@@ -102,6 +109,7 @@ module power_x_tb;
     `LANE_CLAMPED(6)
     `LANE_CLAMPED(7)
     `undef LANE_CLAMPED
+`endif
     return isolated;
   endfunction
 
