@@ -316,13 +316,15 @@ module bank_controller #(
   // The checks start at the first edge after a reset has been seen: the
   // registers hold arbitrary values from power-up until then, and at the
   // top the slice's reset is itself a register that may start released.
+  // An unknown rst_n, as while the rail is off, skips them as before.
   // checks_armed_q has no load outside the checks, so synthesis drops it.
   logic checks_armed_q = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed_q <= 1'b1;
-    end else if (checks_armed_q) begin
+    end
+    if (rst_n && checks_armed_q) begin
       assert (!(axi_push && rsp_push));
       assert (!(push && |(wb_valid_q & wb_write_q)));
       assert ((grant & (grant - 4'd1)) == 4'd0);

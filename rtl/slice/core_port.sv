@@ -230,13 +230,15 @@ module core_port (
   // The checks start at the first edge after a reset has been seen: the
   // registers hold arbitrary values from power-up until then, and at the
   // top the slice's reset is itself a register that may start released.
+  // An unknown rst_n, as while the rail is off, skips them as before.
   // checks_armed_q has no load outside the checks, so synthesis drops it.
   logic checks_armed_q = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed_q <= 1'b1;
-    end else if (checks_armed_q) begin
+    end
+    if (rst_n && checks_armed_q) begin
       assert ((bank_done & ~head_request_q) == 4'd0);
       assert (!(accept && |(valid_q & write_q)));
     end

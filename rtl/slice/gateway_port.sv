@@ -289,13 +289,15 @@ module gateway_port #(
   // The checks start at the first edge after a reset has been seen: the
   // registers hold arbitrary values from power-up until then, and at the
   // top the slice's reset is itself a register that may start released.
+  // An unknown rst_n, as while the rail is off, skips them as before.
   // checks_armed_q has no load outside the checks, so synthesis drops it.
   logic checks_armed_q = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_armed_q <= 1'b1;
-    end else if (checks_armed_q) begin
+    end
+    if (rst_n && checks_armed_q) begin
       assert (!(command_push && |(command_valid_q & command_write_q)));
       assert (!(fill && |(store_valid_q & store_write_q)));
       assert (!(gw_rq_pop && !head_valid_q));
