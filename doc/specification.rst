@@ -706,20 +706,21 @@ North strip     472.284 x 26.76,   lane logic above each slice, credit
 Slice row       8 x (50.22 x       ``u_slice_0`` to ``u_slice_7``
                 153.6), y 8.64 to
                 162.24
-Channels        6 x 5.508 and      between slices, top wiring only
-                1 x 10.692
+Channels        7 x 4.212          between slices, top wiring only
 South strip     472.284 x 8.64,    core-port buffers, clamps, valid gates and
                 y 0 to 8.64        ``slice_control_south``
-Edge margins    2 x 13.392         west and east of the slice row, top wiring
+Edge margins    20.304 and 20.736  west and east of the slice row, top wiring
                                    only
 =============== ================== ==========================================
 
-Slice ``s`` starts at x = 13.392 + 55.728 s for s up to 4, and 5.184 um
-further east from slice 5 on, which widens the channel between slices 4 and
-5. The uneven channel puts a column of the bump grid over seven of the
-eight slices (section 9.6). The row starts at y 8.64, a common multiple of the
-row and M6 pitches, so the slices' reserved M6 bands lie on the top's tracks.
-The channels are at most 10.692 um against the limit of 12 um.
+Slice ``s`` starts at x = 20.304 + 54.432 s. At this pitch the 50 um bump
+grid drifts by 4.432 um a slice, 31 um over the row, which is less than the
+34.22 um over which a 16 um pad stays wholly over a slice, so every slice lies
+under a column of the grid and takes VDD_SW bumps of its own (section 9.6).
+Channels of 4.644 um or more would leave one slice without a column. The row
+starts at y 8.64, a common multiple of the row and M6 pitches, so the slices'
+reserved M6 bands lie on the top's tracks. The channels are 4.212 um against
+the limit of 12 um.
 
 No row lies within 13 um beside a slice, so the channels and edge margins
 hold no cells. Cells placed there hung on thin VDD rails far from any M8
@@ -811,8 +812,10 @@ are its supply pins. The top's M7 straps land on those pins, and M8 and M9
 carry all three supplies interleaved. VSS carries the return of both supplies
 and VDD_SW most of the supply current (section 6.4), so over the slices the
 M8 straps carry VDD_SW and VSS alone, and VDD takes the straps over the
-strips. The straps, fixed by the grid-only IR run at the floorplan stage (Run
-gateway_ir_floorplan_01), are listed in the following table.
+strips. Above M7, M8 alone spreads the current east and west, and it was the
+largest share of the drop in the grid-only runs, so its straps are kept under
+0.5 um, where the layer allows a space of 0.04 um, and fill 92% of it. The
+straps are listed in the following table.
 
 ====== ===================================== ==================================
 Layer  Straps                                Nets
@@ -820,34 +823,41 @@ Layer  Straps                                Nets
 M7     0.288 um, 2.4 um pitch over slices    VDD_SW and VSS, onto the slices'
                                              M6 pins
 M7     0.288 um, 4.8 um pitch in the strips  VDD and VSS
-M8     2.0 um, 6.0 um pitch over the row     VDD_SW and VSS
-M8     1.6 um, 6.4 um pitch over the strips  VDD and VSS
-M9     1.6 um, 5 um apart, 25 um period      VDD, VDD_SW, VSS, VDD_SW, VSS
+M8     0.48 um, 1.04 um pitch over the row   VDD_SW and VSS
+M8     0.48 um, 1.04 um pitch in the strips  VDD and VSS
+M9     1.0 um, 2.5 um apart, 25 um period    VDD, VDD_SW, VSS, VDD_SW, VSS,
+                                             VSS, VDD_SW, VSS, VDD_SW, VSS
 ====== ===================================== ==================================
 
-Bumps lie on a 50 um grid on M9, at x = 38.75 + 50 i (i = 0 to 8) and
-y = 25.62 + 50 j (j = 0 to 3), 36 sites. Each is modelled as a power source on
-the straps under a 16 um pad centred on its site. The north row (j = 3) lies
-over the north strip and alternates VDD and VSS. The three rows over the
-slices take VDD_SW and VSS in a checkerboard, with two exceptions. A VDD_SW
-site whose pad would reach into a channel goes to VDD, so every VDD_SW bump
-lies over one slice. At even spacing only six slices would lie under a
-column, so the channel between slices 4 and 5 is widened and the grid is
-placed in x until seven do. Slice 4, under no column, draws its VDD_SW along
-M8 from both sides, so the columns beside it take VDD_SW in every row over
-the slices. The map is given in the following table, by
-row (y) and column (x), in um.
+Bumps lie on a 50 um grid on M9, at x = 11.0 + 50 i (i = 0 to 8) and
+y = 25.62 + 50 j (j = 0 to 3), 36 sites. Each is modelled as power sources on
+the M9 straps of its net under a 16 um pad centred on its site, every 2 um
+along each strap, and the M9 period puts three VDD_SW and three VSS straps
+under every pad. The north row (j = 3) lies over the north strip and
+alternates VSS and VDD, with VSS at both ends. Every slice lies under a
+column of its own (section 9.2), and the column at x = 11.0 lies over the
+west margin. Over the slices a type A column takes VDD_SW in the outer two
+rows and VSS in the middle one, and a type B column the reverse. The types
+alternate from each end of the row, so that both end slices, which draw from
+one side only, are type A, and slices 4 and 5 are both type A. The column
+over the west margin takes VSS, and VDD in its south row, which feeds the
+south strip. The map is given in the following table, by row (y) and column
+(x), in um.
 
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
-y (um)   38.75   88.75   138.75  188.75  238.75  288.75  338.75  388.75  438.75
+y (um)   11.0    61.0    111.0   161.0   211.0   261.0   311.0   361.0   411.0
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
-175.62   VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD
-125.62   VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
-75.62    VSS     VDD_SW  VSS     VDD_SW  VSS     VDD     VDD_SW  VDD_SW  VSS
-25.62    VDD_SW  VSS     VDD_SW  VDD_SW  VDD     VSS     VDD_SW  VSS     VDD_SW
+175.62   VSS     VDD     VSS     VDD     VSS     VDD     VSS     VDD     VSS
+125.62   VSS     VDD_SW  VSS     VDD_SW  VSS     VDD_SW  VDD_SW  VSS     VDD_SW
+75.62    VSS     VSS     VDD_SW  VSS     VDD_SW  VSS     VSS     VDD_SW  VSS
+25.62    VDD     VDD_SW  VSS     VDD_SW  VSS     VDD_SW  VDD_SW  VSS     VDD_SW
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-This gives 14 VDD_SW, 14 VSS and 8 VDD bumps.
+This gives 13 VDD_SW, 18 VSS and 5 VDD bumps. The grid-only run after
+placement (Run gateway_ir_place_01), with each slice at 28.3 mW and the top at 23.7 mW as sign-off
+measured them, estimates the worst static drop as 7.1 mV on VDD_SW, 8.0 mV
+on VSS and 8.7 mV on VDD, 1.0%, 1.1% and 1.2% of 0.7 V, against the top's
+2.0%. These figures rest on the typical-only SRAM model and are estimates.
 
 9.7 Clock distribution
 ----------------------

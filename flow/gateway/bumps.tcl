@@ -35,22 +35,26 @@ proc slice_under { x spans } {
 
 # The nine column positions. The grid is shifted in steps of 0.25 um to
 # put a column over as many slices as possible, and among equal shifts
-# the one nearest the middle of the die is kept.
+# the one whose columns stand nearest the centres of their slices is
+# kept.
 proc bump_columns { } {
   set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
   set spans [slice_spans]
   set span [expr { 8 * $::bump_pitch }]
-  set centred [expr { ($width - $span) / 2 }]
   set best ""
   for { set x0 [expr { $::bump_pad / 2 }] } { $x0 + $span + $::bump_pad / 2 <= $width } { set x0 [expr { $x0 + 0.25 }] } {
     set covered {}
+    set offset 0.0
     for { set column 0 } { $column < 9 } { incr column } {
-      set slice [slice_under [expr { $x0 + $column * $::bump_pitch }] $spans]
+      set x [expr { $x0 + $column * $::bump_pitch }]
+      set slice [slice_under $x $spans]
       if { $slice >= 0 && $slice ni $covered } {
         lappend covered $slice
+        lassign [lindex $spans $slice] left right
+        set offset [expr { max($offset, abs($x - ($left + $right) / 2)) }]
       }
     }
-    set score [list [llength $covered] [expr { -abs($x0 - $centred) }]]
+    set score [list [llength $covered] [expr { -$offset }]]
     if { $best eq "" || [lindex $score 0] > [lindex $best 0] ||
          ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1]) } {
       set best [concat $score $x0]
@@ -61,16 +65,20 @@ proc bump_columns { } {
 }
 
 # Sites of the bump grid, as {x y net} in um. The north row lies over
-# the north strip and alternates VDD and VSS. The three rows over the
-# slices carry VDD_SW and VSS in a checkerboard, but a VDD_SW site whose
-# pad would reach into a channel goes to VDD, so that every VDD_SW bump
-# lies over one slice. A slice under no column draws its VDD_SW along
-# M8 from its neighbours, so the columns beside such a gap take VDD_SW
-# at every row over the slices.
+# the north strip and alternates VSS and VDD, with VSS at both ends,
+# where the north strip's corners are farthest from the VSS bumps over
+# the slices. Over the slice row every
+# slice has a column of its own. A type A slice takes VDD_SW in the
+# outer two rows and VSS in the middle one, type B the reverse. The
+# types alternate from each end of the row, so that both end slices,
+# which draw from one side only, are type A, and the two runs meet in
+# the middle with two type A slices side by side. A column over no slice
+# takes VSS, and VDD in its south row, which feeds the south strip.
 proc bump_sites { } {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set spans [slice_spans]
+  set count [llength $spans]
   set columns [bump_columns]
   set slice_master [[ord::get_db] findMaster bank_slice]
   set row_top [expr { $::env(SLICE_ROW_Y) + [ord::dbu_to_microns [$slice_master getHeight]] }]
@@ -79,18 +87,10 @@ proc bump_sites { } {
   foreach x $columns {
     lappend under [slice_under $x $spans]
   }
-  set feeds {}
-  for { set column 0 } { $column < 9 } { incr column } {
-    set here [lindex $under $column]
-    set west [expr { $column > 0 ? [lindex $under [expr { $column - 1 }]] : $here }]
-    set east [expr { $column < 8 ? [lindex $under [expr { $column + 1 }]] : $here }]
-    set gap 0
-    foreach neighbour [list $west $east] {
-      if { $here >= 0 && ($neighbour < 0 || abs($neighbour - $here) > 1) } {
-        set gap 1
-      }
+  for { set slice 0 } { $slice < $count } { incr slice } {
+    if { $slice ni $under } {
+      error "slice $slice lies under no bump column"
     }
-    lappend feeds $gap
   }
 
   set north_y [expr { ($row_top + [ord::dbu_to_microns [$die yMax]]) / 2 }]
@@ -99,17 +99,56 @@ proc bump_sites { } {
     set y [expr { $north_y - (3 - $row) * $::bump_pitch }]
     for { set column 0 } { $column < 9 } { incr column } {
       set x [lindex $columns $column]
+      set slice [lindex $under $column]
       if { $row == 3 } {
-        set net [expr { $column % 2 == 0 ? "VDD" : "VSS" }]
-      } elseif { [lindex $feeds $column] } {
-        set net VDD_SW
-      } elseif { ($row + $column) % 2 == 0 } {
-        set net [expr { [lindex $under $column] >= 0 ? "VDD_SW" : "VDD" }]
+        set net [expr { $column % 2 == 0 ? "VSS" : "VDD" }]
+      } elseif { $slice < 0 } {
+        set net [expr { $row == 0 ? "VDD" : "VSS" }]
       } else {
-        set net VSS
+        set rank [expr { $slice <= $count / 2 ? $slice : $count - 1 - $slice }]
+        set outer [expr { $row != 1 }]
+        set net [expr { ($rank % 2 == 0) == $outer ? "VDD_SW" : "VSS" }]
       }
       lappend sites [list $x $y $net]
     }
   }
   return $sites
+}
+
+# Feed points of the bumps, as {net x y} in um. A pad touches each M9
+# strap of its own net that it covers along the whole overlap, so every
+# such strap gets a point at its centre line every 2 um of the overlap.
+proc bump_feed_points { } {
+  set block [ord::get_db_block]
+  set half [expr { $::bump_pad / 2 }]
+  set step 2.0
+  set points {}
+  foreach site [bump_sites] {
+    lassign $site x y net
+    set found 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if { [$box isVia] || [[$box getTechLayer] getName] ne "M9" } {
+          continue
+        }
+        set x0 [expr { max($x - $half, [ord::dbu_to_microns [$box xMin]]) }]
+        set x1 [expr { min($x + $half, [ord::dbu_to_microns [$box xMax]]) }]
+        set y0 [expr { max($y - $half, [ord::dbu_to_microns [$box yMin]]) }]
+        set y1 [expr { min($y + $half, [ord::dbu_to_microns [$box yMax]]) }]
+        if { $x0 >= $x1 || $y0 >= $y1 } {
+          continue
+        }
+        set count [expr { max(1, int(floor(($y1 - $y0) / $step))) }]
+        set first [expr { ($y0 + $y1) / 2 - ($count - 1) * $step / 2 }]
+        for { set index 0 } { $index < $count } { incr index } {
+          lappend points [list $net [expr { ($x0 + $x1) / 2 }] [expr { $first + $index * $step }]]
+        }
+        incr found
+      }
+    }
+    if { $found == 0 } {
+      error "bump at $x $y of $net covers no M9 strap of its net"
+    }
+  }
+  return $points
 }

@@ -48,9 +48,9 @@ export SYNTH_DONT_USE_CELLS = SDFH*
 # 472.284 x 189.0 um, 2.50:1. Eight routed slices of 5,143 um2 and the
 # top's 5,308 um2 from its first synthesis (its flip-flops counted as
 # scan flops) fill the core at 52.5%. The slices stand in one row from
-# 13.392 um, 5.508 um apart but for 10.692 um between slices 4 and 5,
-# so that seven of them lie under a column of the 50 um bump grid and
-# can take VDD_SW bumps (bumps.tcl); with even channels only six can.
+# 20.304 um, 4.212 um apart, so that each lies under a column of the
+# 50 um bump grid with the whole 16 um pad of its VDD_SW bumps over it
+# (bumps.tcl); channels of 4.644 um or more leave one slice without.
 # Every x is a multiple of the site and M5 pitches (0.432 um). The row's
 # lower edge is at 8.64 um, a common multiple of the row and M6 pitches,
 # so that the slices' reserved M6 bands lie on the top's tracks. The
@@ -58,7 +58,7 @@ export SYNTH_DONT_USE_CELLS = SDFH*
 export DIE_AREA             = 0 0 472.284 189.0
 export CORE_AREA            = 0.54 0.54 471.744 188.46
 export SLICE_ROW_Y          = 8.64
-export SLICE_X              = 13.392 69.120 124.848 180.576 236.304 297.216 352.944 408.672
+export SLICE_X              = 20.304 74.736 129.168 183.600 238.032 292.464 346.896 401.328
 
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 0 0
@@ -95,6 +95,11 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 export LAYOUT_HOLD_MARGIN   = 10
 export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)
+
+# Every slew repair aims 20% under the limit: sign-off's extraction of
+# the routed top read up to 15% more slew than the flow's on long nets
+# of the north strip (Run gateway_signoff_01, 368 ps against 320 ps).
+export SLEW_MARGIN          = 20
 
 # ---------------------------------------------------------------------
 # Clock tree

@@ -42,13 +42,13 @@ foreach { name value } $ohms {
 # Currents, estimated
 # ---------------------------------------------------------------------
 
-# Peak workload, as the specification estimates it at its upper end:
-# 32 SRAMs at 3.0 mW and 100 mW of logic, shared by cell count, so each
-# slice draws 12 mW of SRAM and 11.3 mW of logic from VDD_SW and the top
-# 9.7 mW from VDD. Every figure here is an estimate, the SRAM share
-# doubly so, since the SRAM model is typical-only and abstract.
-set slice_watts [expr { 4 * 3.0e-3 + 100e-3 * 176.0 / 195.0 / 8 }]
-set top_watts [expr { 100e-3 * 19.0 / 195.0 }]
+# Peak workload at the power that sign-off measured: 28.3 mW for each
+# slice (its own run, bank_slice_signoff_02, with each SRAM at 3.0 mW)
+# and 23.7 mW for the top's own cells (250.1 mW in all, run
+# gateway_signoff_01, less eight slices). The SRAM share is an
+# estimate, since the SRAM model is typical-only and abstract.
+set slice_watts 28.3e-3
+set top_watts 23.7e-3
 set volts 0.70
 
 set placed_area 0
@@ -74,8 +74,10 @@ foreach inst $top_cells {
 # Bumps
 # ---------------------------------------------------------------------
 
-# Each bump feeds the straps of its net under its 16 um pad.
+# Each bump feeds the M9 straps of its net under its 16 um pad, at the
+# points that sign-off is given (bump_feed_points).
 set sites [bump_sites]
+set points [bump_feed_points]
 set channel [open $reports/bumps.csv w]
 puts $channel "x_um,y_um,net"
 foreach site $sites {
@@ -95,10 +97,10 @@ if { [llength $top_cells] } {
 foreach net $nets {
   set sources $reports/bumps_$net.vsrc
   set channel [open $sources w]
-  foreach site $sites {
-    lassign $site x y site_net
-    if { $site_net eq $net || ($net eq "VSS" && $site_net eq "VSS") } {
-      puts $channel [format "%.3f, %.3f, 16, %.3f" $x $y [expr { $net eq "VSS" ? 0.0 : $volts }]]
+  foreach point $points {
+    lassign $point point_net x y
+    if { $point_net eq $net } {
+      puts $channel [format "%.3f, %.3f, 2, %.3f" $x $y [expr { $net eq "VSS" ? 0.0 : $volts }]]
     }
   }
   close $channel

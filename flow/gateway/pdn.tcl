@@ -45,19 +45,20 @@ set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
 set core_y [ord::dbu_to_microns [$core yMin]]
 
-# M8 runs east to west. Over the south and the north strip it carries
-# VDD and VSS. Over the slice row it carries VDD_SW and VSS at the
-# layer's widest, 2 um: a slice under no bump column draws its VDD_SW
-# along M8 from the bumps over its neighbours.
-# No strap straddles a slice edge, where the grid has nothing to join
-# it to.
-set strip_width 1.6
-set strip_pitch 6.4
+# M8 runs east to west, and it alone spreads the bump current east and
+# west above M7. Over the strips it carries VDD and VSS, over the slice
+# row VDD_SW and VSS. Its straps are 0.48 um wide at the 0.04 um space
+# that straps under 0.5 um may keep, so 92% of the layer is metal,
+# against 67% with the widest straps (2 um at 1 um). No strap straddles
+# a slice edge, where the grid has nothing to join it to.
+set strip_width 0.48
+set strip_pitch 1.04
 add_pdn_stripe -grid top -layer M8 -width $strip_width -spacing [expr { $strip_pitch / 2 - $strip_width }] \
-  -pitch $strip_pitch -starts_with POWER -offset [expr { 2.0 - $core_y }] -number_of_straps 1 -nets { VDD VSS }
+  -pitch $strip_pitch -starts_with POWER -offset [expr { 1.0 - $core_y }] \
+  -number_of_straps [expr { int(($row_y - 1.5) / $strip_pitch) }] -nets { VDD VSS }
 
-set row_width 2.0
-set row_pitch 6.0
+set row_width 0.48
+set row_pitch 1.04
 add_pdn_stripe -grid top -layer M8 -width $row_width -spacing [expr { $row_pitch / 2 - $row_width }] \
   -pitch $row_pitch -starts_with POWER -offset [expr { $row_y + 2.0 - $core_y }] \
   -number_of_straps [expr { int(($row_top - $row_y - 2.0) / $row_pitch) }] -nets { VDD_SW VSS }
@@ -68,15 +69,19 @@ add_pdn_stripe -grid top -layer M8 -width $strip_width -spacing [expr { $strip_p
   -number_of_straps [expr { int(($height - 1.0 - $north_first) / $strip_pitch) }] -nets { VDD VSS }
 
 # M9 runs north to south on the bump grid, whose columns stand 50 um
-# apart (bumps.tcl). Every 16 um pad must have a strap of its own net
-# beneath it, so the straps repeat every 25 um as VDD on the column,
-# then VDD_SW, VSS, VDD_SW and VSS 5 um apart: each pad covers a VSS, a
-# VDD and a VDD_SW strap, and VDD takes one strap in five.
+# apart (bumps.tcl). A bump's current must enter as many straps of its
+# net as its 16 um pad covers, so the straps stand every 2.5 um and
+# repeat every 25 um from the bump column as
+#   VDD, VDD_SW, VSS, VDD_SW, VSS, VSS, VDD_SW, VSS, VDD_SW, VSS.
+# A pad then covers three VDD_SW, three VSS and one VDD strap, and VSS,
+# which returns the whole current, gets the most straps between the
+# columns. The straps are 1.0 um wide: the grid generator drops every
+# other strap, without a message, at 1.2 um and more.
 source [file join $::env(DESIGN_DIR) bumps.tcl]
-set m9_width 1.6
+set m9_width 1.0
 set bump_x0 [lindex [bump_columns] 0]
 set m9_first [expr { $bump_x0 - 25.0 * int($bump_x0 / 25.0) }]
-foreach { step net } { 0 VDD 5 VDD_SW 10 VSS 15 VDD_SW 20 VSS } {
+foreach { step net } { 0 VDD 2.5 VDD_SW 5 VSS 7.5 VDD_SW 10 VSS 12.5 VSS 15 VDD_SW 17.5 VSS 20 VDD_SW 22.5 VSS } {
   add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch 25.0 \
     -offset [expr { $m9_first + $step - $core_x }] -nets $net
 }
