@@ -854,10 +854,11 @@ y (um)   11.0    61.0    111.0   161.0   211.0   261.0   311.0   361.0   411.0
 ======== ======= ======= ======= ======= ======= ======= ======= ======= =======
 
 This gives 13 VDD_SW, 18 VSS and 5 VDD bumps. The grid-only run after
-placement (Run gateway_ir_place_01), with each slice at 28.3 mW and the top at 23.7 mW as sign-off
-measured them, estimates the worst static drop as 7.1 mV on VDD_SW, 8.0 mV
-on VSS and 8.7 mV on VDD, 1.0%, 1.1% and 1.2% of 0.7 V, against the top's
-2.0%. These figures rest on the typical-only SRAM model and are estimates.
+placement (Run gateway_ir_place_01), with each slice at 28.3 mW and the top
+at 23.7 mW as sign-off measured them, estimates the worst static drop as
+7.1 mV on VDD_SW, 8.0 mV on VSS and 8.7 mV on VDD, 1.0%, 1.1% and 1.2% of
+0.7 V, against the top's 2.0%. These figures rest on the typical-only SRAM
+model and are estimates.
 
 9.7 Clock distribution
 ----------------------

@@ -33,7 +33,7 @@ gateway_SOURCES      = rtl/common/gateway_pkg.sv rtl/top/gateway_top_pkg.sv \
 gateway_SDC         ?= constraints/gateway_func.sdc
 gateway_BLOCKS       = $(addprefix $(FLOW_BUILD)/bank_slice/results/asap7/bank_slice/base/bank_slice, \
                        .lef _slow.lib _typical.lib _fast.lib)
-gateway_FLOORPLAN    = flow/gateway/macros.tcl flow/gateway/pdn.tcl \
+gateway_FLOORPLAN    = flow/gateway/macros.tcl flow/gateway/pdn.tcl flow/gateway/bumps.tcl \
                        flow/gateway/reserve_m6.tcl flow/gateway/scan_swap.tcl \
                        flow/common/scan.tcl
 gateway_PLACE        = flow/gateway/regions.tcl flow/gateway/pins.tcl \
@@ -61,45 +61,72 @@ report_stage_cts   = 4_cts
 report_stage_grt   = 5_1_grt
 report_stage_final = 6_final
 
+# A stage reads its sources, scripts and settings through a stamp that
+# holds their checksums. The stamp is rewritten only when one of them
+# changes in content, so a file that is merely touched or checked out
+# again reruns nothing.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+
+.PHONY: flow-stamp-check
+flow-stamp-check:
+
+# $(call flow_stamp,NAME,FILES)
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sha: flow-stamp-check
+	@mkdir -p $$(@D)
+	@$(if $(strip $(2)),sha256sum $(2),true) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # Each stage leaves its database, and a stage runs again only when its
-# input database or its own scripts change.
+# input database or the content of its own scripts changes.
 define flow_level
 $(1)_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_REPORTS = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 $(1)_LOGS    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
 
-$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flow/$(1)/config.mk $$($(1)_BLOCKS)
+$$(eval $$(call flow_stamp,$(1)_synth,$$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flow/$(1)/config.mk))
+$$(eval $$(call flow_stamp,$(1)_layout_sdc,flow/$(1)/layout.sdc))
+$$(eval $$(call flow_stamp,$(1)_floorplan,flow/$(1)/config.mk $$($(1)_FLOORPLAN)))
+$$(eval $$(call flow_stamp,$(1)_place,$$($(1)_PLACE)))
+$$(eval $$(call flow_stamp,$(1)_cts,$$($(1)_CTS) flow/$(1)/layout.sdc))
+$$(eval $$(call flow_stamp,$(1)_route,$$(ROUTED_REPAIR)))
+$$(eval $$(call flow_stamp,$(1)_eco,$$($(1)_ECO)))
+$$(eval $$(call flow_stamp,$(1)_abstract,scripts/flow/write_abstract.tcl))
+$$(eval $$(call flow_stamp,$(1)_views,scripts/flow/write_views.tcl flow/$(1)/layout.sdc))
+
+$$($(1)_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/$(1)_synth.sha $$($(1)_BLOCKS)
 	mkdir -p $$($(1)_LOGS)
 	$$(call flow_make,$(1)) $$(SYNTH_TOOL_VARS) $$(SYNTH_TARGET) > $$($(1)_LOGS)/1_2_yosys.log 2>&1 \
 	  || { tail -n 30 $$($(1)_LOGS)/1_2_yosys.log; exit 1; }
 	grep -h "FLOW-040" $$($(1)_LOGS)/1_2_yosys.log
 	echo "source $(CURDIR)/flow/$(1)/layout.sdc" > $$($(1)_RESULTS)/1_2_yosys.sdc
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v flow/$(1)/layout.sdc
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/$(1)_layout_sdc.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-1_synth
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb flow/$(1)/config.mk $$($(1)_FLOORPLAN) $$($(1)_BLOCKS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $(FLOW_STAMPS)/$(1)_floorplan.sha $$($(1)_BLOCKS)
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-floorplan
 
-$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE)
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/$(1)_place.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-place
 
 $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) 3_place.odb.def
 	mv $$($(1)_RESULTS)/3_place.odb.def $$@
 
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS) flow/$(1)/layout.sdc
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_STAMPS)/$(1)_cts.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_1_grt
 
-$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(ROUTED_REPAIR)
+$$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/$(1)_route.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_2_route do-5_3_fillcell
 
 # A level with an ECO script repairs its routed layout in a stage of its
 # own, which the finishing steps then read as the routed database.
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $$($(1)_ECO)
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_3_fillcell.odb $(FLOW_STAMPS)/$(1)_eco.sha
 ifeq ($$($(1)_ECO),)
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_route do-5_route.sdc
 else
@@ -116,11 +143,11 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def
 
 # The abstract, and one timing view for each corner, every view written
 # in a session of its own.
-$$($(1)_RESULTS)/$(1).lef: $$($(1)_RESULTS)/6_final.def scripts/flow/write_abstract.tcl
+$$($(1)_RESULTS)/$(1).lef: $$($(1)_RESULTS)/6_final.def $(FLOW_STAMPS)/$(1)_abstract.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/write_abstract.tcl \
 	  ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=7_abstract run > /dev/null
 
-$$($(1)_RESULTS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.def scripts/flow/write_views.tcl flow/$(1)/layout.sdc
+$$($(1)_RESULTS)/$(1)_%.lib: $$($(1)_RESULTS)/6_final.def $(FLOW_STAMPS)/$(1)_views.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/write_views.tcl \
 	  CORNERS=$$* ABSTRACT_SOURCE=6_final RUN_LOG_NAME_STEM=7_views_$$* run > /dev/null
 
