@@ -298,7 +298,8 @@ accepted later never hold the fence back, apart from those two cycles of core
 writes. ``fence_req`` must stay high until ``fence_ack`` and fall in the cycle
 after it, or stay high to request the next fence, which then counts from the
 cycle after the acknowledge. Only one fence is open at a time. While the
-slices are isolated, a fence is acknowledged in the next cycle.
+slices are isolated, a fence is acknowledged in the next cycle, except while
+a loss of power-good is retired (section 9.3).
 
 9 Power States
 ==============
@@ -371,7 +372,11 @@ data and OKAY, until it is taken. Every later beat of the cut burst carries
 SLVERR and zero data, with RLAST on its last beat. An R beat is formed one
 cycle after its words are taken from the slices, so every beat offered before
 that edge holds words taken before the fall, unless the synchronizer needed
-the third edge. A BIST run that has not ended by that edge ends as failed in
+the third edge. From that edge until the state leaves FAULT,
+``s_axi_wready`` and ``rsp_ready`` are low, no new B is offered and no fence
+starts. A fence still open at that edge is acknowledged at the next edge. A
+fence requested later in that span is acknowledged at the edge after the one
+at which OFF is entered. A BIST run that has not ended by that edge ends as failed in
 every bank (section 12). A core read accepted before the loss may or may not
 return a response.
 

@@ -532,6 +532,70 @@ edge, two synchronizer stages, the sequencer's command register and the
 per-slice isolation register. The states, their codes and the behaviour at
 the ports in each are given in the Interface Reference, section 9.
 
+The credit counters, the slice report registers, the BIST result registers
+and the read gather take the slice outputs one edge after the rail falls,
+before the loss can be seen. In the last cycle before the synchronized
+power-good falls, the issue decision, the fence check and the BIST steps
+therefore already rest on those registers. From the cycle in which the loss
+is seen until FAULT ends (``slices_lost``), nothing is taken from the W or
+response skid, no W or response beat is accepted, no B is loaded and no
+fence is started. The pop decided in the cycle before the loss is seen is
+taken back in the first of those cycles (``loss_seen``). The read side of
+both skids, the W descriptor and the open flag of the head's tag return to
+the values they held before that pop, and its events never reach the tag,
+epoch and WLAST bookkeeping. Its beat is dropped after the retirement with
+the rest of its burst or tag, although its data may already have gone to the
+lost slices. If the first synchronizer flop resolves late, the pop one cycle
+earlier also rests on the slice outputs. That pop stands as decided, because
+every register behind the credit check follows the one decision, and its
+beat is retired with errors like the others.
+The following table gives every top register that the slice outputs can
+reach before isolation, and how each is known again when OFF is entered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Registers
+     - Reached through
+     - Known again by
+   * - credit counters
+     - ``gw_credit``
+     - the retirement, which empties them
+   * - slice report copies, BIST done and fail copies
+     - slice outputs
+     - the clamps, from isolation on
+   * - read gather counts, pointers, beat flags and select
+     - ``gw_rq_valid``
+     - the retirement, which rebuilds them from the beat on offer
+   * - read gather entries
+     - ``gw_rq_valid``, ``gw_rq_data``
+     - the retirement, which writes the clamped zeros into every entry
+       but the one on offer, which is never written
+   * - W and response skid read side, W descriptor, head tag open flag
+     - issue decision
+     - the pop taken back at ``loss_seen``
+   * - W and response ready registers
+     - skid count
+     - the restored count, while the ports are held low
+   * - landing queues and entries, issue and landed counts, watermarks,
+       need counts, flying counts
+     - issue decision
+     - the retirement, which clears them
+   * - burst landed flags
+     - burst flags
+     - the retirement, which lands every burst whose beats have all been
+       taken
+   * - lane valid and address, arbitration turn
+     - issue decision
+     - the next cycle, and the retirement for the turn
+   * - fence open, acknowledge and switch flags
+     - slice reports
+     - ``slices_lost``, which acknowledges an open fence and starts none
+   * - BIST state
+     - done flags
+     - a run flag of its own, which ends the run
+
 6.4 Power estimate
 ------------------
 
