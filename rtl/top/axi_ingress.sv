@@ -44,6 +44,10 @@ module axi_ingress
   input  wire                      s_axi_arvalid,
   output wire                      s_axi_arready,
 
+  // Loss of the slices, and its first cycle
+  input  wire                      slices_lost,
+  input  wire                      loss_seen,
+
   // Context at acceptance
   input  wire                      accept_new,
   input  wire                      accept_epoch,
@@ -165,6 +169,8 @@ module axi_ingress
     .clk        (clk),
     .reset_n     (reset_n),
     .reset_pin_n (reset_pin_n),
+    .hold       (1'b0),
+    .undo       (1'b0),
     .in_valid   (s_axi_awvalid),
     .in_data    ({accept_new, s_axi_awid, s_axi_awaddr[15:6], s_axi_awlen, s_axi_awsize, s_axi_awburst}),
     .in_ready   (s_axi_awready),
@@ -180,15 +186,19 @@ module axi_ingress
   );
 
   // The W beat's data is read by the slices in the cycle after the
-  // distributor takes it.
+  // distributor takes it. Only W is popped on slice credits, so only W
+  // is held and can take a pop back when the slices are lost.
   ingress_buffer #(
     .WIDTH  (W_BITS),
     .BYPASS (1'b0),
-    .TAKEN  (1'b1)
+    .TAKEN  (1'b1),
+    .UNDO   (1'b1)
   ) u_w (
     .clk        (clk),
     .reset_n     (reset_n),
     .reset_pin_n (reset_pin_n),
+    .hold       (slices_lost),
+    .undo       (loss_seen),
     .in_valid   (s_axi_wvalid),
     .in_data    ({accept_epoch, s_axi_wlast, s_axi_wstrb, s_axi_wdata}),
     .in_ready   (s_axi_wready),
@@ -211,6 +221,8 @@ module axi_ingress
     .clk        (clk),
     .reset_n     (reset_n),
     .reset_pin_n (reset_pin_n),
+    .hold       (1'b0),
+    .undo       (1'b0),
     .in_valid   (s_axi_arvalid),
     .in_data    ({accept_new, s_axi_arid, s_axi_araddr[15:6], s_axi_arlen, s_axi_arsize, s_axi_arburst}),
     .in_ready   (s_axi_arready),

@@ -21,6 +21,7 @@ module beat_distributor
   input  wire                                            bist_running,
   input  wire                                            credit_reload,
   input  wire                                            retire,
+  input  wire                                            slices_lost,
 
   // AXI write beat: address from the ordering table
   input  wire                                            w_valid,
@@ -94,13 +95,15 @@ module beat_distributor
   // ordering table's landing window, and a last response beat waits for
   // room in its completion queue. A beat of a new tag accepted after a BIST command
   // waits until the BIST is over, and nothing is written while it runs.
+  // From the cycle in which the loss is seen until the retirement ends,
+  // nothing is taken, so that the pop taken back stays the only one.
   assign w_ready = w_valid & w_descriptor_valid;
-  assign w_drop  = w_ready & (w_error | ~slices_on);
-  assign w_want  = w_ready & ~w_error & slices_on & ~bist_running & w_room;
+  assign w_drop  = w_ready & (w_error | ~slices_on) & ~slices_lost;
+  assign w_want  = w_ready & ~w_error & slices_on & ~slices_lost & ~bist_running & w_room;
 
   assign r_hold  = bist_running | (bist_hold & r_bist & r_new);
-  assign r_drop  = r_valid & ~r_hold & r_room & (~slices_on | (r_new & ~r_normal));
-  assign r_want  = r_valid & ~r_hold & slices_on & ~(r_new & ~r_normal) & r_room;
+  assign r_drop  = r_valid & ~r_hold & r_room & ~slices_lost & (~slices_on | (r_new & ~r_normal));
+  assign r_want  = r_valid & ~r_hold & slices_on & ~slices_lost & ~(r_new & ~r_normal) & r_room;
   assign r_held  = r_valid & r_hold;
 
   assign w_can     = w_want & bank_ready[w_bank];
@@ -114,8 +117,9 @@ module beat_distributor
   assign w_pop   = w_issue | w_drop;
   assign r_pop   = r_issue | r_drop;
 
+  // Cleared by the retirement, since unknown credits can reach it
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || retire) begin
       prefer_response_q <= 1'b0;
     end else if (w_can && r_can && same_bank) begin
       prefer_response_q <= ~prefer_response_q;

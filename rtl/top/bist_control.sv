@@ -47,6 +47,7 @@ module bist_control
   localparam logic [2:0] QUIET_CYCLES = 3'd7;
 
   bist_state_t                  state_q;
+  logic                         active_q;
   logic [2:0]                   quiet_count_q;
   logic [SLICES-1:0]            done_q;
   logic [SLICES-1:0][BANKS-1:0] fail_q;
@@ -83,6 +84,7 @@ module bist_control
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q       <= IDLE;
+      active_q      <= 1'b0;
       quiet_count_q <= '0;
       slice_start   <= 1'b0;
       done          <= 1'b0;
@@ -90,16 +92,19 @@ module bist_control
       fail_banks    <= '0;
     end else begin
       slice_start <= 1'b0;
-      if (state_q != IDLE && (!slices_on || slices_lost)) begin
-        state_q    <= IDLE;
-        done       <= 1'b1;
-        failed     <= 1'b1;
-        fail_banks <= '1;
+      if (active_q && (!slices_on || slices_lost)) begin
+        state_q       <= IDLE;
+        active_q      <= 1'b0;
+        quiet_count_q <= '0;
+        done          <= 1'b1;
+        failed        <= 1'b1;
+        fail_banks    <= '1;
       end else begin
         unique case (state_q)
           IDLE: begin
             if (start) begin
               state_q       <= SETTLE;
+              active_q      <= 1'b1;
               quiet_count_q <= '0;
               done          <= 1'b0;
               failed        <= 1'b0;
@@ -134,20 +139,25 @@ module bist_control
           end
 
           FINISH: begin
-            state_q <= IDLE;
-            done    <= 1'b1;
-            failed  <= |fail_banks;
+            state_q  <= IDLE;
+            active_q <= 1'b0;
+            done     <= 1'b1;
+            failed   <= |fail_banks;
           end
 
           default: begin
-            state_q <= IDLE;
+            state_q  <= IDLE;
+            active_q <= 1'b0;
           end
         endcase
       end
     end
   end
 
-  assign hold    = (state_q != IDLE);
+  // A loss can leave the state unknown between two running states, since
+  // the slices' done flags decide the step. The run is therefore told by
+  // a flag of its own, which no slice output reaches.
+  assign hold    = active_q;
   assign running = (state_q == LAUNCH) || (state_q == CLEAR) || (state_q == RUN);
   assign busy    = hold;
 

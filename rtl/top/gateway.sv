@@ -129,6 +129,7 @@ module gateway
   logic                 credit_reload;
   logic                 retire;
   logic                 slices_lost;
+  logic                 loss_seen;
   logic                 timeout_error;
   logic                 loss_error;
   logic                 drain_ready;
@@ -269,6 +270,7 @@ module gateway
     .credit_reload     (credit_reload),
     .retire            (retire),
     .slices_lost       (slices_lost),
+    .loss_seen         (loss_seen),
     .timeout_error     (timeout_error),
     .loss_error        (loss_error)
   );
@@ -374,6 +376,8 @@ module gateway
     .s_axi_arburst (s_axi_arburst),
     .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
+    .slices_lost   (slices_lost),
+    .loss_seen     (loss_seen),
     .accept_new    (accept_new),
     .accept_epoch  (accept_epoch),
     .bist_hold     (bist_hold),
@@ -406,6 +410,8 @@ module gateway
     .rsp_strb     (rsp_strb),
     .rsp_tag      (rsp_tag),
     .rsp_last     (rsp_last),
+    .hold         (slices_lost),
+    .undo         (loss_seen),
     .accept_new   (accept_new),
     .accept_epoch (accept_epoch),
     .bist_hold    (bist_hold),
@@ -439,6 +445,7 @@ module gateway
     .bist_running       (bist_running),
     .credit_reload      (credit_reload),
     .retire             (retire),
+    .slices_lost        (slices_lost),
     .w_valid            (w_valid),
     .w_descriptor_valid (w_descriptor_valid),
     .w_line             (w_line),
@@ -475,6 +482,7 @@ module gateway
     .slices_on          (slices_on),
     .retire             (retire),
     .slices_lost        (slices_lost),
+    .loss_seen          (loss_seen),
     .bist_running       (bist_running),
     .axi_empty          (axi_empty),
     .response_empty     (response_empty),

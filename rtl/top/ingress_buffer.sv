@@ -9,11 +9,16 @@
 module ingress_buffer #(
   parameter int WIDTH  = 8,
   parameter bit BYPASS = 1'b0,
-  parameter bit TAKEN  = 1'b0
+  parameter bit TAKEN  = 1'b0,
+  parameter bit UNDO   = 1'b0
 ) (
   input  wire              clk,
   input  wire              reset_n,
   input  wire              reset_pin_n,
+
+  // Loss of the slices: ready held low, and the last pop taken back
+  input  wire              hold,
+  input  wire              undo,
 
   input  wire              in_valid,
   input  wire  [WIDTH-1:0] in_data,
@@ -43,13 +48,15 @@ module ingress_buffer #(
   logic             take;
   logic             bypass_pop;
   logic [WIDTH-1:0] skid_head;
+  logic [1:0]       read_keep;
+  logic [1:0]       count_keep;
 
   // ---------------------------------------------------------------------
   // First stage
   // ---------------------------------------------------------------------
   // The data flops capture the port in every cycle, with no enable, so
   // that the port drives them directly.
-  assign in_accept = in_valid & ready_q;
+  assign in_accept = in_valid & ready_q & ~hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -96,15 +103,42 @@ module ingress_buffer #(
       read_q  <= '0;
       count_q <= '0;
     end else begin
-      count_q <= count_d;
+      count_q <= undo ? count_keep + {1'b0, push} : count_d;
       if (push) begin
         write_q <= (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
       end
-      if (take) begin
+      if (undo) begin
+        read_q <= read_keep;
+      end else if (take) begin
         read_q <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
       end
     end
   end
+
+  // ---------------------------------------------------------------------
+  // Read side before the last pop
+  // ---------------------------------------------------------------------
+  // A pop decided in the cycle before the loss is seen can rest on
+  // unknown slice credits. The read pointer and the count as they stood
+  // without that pop, with every push since, are kept so that the pop
+  // can be taken back. New beats and pops are held off from then on.
+  generate
+    if (UNDO) begin : g_undo
+      logic [1:0] read_keep_q;
+      logic [1:0] count_keep_q;
+
+      always_ff @(posedge clk) begin
+        read_keep_q  <= read_q;
+        count_keep_q <= count_q + {1'b0, push};
+      end
+
+      assign read_keep  = read_keep_q;
+      assign count_keep = count_keep_q;
+    end else begin : g_no_undo
+      assign read_keep  = read_q;
+      assign count_keep = count_q;
+    end
+  endgenerate
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -123,7 +157,9 @@ module ingress_buffer #(
       logic [1:0] taken_q;
 
       always_ff @(posedge clk) begin
-        if (take) begin
+        if (undo) begin
+          taken_q <= read_keep;
+        end else if (take) begin
           taken_q <= read_q;
         end
       end
@@ -150,7 +186,7 @@ module ingress_buffer #(
     end
   end
 
-  assign in_ready = ready_q & reset_n;
+  assign in_ready = ready_q & reset_n & ~hold;
   assign empty    = ~stage_valid_q & (count_q == 2'd0);
 
   // ---------------------------------------------------------------------

@@ -20,6 +20,7 @@ module ordering_table
   input  wire                                           slices_on,
   input  wire                                           retire,
   input  wire                                           slices_lost,
+  input  wire                                           loss_seen,
   input  wire                                           bist_running,
   input  wire                                           axi_empty,
   input  wire                                           response_empty,
@@ -171,6 +172,17 @@ module ordering_table
   logic [SLOT_BITS-1:0]      w_candidate;
   logic                      w_load;
 
+  // Descriptor before the last pop
+  logic                      w_valid_keep_q;
+  logic                      w_error_keep_q;
+  logic [SLOT_BITS-1:0]      w_slot_keep_q;
+  logic [LINE_ADDR_BITS-1:0] w_line_keep_q;
+  logic [AXI_LEN_BITS-1:0]   w_beat_keep_q;
+  logic [AXI_LEN_BITS-1:0]   w_len_keep_q;
+  logic                      w_wrap_keep_q;
+  logic [3:0]                w_mask_keep_q;
+  logic                      wlast_event_q;
+
   // B
   logic bvalid_q;
   logic b_ready_slot;
@@ -189,8 +201,10 @@ module ordering_table
   assign w_load      = (!w_descriptor_valid || w_burst_end) &&
                        slot_valid_q[w_candidate] && !slot_popped_q[w_candidate];
 
+  // No B is loaded while the slices are being lost, because the pop taken
+  // back can leave the burst flags unknown until the retirement.
   assign b_ready_slot = slot_valid_q[b_slot_q] & slot_popped_q[b_slot_q] & slot_landed_q[b_slot_q];
-  assign b_load       = b_ready_slot & (~bvalid_q | s_axi_bready);
+  assign b_load       = b_ready_slot & (~bvalid_q | s_axi_bready) & ~slices_lost;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -214,6 +228,11 @@ module ordering_table
         if (slot_valid_q[i] && slot_popped_q[i] && !behind[SEQ_BITS-1]) begin
           slot_landed_q[i] <= 1'b1;
         end
+      end
+
+      // The retirement lands every burst whose beats have all been taken
+      if (retire) begin
+        slot_landed_q <= slot_popped_q & slot_valid_q;
       end
 
       // Allocation
@@ -244,6 +263,14 @@ module ordering_table
         slot_error_q <= slot_error_q | slot_valid_q;
       end
 
+      // The pop taken back in the first cycle of a loss
+      if (loss_seen) begin
+        w_descriptor_valid           <= w_valid_keep_q;
+        w_error                      <= w_error_keep_q;
+        w_slot_q                     <= w_slot_keep_q;
+        slot_popped_q[w_slot_keep_q] <= 1'b0;
+      end
+
       // B in AW order
       if (b_load) begin
         bvalid_q               <= 1'b1;
@@ -264,10 +291,24 @@ module ordering_table
       slot_len_q[alloc_q]  <= aw_burst.len;
       slot_wrap_q[alloc_q] <= (aw_burst.kind == BURST_WRAP);
     end
-    if (w_burst_end) begin
-      slot_need_q[w_slot_q] <= axi_issued_q + SEQ_BITS'(w_issue);
+
+    // Need counts, cleared with the issue counts by the retirement
+    for (int i = 0; i < WR_BURSTS; i++) begin
+      if (retire) begin
+        slot_need_q[i] <= '0;
+      end else if (w_burst_end && w_slot_q == SLOT_BITS'(i)) begin
+        slot_need_q[i] <= axi_issued_q + SEQ_BITS'(w_issue);
+      end
     end
-    if (w_load) begin
+
+    // Descriptor, with the pop taken back in the first cycle of a loss
+    if (loss_seen) begin
+      w_line   <= w_line_keep_q;
+      w_beat_q <= w_beat_keep_q;
+      w_len_q  <= w_len_keep_q;
+      w_wrap_q <= w_wrap_keep_q;
+      w_mask_q <= w_mask_keep_q;
+    end else if (w_load) begin
       w_line   <= slot_line_q[w_candidate];
       w_beat_q <= '0;
       w_len_q  <= slot_len_q[w_candidate];
@@ -279,9 +320,34 @@ module ordering_table
     end
   end
 
+  // A pop decided in the cycle before the loss is seen can rest on
+  // unknown slice credits. The descriptor as it stood before each edge is
+  // kept, so that the first cycle of a loss can take that pop back, the W
+  // skid taking it back likewise.
+  always_ff @(posedge clk) begin
+    w_valid_keep_q <= w_descriptor_valid;
+    w_error_keep_q <= w_error;
+    w_slot_keep_q  <= w_slot_q;
+    w_line_keep_q  <= w_line;
+    w_beat_keep_q  <= w_beat_q;
+    w_len_keep_q   <= w_len_q;
+    w_wrap_keep_q  <= w_wrap_q;
+    w_mask_keep_q  <= w_mask_q;
+  end
+
+  // WLAST is checked one cycle late, so that a pop taken back is not
+  // reported.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wlast_event_q <= 1'b0;
+    end else begin
+      wlast_event_q <= w_pop & (w_last != w_final);
+    end
+  end
+
   assign s_axi_bvalid = bvalid_q & reset_n;
   assign b_done       = bvalid_q & s_axi_bready;
-  assign wlast_error  = w_pop & (w_last != w_final);
+  assign wlast_error  = wlast_event_q & ~loss_seen;
 
   // =====================================================================
   // Landing queues
@@ -338,10 +404,16 @@ module ordering_table
     end
   end
 
+  // The retirement clears every entry, since an unknown push can write
+  // any of them.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (lq_push[bank]) begin
-        lq_q[bank][lq_write_q[bank]] <= lq_entry[bank];
+      for (int index = 0; index < WB_DEPTH; index++) begin
+        if (retire) begin
+          lq_q[bank][index] <= '0;
+        end else if (lq_push[bank] && lq_write_q[bank] == LQ_BITS'(index)) begin
+          lq_q[bank][index] <= lq_entry[bank];
+        end
       end
       land_entry_q[bank] <= lq_q[bank][lq_read_q[bank]];
     end
@@ -425,8 +497,10 @@ module ordering_table
     end else if (retire) begin
       axi_window_q <= '0;
       rsp_window_q <= '0;
-      axi_landed_q <= axi_issued_q;
-      rsp_landed_q <= rsp_issued_q;
+      axi_issued_q <= '0;
+      axi_landed_q <= '0;
+      rsp_issued_q <= '0;
+      rsp_landed_q <= '0;
     end else begin
       axi_window_q <= (axi_window_q | axi_window_set) >> axi_advance;
       rsp_window_q <= (rsp_window_q | rsp_window_set) >> rsp_advance;
@@ -476,6 +550,8 @@ module ordering_table
   logic                event_issue_q;
   logic                event_last_q;
   logic [TAG_BITS-1:0] event_tag_q;
+  logic                event_open_q;
+  logic                event_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -485,13 +561,18 @@ module ordering_table
     end
   end
 
+  // event_open_q holds the head tag's open flag as it would stand without
+  // this cycle's pop, for a pop that the loss takes back.
   always_ff @(posedge clk) begin
     event_issue_q <= r_issue;
     event_last_q  <= r_last;
     event_tag_q   <= r_tag;
+    event_open_q  <= tag_open[r_tag] & ~(done_accept && rsp_done_tag == r_tag);
   end
 
-  assign pending_push   = event_pop_q & event_last_q;
+  // A pop that the loss takes back leaves no event
+  assign event_taken    = event_pop_q & ~loss_seen;
+  assign pending_push   = event_taken & event_last_q;
   assign pending_pop    = (pending_count_q != '0) & pending_landed_q[pending_read_q];
   assign done_load      = (ready_count_q != '0) & (~done_out_q | rsp_done_ready);
   assign done_accept    = done_out_q & rsp_done_ready;
@@ -511,6 +592,9 @@ module ordering_table
       rsp_done_tag    <= '0;
       rsp_done_err    <= 1'b0;
     end else begin
+      if (loss_seen) begin
+        tag_open[event_tag_q] <= event_open_q;
+      end
       if (done_accept) begin
         tag_open[rsp_done_tag]    <= 1'b0;
         tag_error_q[rsp_done_tag] <= 1'b0;
@@ -518,7 +602,7 @@ module ordering_table
       if (r_pop) begin
         tag_open[r_tag] <= 1'b1;
       end
-      if (event_pop_q && !event_issue_q) begin
+      if (event_taken && !event_issue_q) begin
         tag_error_q[event_tag_q] <= 1'b1;
       end
 
@@ -616,7 +700,11 @@ module ordering_table
   logic [1:0][1:0]            taken_count;
   logic [1:0][1:0]            issued_count;
 
-  assign fence_start  = fence_req & ~fence_open_q & ~fence_ack_q;
+  // The slice reports can complete a fence in the cycle before the loss
+  // is seen, so whether that fence is still open is unknown then. No
+  // fence starts until the retirement ends, and a fence still open when
+  // the loss is seen is acknowledged at once.
+  assign fence_start  = fence_req & ~fence_open_q & ~fence_ack_q & ~slices_lost;
   assign accept_epoch = epoch_q ^ fence_start;
 
   always_comb begin
@@ -668,10 +756,10 @@ module ordering_table
         landed_count[land_entry_q[bank].epoch] += 3'd1;
       end
     end
-    if (event_w_pop_q) begin
+    if (event_w_pop_q && !loss_seen) begin
       taken_count[event_w_epoch_q] += 2'd1;
     end
-    if (event_pop_q) begin
+    if (event_taken) begin
       taken_count[event_r_epoch_q] += 2'd1;
     end
     if (event_w_pop_q && event_w_issue_q) begin
@@ -686,9 +774,10 @@ module ordering_table
   // new epoch, so a core write counted in the old epoch at the switch is
   // seen busy first. While the slices are isolated no write can land, and
   // the fence completes at once.
-  assign fence_done = (fence_open_q & switched_q & all_seen & all_clear &
-                       (waiting_q[~epoch_q] == '0) & (flying_q[~epoch_q] == '0)) |
-                      ((fence_open_q | fence_start) & ~slices_on);
+  assign fence_done = slices_lost ? fence_open_q :
+                      ((fence_open_q & switched_q & all_seen & all_clear &
+                        (waiting_q[~epoch_q] == '0) & (flying_q[~epoch_q] == '0)) |
+                       ((fence_open_q | fence_start) & ~slices_on));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -713,7 +802,7 @@ module ordering_table
         end
       end
       epoch_q      <= accept_epoch;
-      fence_open_q <= (fence_open_q | fence_start) & ~fence_done;
+      fence_open_q <= ~slices_lost & (fence_open_q | fence_start) & ~fence_done;
       fence_ack_q  <= fence_done;
       switched_q   <= fence_open_q & all_seen;
       seen_q       <= gw_epoch_seen;

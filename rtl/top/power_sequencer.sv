@@ -38,6 +38,7 @@ module power_sequencer (
   output logic       credit_reload,
   output logic       retire,
   output wire        slices_lost,
+  output wire        loss_seen,
   output logic       timeout_error,
   output logic       loss_error
 );
@@ -256,7 +257,10 @@ module power_sequencer (
   // High from the cycle in which the synchronized power-good is seen low
   // in a powered state, one cycle ahead of FAULT, until the retirement
   // ends. The R channel and BIST stop trusting the slices from then on.
-  assign slices_lost = (powered_q & ~power_good) | retire;
+  // loss_seen marks the first of those cycles alone, since FAULT follows
+  // it at once.
+  assign loss_seen   = powered_q & ~power_good;
+  assign slices_lost = loss_seen | retire;
 
   // Scan shift must never ask for the rail to be removed.
   assign pwr_sw_off_req = off_request_q & reset_n & ~test_mode;

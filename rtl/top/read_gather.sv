@@ -119,10 +119,17 @@ module read_gather
     end
   end
 
+  // The entry on offer is never written. Before the loss is seen, an
+  // unknown pop and write pointer would otherwise reach it, and it must
+  // keep its word until taken. The retirement writes every other entry
+  // with the clamped slice data, which is zero from its second cycle.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < SLICES; lane++) begin
-      if (gw_rq_pop[lane]) begin
-        entry_q[lane][write_q[lane]] <= gw_rq_data[lane];
+      for (int index = 0; index < DEPTH; index++) begin
+        if ((retire || (gw_rq_pop[lane] && write_q[lane] == 2'(index))) &&
+            !select_q[lane][index]) begin
+          entry_q[lane][index] <= gw_rq_data[lane];
+        end
       end
     end
   end

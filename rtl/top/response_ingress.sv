@@ -22,6 +22,10 @@ module response_ingress
   input  wire  [TAG_BITS-1:0]      rsp_tag,
   input  wire                      rsp_last,
 
+  // Loss of the slices: ready held low, and the last pop taken back
+  input  wire                      hold,
+  input  wire                      undo,
+
   // Context at acceptance
   input  wire                      accept_new,
   input  wire                      accept_epoch,
@@ -73,6 +77,10 @@ module response_ingress
   logic [BITS-META_BITS-1:0]   taken_entry;
   logic [1:0]                  count_q;
   logic [1:0]                  count_d;
+  logic [DEPTH-1:0]            pushed;
+  logic [1:0]                  read_keep_q;
+  logic [1:0]                  count_keep_q;
+  logic [DEPTH-1:0]            valid_keep_q;
   logic                        ready_q;
   meta_t                       head_meta;
   logic [META_BITS-1:0]        head_entry;
@@ -80,7 +88,7 @@ module response_ingress
   // ---------------------------------------------------------------------
   // First stage
   // ---------------------------------------------------------------------
-  assign accept = rsp_valid & ready_q;
+  assign accept = rsp_valid & ready_q & ~hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -114,6 +122,7 @@ module response_ingress
   // Skid entries
   // ---------------------------------------------------------------------
   assign count_d = count_q + {1'b0, stage_valid_q} - {1'b0, pop};
+  assign pushed  = stage_valid_q ? (DEPTH'(1) << write_q) : '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -122,16 +131,32 @@ module response_ingress
       count_q       <= '0;
       entry_valid_q <= '0;
     end else begin
-      count_q <= count_d;
-      if (pop) begin
-        read_q                <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
-        entry_valid_q[read_q] <= 1'b0;
+      count_q <= undo ? count_keep_q + {1'b0, stage_valid_q} : count_d;
+      if (undo) begin
+        read_q        <= read_keep_q;
+        entry_valid_q <= valid_keep_q | pushed;
+      end else begin
+        if (pop) begin
+          read_q                <= (read_q == 2'd2) ? 2'd0 : read_q + 2'd1;
+          entry_valid_q[read_q] <= 1'b0;
+        end
+        if (stage_valid_q) begin
+          entry_valid_q[write_q] <= 1'b1;
+        end
       end
       if (stage_valid_q) begin
-        write_q                <= (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
-        entry_valid_q[write_q] <= 1'b1;
+        write_q <= (write_q == 2'd2) ? 2'd0 : write_q + 2'd1;
       end
     end
+  end
+
+  // Read side without the last pop, with every push since. A pop decided
+  // in the cycle before the loss is seen can rest on unknown slice
+  // credits, and is taken back from these.
+  always_ff @(posedge clk) begin
+    read_keep_q  <= read_q;
+    count_keep_q <= count_q + {1'b0, stage_valid_q};
+    valid_keep_q <= entry_valid_q | pushed;
   end
 
   always_ff @(posedge clk) begin
@@ -139,7 +164,9 @@ module response_ingress
       entry_q[write_q]     <= stage_q;
       entry_new_q[write_q] <= stage_new;
     end
-    if (pop) begin
+    if (undo) begin
+      taken_q <= read_keep_q;
+    end else if (pop) begin
       taken_q <= read_q;
     end
   end
@@ -155,7 +182,7 @@ module response_ingress
     end
   end
 
-  assign rsp_ready = ready_q & reset_n;
+  assign rsp_ready = ready_q & reset_n & ~hold;
 
   // ---------------------------------------------------------------------
   // Head
