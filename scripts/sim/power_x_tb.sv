@@ -221,9 +221,35 @@ module power_x_tb;
     end
   endtask
 
+  // Beats of one tag, back to back, whose completion may carry an error
+  task automatic response_stream(input int line, input logic [5:0] tag, input int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      @(negedge clk);
+      rsp_addr  = 10'(line + beat);
+      rsp_data  = random_line();
+      rsp_strb  = '1;
+      rsp_tag   = tag;
+      rsp_last  = beat == beats - 1;
+      rsp_valid = 1'b1;
+      `WAIT_HIGH(rsp_ready)
+      line_known[line + beat] = 1'b0;
+    end
+    @(negedge clk);
+    rsp_valid = 1'b0;
+    rsp_last  = 1'b0;
+
+    `WAIT_HIGH(rsp_done_valid)
+    if (rsp_done_tag !== tag || $isunknown(rsp_done_err)) begin
+      fail($sformatf("completion of tag %0d: tag %0d error %b", tag, rsp_done_tag, rsp_done_err));
+    end
+  endtask
+
   // The top's assertions are off from the loss until OFF, because the
   // specification lets the slice outputs be unknown until isolation and
-  // the retirement then clears what they reached.
+  // the retirement then clears what they reached. The loss comes ten
+  // cycles into the traffic, where both the W skid and the response skid
+  // are popped in the cycle before the loss is seen, so that both pops
+  // are taken back.
   task automatic loss_of_power_good(input int line, output bit cleared);
     logic [31:0] status;
     string       names[$];
@@ -232,14 +258,16 @@ module power_x_tb;
     fork
       axi_write(6'd50, line, 16, OKAY, 1'b1);
       axi_read(6'd51, line - 64, 16, OKAY, 1'b1);
+      response_stream(line + 100, 6'd52, 12);
       begin
-        repeat (6) @(negedge clk);
+        repeat (10) @(negedge clk);
         #0.2;
         $assertoff(0, dut);
         rail_fault     = 1'b1;
         loss_time      = $realtime;
         in_loss_window = 1'b1;
-        note($sformatf("power-good dropped at %0.1f ns, in the middle of a write and a read burst", loss_time));
+        note($sformatf("power-good dropped at %0.1f ns, during a write burst, a read burst and a response stream",
+                       loss_time));
       end
     join
     forget_lines();
