@@ -204,8 +204,8 @@ covers it exists and has passed, and stays open otherwise.
        e136a83), and the whole sign-off run on run gateway_route_03
        (+23.1 ps and +12.7 ps in the flow's routed timing) has no result
        yet.
-       ``power_cycle/down_up`` and ``power-x-rtl`` pass. The four-state
-       power-cycle simulation of the netlist has not run.
+       ``power_cycle/down_up`` and ``power-x-rtl`` pass, and so does
+       ``power-x-netlist`` on the synthesized top, in both its cases.
      - open
    * - DR-9
      - VDD_SW carries most of the current, 2.1 to 2.6 W/mm2 over the slices,
