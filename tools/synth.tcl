@@ -68,6 +68,15 @@ read_sdc {*}$sdc_folders $::env(SDC_FILE)
 # the clock is taken to reach them with no tree in front.
 set_clock_latency 0 [all_clocks]
 
+# Every clamp of a slice output stays a gate of its own, so that the
+# floorplan can place it beside its slice. Left free, synthesis merges
+# the north clamps into the read gather and credit logic in the middle
+# of the north strip.
+set clamps [get_cells -quiet {g_lane[*].u_clamp_*}]
+if { [llength $clamps] > 0 } {
+  set_dont_touch $clamps
+}
+
 synthesize -effort high
 
 # ---------------------------------------------------------------------
