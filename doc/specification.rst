@@ -470,9 +470,10 @@ has three isolation strategies in the parent, on VDD, clamping to 0: the
 north outputs, the core read data and ``core_ready``, each controlled by its
 own per-slice pass signal. The clamps are the AND gates of
 ``isolation_clamp``, instances ``g_lane[s].u_clamp_north``,
-``u_clamp_south``, ``u_clamp_core_ready`` and ``u_gate_core_valid``, whose
-hierarchy synthesis keeps for the UPF, so no isolation cell is inserted
-later. No level shifter is needed, because both supplies are 0.7 V when on.
+``u_clamp_south``, ``u_clamp_core_ready`` and ``u_gate_core_valid``.
+Synthesis keeps each clamp of a slice output as a gate of its own, so no
+isolation cell is inserted later. No level shifter is needed, because both
+supplies are 0.7 V when on.
 
 6.2 Isolation and slice control
 -------------------------------
@@ -484,7 +485,10 @@ slice the isolation enable, slice reset and clock enable are held in
 core-port registers of its core outputs in ``slice_control_south`` below the
 slice's middle. The sequencer loads them one cycle ahead. A single set of
 registers at the west end could not reach slice 7's south clamps within the
-core output budget.
+core output budget. The 82 north clamps of a slice are placed in a fence of
+their own, directly above its ``slice_control_north`` and across the span of
+the slice's north output pins, so that each clamp stands beside its slice and
+near the isolation register that opens it.
 
 From the start of a power-down until isolation is released again, each core
 port's ready is clamped low and its valid into the slice is gated by the same
@@ -702,7 +706,8 @@ Region          Size (um)          Contents
 North strip     472.284 x 26.76,   lane logic above each slice, credit
                 y 162.24 to 189.0  counters and ordering table at the centre,
                                    APB, sequencer and BIST control at the
-                                   west end, ``slice_control_north``
+                                   west end, ``slice_control_north`` and
+                                   the north clamps
 Slice row       8 x (50.22 x       ``u_slice_0`` to ``u_slice_7``
                 153.6), y 8.64 to
                 162.24

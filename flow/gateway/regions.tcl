@@ -1,6 +1,6 @@
 # =====================================================================
 # regions.tcl
-# Per-slice control registers beside each slice's clamps
+# Per-slice control registers and north clamps beside each slice
 # =====================================================================
 
 # Each slice's isolation, reset and clock-enable registers, its reset
@@ -16,28 +16,47 @@
 # netlist, since the local reset also feeds the south clamps, and
 # unfenced the placer put its gate in the south strip, which sent the
 # slice reset twice across the slice (-168 ps).
+#
+# The north clamps, one gate for each slice output on that edge, get a
+# fence of their own in the rows above the control fence, across the
+# span of the slice's north output pins. Without it the clamps of the
+# credit and status outputs would be drawn toward their readers at the
+# centre and the west end of the strip, away from the isolation register
+# that opens them.
 
 set block [ord::get_db_block]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set half_width [ord::microns_to_dbu 3.0]
 set rows 8
 
+# The clamps fill a fifth of their fence. Hold repair puts up to two
+# buffers in front of many clamps, and these join the fence. With the
+# clamps at 0.4, the fence of slice 4 was 99% full after routing, and
+# the ECO stage could not legalize its repairs.
+set clamp_fill 0.2
+set clamp_margin [ord::microns_to_dbu 1.0]
+
 # A fence named after its group, with the instances whose names match
-# and those listed.
+# the pattern, if any, and those listed.
 proc fence_group { name box pattern { extra {} } } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
   set members 0
-  foreach inst [$block getInsts] {
-    if { [regexp $pattern [string map { \\ {} } [$inst getName]]] } {
-      $group addInst $inst
-      incr members
+  if { $pattern ne "" } {
+    foreach inst [$block getInsts] {
+      if { [regexp $pattern [string map { \\ {} } [$inst getName]]] } {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if { $members == 0 } {
+      error "no instance matches $pattern for $name"
     }
   }
-  if { $members == 0 } {
-    error "no instance matches $pattern for $name"
+  if { $members + [llength $extra] == 0 } {
+    error "no instance for $name"
   }
   foreach inst $extra {
     $group addInst $inst
@@ -46,6 +65,35 @@ proc fence_group { name box pattern { extra {} } } {
     $name $members [llength $extra] \
     {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] \
       { ord::dbu_to_microns $value }]]
+}
+
+# The clamp that reads each output pin on the north edge of a slice,
+# with the pin's x. Each output must have exactly one reader, since
+# synthesis keeps every clamp as a gate of its own.
+proc north_clamps { slice } {
+  set middle [[$slice getBBox] yCenter]
+  set clamps {}
+  foreach iterm [$slice getITerms] {
+    set mterm [$iterm getMTerm]
+    if { [$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { $y < $middle } {
+      continue
+    }
+    set readers {}
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load getInst] ne $slice && [$load isInputSignal] } {
+        lappend readers [$load getInst]
+      }
+    }
+    if { [llength $readers] != 1 } {
+      error "[$slice getName]/[$mterm getName] has [llength $readers] readers, not one clamp"
+    }
+    lappend clamps [list [lindex $readers 0] $x]
+  }
+  return $clamps
 }
 
 # The gates that drive an instance pin, back to registers, blocks and
@@ -129,6 +177,35 @@ foreach inst $slices {
           [expr { $clock_x + $half_width }] [expr { $bottom + $rows * $row_height }]] \
     "^g_lane\\\[$index\\\]\\.u_control_north\\." \
     [expr { [dict exists $reset_gates [$inst getName]] ? [dict get $reset_gates [$inst getName]] : {} }]
+
+  # Timing repair rebuilds some clamps into the logic behind them, as new
+  # cells outside the fence, unless they are marked dont_touch. A clamp
+  # that drives a port of the top has no logic behind it and stays free,
+  # because the port buffer goes in right after its driver.
+  set clamps [north_clamps $inst]
+  set pins_x [lmap entry $clamps { lindex $entry 1 }]
+  set clamp_area 0
+  foreach entry $clamps {
+    set clamp [lindex $entry 0]
+    set to_port 0
+    foreach iterm [$clamp getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
+        set to_port 1
+      }
+    }
+    if { !$to_port } {
+      $clamp setDoNotTouch 1
+    }
+    set master [$clamp getMaster]
+    set clamp_area [expr { $clamp_area + double([$master getWidth]) * [$master getHeight] }]
+  }
+  set west [expr { [tcl::mathfunc::min {*}$pins_x] - $clamp_margin }]
+  set east [expr { [tcl::mathfunc::max {*}$pins_x] + $clamp_margin }]
+  set clamp_rows [expr { int(ceil($clamp_area / ($clamp_fill * ($east - $west) * $row_height))) }]
+  set clamp_bottom [expr { $bottom + $rows * $row_height }]
+  fence_group slice_clamp_north_$index \
+    [list $west $clamp_bottom $east [expr { $clamp_bottom + $clamp_rows * $row_height }]] \
+    "" [lmap entry $clamps { lindex $entry 0 }]
 
   set middle [expr { ([$slice xMin] + [$slice xMax]) / 2 }]
   set top [row_edge [$slice yMin] below $middle]
