@@ -8,35 +8,15 @@ load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 source [file join [file dirname [info script]] bumps.tcl]
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set reports $::env(REPORTS_DIR)
 
 # ---------------------------------------------------------------------
 # Resistances
 # ---------------------------------------------------------------------
 
-# The kit's LEF gives no resistance. Metals take the platform's ohms
-# per um at their least width, cuts the platform's ohms a cut, and M8,
-# M9 and V7, V8 the values of the layers below them, as sign-off takes
-# them.
-set ohms {
-  M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02 M5 1.93005E-02
-  M6 1.18619E-02 M7 1.25311E-02 M8 1.25311E-02 M9 1.25311E-02
-  V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03
-  V7 8.20E-03 V8 6.30E-03
-}
-foreach { name value } $ohms {
-  set layer [$tech findLayer $name]
-  if { [$layer getType] eq "ROUTING" } {
-    set width [ord::dbu_to_microns [[$tech findLayer M7] getWidth]]
-    if { $name ni { M8 M9 } } {
-      set width [ord::dbu_to_microns [$layer getWidth]]
-    }
-    $layer setResistance [expr { $value * $width }]
-  } else {
-    $layer setResistance [expr { $value * 1000 }]
-  }
-}
+# The solver takes each layer's resistance from set_layer_rc, as the
+# platform and flow/common/wire_rc.tcl give it (M8 and M9 at the
+# extraction rules' values), and not from the technology layers.
 
 # ---------------------------------------------------------------------
 # Currents, estimated
