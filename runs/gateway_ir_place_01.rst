@@ -65,6 +65,7 @@ Grid and map                                    VDD_SW   VSS      VDD
 =============================================== ======== ======== ========
 Run gateway_signoff_01 grid, pad-wide feed      16.5     13.9     -
 Every slice under a column, checkerboard        16.8     11.5     -
+M8 straps 0.48 um over the slice row            15.7     10.7     -
 M9 straps every 2.5 um                          12.7     8.8      -
 Types A and B from both ends                    7.1      8.8      -
 Placed, M8 0.48 um over the row only            7.1      12.0     10.2
