@@ -68,7 +68,7 @@ Every slice under a column, checkerboard        16.8     11.5     -
 M8 straps 0.48 um over the slice row            15.7     10.7     -
 M9 straps every 2.5 um                          12.7     8.8      -
 Types A and B from both ends                    7.1      8.8      -
-Placed, M8 0.48 um over the row only            7.1      12.0     10.2
+Placed, M8 0.48 um over the row only            7.1      11.6     9.3
 Placed, M8 0.48 um in the strips too            7.1      9.6      6.9
 Placed, VSS at both ends of the north row       7.1      8.0      8.7
 =============================================== ======== ======== ========
