@@ -46,6 +46,13 @@ report_slack "before the ECO"
 
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+
+# Sign-off judges the slew of every net, also of those that a mode holds
+# constant, which this timer leaves without a slew. The test-mode tree
+# is one: a 170 um net from an INVx1 read 618 ps at SS in sign-off and
+# nothing here. Slew is therefore counted and repaired with test mode
+# free, and its case analysis is put back before the timing repair.
+unset_case_analysis [get_ports test_mode]
 set slew_misses [sta::max_slew_violation_count]
 puts "ECO: $slew_misses pins over their slew limit"
 
@@ -91,6 +98,7 @@ if { $repair } {
   if { $slew_misses > 0 } {
     repair_design -slew_margin 10
   }
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup_margin 0 -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
@@ -127,6 +135,7 @@ if { $repair } {
   read_parasitics
   report_slack "after the ECO"
 } else {
+  set_case_analysis 0 [get_ports test_mode]
   global_route -end_incremental
   puts "ECO: setup and hold met on the routed layout, nothing to repair"
 }
