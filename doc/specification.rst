@@ -791,9 +791,10 @@ starts at y 8.64, a common multiple of the row and M6 pitches, so the slices'
 reserved M6 bands lie on the top's tracks. The channels are 4.212 um against
 the limit of 12 um.
 
-No row lies within 13 um beside a slice, so the channels and edge margins
-hold no cells. Cells placed there hung on thin VDD rails far from any M8
-strap of VDD (Run gateway_place_01, section 4). A slice of 7,714 um2 holds
+Rows stop 6 um from each slice, so the channels have none, and placement
+blockages keep cells out of the short rows of the edge margins. Cells placed
+there hung on thin VDD rails far from any M8 strap of VDD (Run
+gateway_place_01, section 4). A slice of 7,714 um2 holds
 5,143 um2 of routed content, 67%. The top has the remaining 27,551 um2 for
 its 5,975 um2 of placed cells, about 22%, because its strips are sized by
 wiring and pins rather than by cells.
