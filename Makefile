@@ -84,15 +84,17 @@ handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
 # Sign-off
 # ---------------------------------------------------------------------
 
-# Every level from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks. A failure of one step does not stop the
+# Every level from a clean checkout to GDS, the top's bump feed points
+# written again from its routed grid (signoff/gateway_bumps.toml, which
+# git then shows if they moved), the sign-off command on each, then the
+# project's own checks. A failure of one step does not stop the
 # others, and the target fails at the end if any failed.
 OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               reset-x-netlist-gateway scan-shift-bank_slice scan-shift-gateway \
               power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
               check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
-signoff: handoff
+signoff: handoff sources-gateway
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 || status=1; \
