@@ -19,3 +19,24 @@ bank_slice,setup_slack_ns,0.030795
 bank_slice,synth_cells,8768
 bank_slice,timed_endpoints,22766
 bank_slice,wire_length_um,161209
+gateway,bench_core_read_latency_cycles,3
+gateway,bench_duplex_read_beats_per_cycle,1
+gateway,bench_duplex_write_beats_per_cycle,1
+gateway,bench_loaded_write_beats_per_16_cycles,16
+gateway,bench_remote_read_latency_cycles,6
+gateway,bench_response_beats_per_cycle,1
+gateway,bench_single_bank_response_beats_per_cycle,1
+gateway,bench_sram_accesses_per_cycle,26.664
+gateway,cell_area_um2,6915.13
+gateway,core_area_um2,88548.7
+gateway,die_area_um2,89261.7
+gateway,excepted_endpoints,1176
+gateway,exceptions,21
+gateway,hold_slack_ns,0.012346
+gateway,max_delays_ns,1
+gateway,period_ns,1
+gateway,power_mw,251.004
+gateway,setup_slack_ns,0.00461
+gateway,synth_cells,29279
+gateway,timed_endpoints,63028
+gateway,wire_length_um,425618
