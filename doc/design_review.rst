@@ -25,19 +25,17 @@ sound. Architecture changes made later get the same review and a row here.
 =========
 
 The bench results are those of the sign-off command's bench check in run
-bank_slice_signoff_02, at commit cae43c5. All 12 configured runs passed,
-including ``model_cases``, which became the twelfth run in commit a08c9f7.
-The gate-level check of the same run passed all 24 runs on the slice's
-synthesized and final netlists. The testbench drives the whole gateway with
-the slice inside it, so these results cover the top's RTL as well. The top's
-layout results are those of run gateway_route_02, on which only the sign-off
-groups slack and electrical were run. The whole sign-off run on the layout of
-run gateway_route_03 has no result yet, and the rows that wait for it stay
-open.
+gateway_signoff_02, at commit 02b55d5. All 16 items of the bench check
+passed, including ``model_cases``, and the gate-level check passed all 24
+runs on the top's synthesized and final netlists. The testbench drives the
+whole gateway with the slices inside it, so these results cover the slice's
+RTL as well, which also passed its own whole run, bank_slice_signoff_03. The
+top's layout results are those of run gateway_route_04 and its whole sign-off
+run gateway_signoff_02.
 
-The project's own simulation checks were run after the top RTL fixes of
-commits 840228f and 014603b. Their results are given in the following
-table.
+The project's own simulation checks were run on the RTL and on the routed
+netlists of runs bank_slice_signoff_03 and gateway_route_04. Their results
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +55,10 @@ table.
      - passes for the off and on cycle and for the loss of power-good. No
        top register or output is unknown while the slices are isolated,
        and traffic is correct after power-up.
+   * - ``power-x-netlist``
+     - routed top netlist, slice outputs unknown while the rail is off
+     - passes in both cases. No top flop is unknown in OFF after a loss,
+       and traffic resumed with correct data.
    * - ``scan-mode-rtl``
      - top RTL with ``test_mode`` high
      - passes. ``pwr_sw_off_req`` stays low while every top register is
@@ -65,9 +67,11 @@ table.
      - routed slice netlist
      - passes. 512 bits were shifted through each of the four chains of
        891 flops, and none came out wrong.
-   * - scan shift of the top
-     - top netlist
-     - not run
+   * - ``scan-shift-gateway``
+     - routed top netlist with the routed slices
+     - passes. 512 bits were shifted through each of the 32 slice chains
+       and the 8 top chains (seven on ``clk`` of 1,267 or 1,268 flops, one
+       on ``apb_clk`` of 65), and none came out wrong.
 
 3 Findings
 ==========
@@ -197,16 +201,14 @@ covers it exists and has passed, and stays open otherwise.
      - Per-slice isolation, reset and clock-enable registers beside each
        slice's clamps and clock gate, loaded one cycle ahead by the
        sequencer.
-     - Run gateway_route_02, with the per-slice registers in fences above
-       and below each slice, passed the sign-off groups slack and
-       electrical (setup +10.6 ps, hold +12.6 ps). The sequencer and the
-       slice control changed after it (commits 840228f, 014603b and
-       e136a83), and the whole sign-off run on run gateway_route_03
-       (+23.1 ps and +12.7 ps in the flow's routed timing) has no result
-       yet.
-       ``power_cycle/down_up`` and ``power-x-rtl`` pass, and so does
-       ``power-x-netlist`` on the synthesized top, in both its cases.
-     - open
+     - The whole sign-off run gateway_signoff_02 on run gateway_route_04,
+       with the per-slice registers and each slice's north clamps in fences
+       beside the slice, passes the slack group in every mode (setup
+       +4.6 ps, hold +12.3 ps). ``check-floorplan-gateway`` passes, with
+       the farthest clamp 15.1 um from its isolation register against
+       40 um. ``power_cycle/down_up``, ``power-x-rtl`` and
+       ``power-x-netlist`` on the routed top pass.
+     - passes
    * - DR-9
      - VDD_SW carries most of the current, 2.1 to 2.6 W/mm2 over the slices,
        while three rails shared one 50 um bump grid and the M8 and M9 straps
@@ -217,15 +219,14 @@ covers it exists and has passed, and stays open otherwise.
        slices the bumps and the M8 and M9 straps favour VDD_SW and VSS, with
        VDD on the north row, and sources lie across each bump's pad. A
        grid-only IR run at the floorplan stage fixes the straps.
-     - The slice's sign-off IR check passes in run bank_slice_signoff_02,
-       with 0.27% against 0.4%, as an estimate. Run gateway_ir_floorplan_01
-       and the placed top of run gateway_place_01 give 1.92% on VDD_SW,
-       0.45% on VDD and 1.64% on VSS against the top's 2.0%, as estimates.
-       Run gateway_route_02 passed only the sign-off groups slack and
-       electrical (setup +10.6 ps), which judge no drop. The top's sign-off
-       IR check waits for the whole sign-off run on run gateway_route_03,
-       which has no result yet.
-     - open
+     - The slice's sign-off IR check passes in run bank_slice_signoff_03,
+       with 0.27% against 0.4%. The first whole run of the top,
+       gateway_signoff_01, failed it (3.83% on VDD_SW, 4.71% on VSS). After
+       the grid of run gateway_ir_place_01, with every slice under a bump
+       column of its own, run gateway_signoff_02 passes it with 1.59% on
+       VDD, 0.93% on VDD_SW and 1.02% on VSS against 2.0%. All are
+       estimates.
+     - passes
    * - DR-10
      - ``s_axi_rready`` had to reach the enables of about 1,040 R skid flops
        across 470 um within 420 ps, a slack of about +20 ps at best and
@@ -235,14 +236,12 @@ covers it exists and has passed, and stays open otherwise.
      - The first response stage captures every cycle, like W. The R skid
        has a copy of its control flops in every lane, so a port input
        drives one flop in each lane.
-     - Run gateway_route_02 passed the sign-off group slack (setup
-       +10.6 ps, on ``s_axi_awvalid``, hold +12.6 ps), so the
-       ``s_axi_rready``, ``s_axi_wvalid`` and ``rsp_valid`` paths met
-       timing at the slow corner on that layout. The R channel changed
-       after it (commit 840228f), and the whole sign-off run on run
-       gateway_route_03 (+23.1 ps and +12.7 ps in the flow's routed timing)
-       has no result yet.
-     - open
+     - The whole sign-off run gateway_signoff_02 passes the slack group in
+       every mode (setup +4.6 ps, hold +12.3 ps). The layout's own worst
+       path on run gateway_route_04 is still ``s_axi_rready`` to the read
+       gather's select registers (-0.4 ps in the flow's timing, met in
+       sign-off's), so this input has the least margin of the design.
+     - passes
    * - DR-11
      - An unconditional first W stage behind a two-entry skid with
        registered ready lost a beat when the distributor stalled in
@@ -281,10 +280,11 @@ covers it exists and has passed, and stays open otherwise.
      - high
      - ``test_mode`` forces ``pwr_sw_off_req`` low after its last flop.
      - ``bist/test_mode_rail`` and ``scan-mode-rtl`` pass.
-       ``scan-shift-bank_slice`` passes on the routed slice. No scan shift
-       simulation with a check of the request has run through the chains
-       of the top's netlist.
-     - open
+       ``scan-shift-bank_slice`` passes on the routed slice, and
+       ``scan-shift-gateway`` shifts every chain of the routed top with its
+       slices (32 slice chains, 8 top chains) with ``pwr_sw_off_req`` low in
+       every cycle of test mode.
+     - passes
    * - DR-15
      - A power-down could isolate the slices while an accepted AR had not yet
        been sent to the slices, or while a write burst had been only partly

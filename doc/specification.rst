@@ -1028,73 +1028,81 @@ run has produced is marked as not measured.
    * - Setup slack, slice, sign-off
      - at least 0
      - +30.8 ps
-     - bank_slice_route_01
+     - bank_slice_signoff_03
    * - Hold slack, slice, sign-off
      - at least 0
      - +5.6 ps
-     - bank_slice_route_01
-   * - Setup WNS, top, placed with ideal clocks and before repair
+     - bank_slice_signoff_03
+   * - Setup slack, top, sign-off, every mode
      - at least 0
-     - -169.7 ps, on reset fan-out paths
-     - gateway_place_01
+     - +4.6 ps
+     - gateway_signoff_02
+   * - Hold slack, top, sign-off, every mode
+     - at least 0
+     - +12.3 ps
+     - gateway_signoff_02
+   * - Setup and hold, flat across both levels, functional mode
+     - at least 0
+     - +1.8 ps at SS, +10.3 ps at FF
+     - gateway_route_04
    * - Slice core utilization
      - none set
      - 69% routed
      - bank_slice_route_01
    * - SLVT share of cells
      - at most 28%
-     - 0% in the routed slice and the placed top
-     - bank_slice_route_01, gateway_place_01
+     - 0% in the routed slice and the routed top
+     - bank_slice_signoff_03, gateway_route_04
    * - Longest scan chain, slice
      - none set
      - 891 flops (four chains)
-     - bank_slice_place_01
+     - bank_slice_signoff_03
    * - Longest scan chain, top
      - none set
-     - 1,257 flops on ``clk``, 73 on ``apb_clk``
-     - gateway_place_01
+     - 1,268 flops on ``clk``, 65 on ``apb_clk``
+     - gateway_route_04
    * - Clock insertion delay, slice
      - none set
      - 275 ps slow, 150 ps fast
      - bank_slice_route_01
-   * - Clock insertion delay, top
+   * - Clock insertion delay and skew, top registers
      - none set
-     - not measured, no tree built
-     -
+     - mean 437 ps and skew 49.6 ps slow, mean 239 ps and skew 29.0 ps
+       fast; 74.1 and 53.0 ps of skew over both levels
+     - gateway_route_04
    * - Static IR drop, top, VDD
      - at most 2.0%
-     - 0.45% (estimate)
-     - gateway_place_01
+     - 1.59% (estimate)
+     - gateway_signoff_02
    * - Static IR drop, top, VDD_SW
      - at most 2.0%
-     - 1.92% (estimate)
-     - gateway_ir_floorplan_01
+     - 0.93% (estimate)
+     - gateway_signoff_02
    * - Static IR drop, top, VSS
      - at most 2.0%
-     - 1.64% (estimate)
-     - gateway_place_01
+     - 1.02% (estimate)
+     - gateway_signoff_02
    * - Static IR drop, slice, VDD_SW
      - at most 0.4%
-     - not measured
-     -
+     - 0.27% (estimate)
+     - bank_slice_signoff_03
    * - Peak power, SRAMs and logic
      - section 6.4 (estimate)
-     - not measured
-     -
+     - 251.0 mW in all, 28.3 mW in each slice (estimate)
+     - gateway_signoff_02
    * - Top port buffer and wire
      - 80 ps (estimate)
-     - not measured, top not routed
+     - not measured
      -
    * - Clamp and valid gate
      - 30 ps (estimate)
-     - not measured, top not routed
+     - not measured
      -
 
 The peak workload drove every core port every cycle and kept both write lanes
 at one beat a cycle, but core requests that met a gateway write on their bank
 waited for a grant, so 10,664 core requests were accepted in its 1,000 cycles,
-against 16 offered in each. The IR figures come from the project's grid-only
-solver at the upper end of the logic estimate, shared by the planned cell
-counts. The sign-off IR check has not been run at either level. Every figure
+against 16 offered in each. The IR figures are those of the sign-off command's
+static drop check, at the power that its workload run measures. Every figure
 that counts SRAM power or current is an estimate, because the SRAM model is
 typical-only and abstract.

@@ -29,6 +29,9 @@ gateway_route_01       routed    +41.1   0     +13.1  0         0     6,642
 gateway_route_02       routed    +8.6    0     +12.8  0         0     6,858
 gateway_route_03       routed    +23.1   0     +12.7  0         0     6,931
 gateway_signoff_01     sign-off  met     0     met    -         -     6,931
+bank_slice_signoff_03  sign-off  +30.8   0     +5.6   -         0     5,143
+gateway_route_04       routed    -0.4    0     +12.5  0         0     7,022
+gateway_signoff_02     sign-off  +4.6    0     +12.3  -         0     7,022
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -47,4 +50,5 @@ run reached.
 Run                        Stage      VDD      VDD_SW   VSS
 ========================== ========== ======== ======== ========
 gateway_ir_floorplan_01    placed     0.45%    1.92%    1.64%
+gateway_ir_place_01        placed     1.25%    1.01%    1.15%
 ========================== ========== ======== ======== ========
