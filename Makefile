@@ -86,19 +86,21 @@ handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
 
 # Every level from a clean checkout to GDS, the top's bump feed points
 # written again from its routed grid (signoff/gateway_bumps.toml, which
-# git then shows if they moved), the sign-off command on each, then the
-# project's own checks. A failure of one step does not stop the
+# git then shows if they moved), the sign-off command on each, the
+# hand-off views with the drop reports of those runs, then the project's
+# own checks. A failure of one step does not stop the
 # others, and the target fails at the end if any failed.
 OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               reset-x-netlist-gateway scan-shift-bank_slice scan-shift-gateway \
               power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
               check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
-signoff: handoff sources-gateway
+signoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level)) sources-gateway
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 || status=1; \
 	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
