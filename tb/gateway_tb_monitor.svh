@@ -326,6 +326,142 @@
   end
 
   // ===================================================================
+  // Loss of power-good
+  // ===================================================================
+
+  // A case sets loss_watch just before it takes power-good away with the
+  // slices up. Edges are numbered as the monitor samples them, so a
+  // register that changes at edge N is seen at N + 1. The first
+  // synchronizer flop never resolves late in simulation, so the
+  // synchronized power-good falls at the second edge after the pin.
+  bit    loss_watch         = 1'b0;
+  bit    loss_active        = 1'b0;
+  int    loss_edge;
+  int    loss_off_edge;
+  int    loss_open_fence;
+  int    loss_open_fence_ack;
+  int    loss_held_fence;
+  int    loss_bad_edge;
+  string loss_bad_what;
+  int    loss_w_idle;
+  int    loss_rsp_idle;
+
+  logic  loss_good_prev     = 1'b1;
+  logic  loss_req_prev      = 1'b0;
+  logic  loss_ack_prev      = 1'b0;
+  logic  loss_bvalid_prev   = 1'b0;
+  logic  loss_bready_prev   = 1'b0;
+  int    loss_fence_from    = -1;
+
+  function automatic void loss_window_close(int off_edge, string how);
+    loss_active   = 1'b0;
+    loss_off_edge = off_edge;
+    if (loss_bad_edge >= 0 && loss_bad_edge <= off_edge) begin
+      model.fail($sformatf("loss of power-good at edge %0d: %s at edge %0d, before FAULT ends at edge %0d",
+                           loss_edge, loss_bad_what, loss_bad_edge, off_edge));
+    end
+    $display("loss of power-good: synchronized low at edge %0d, ports checked to edge %0d (%s)", loss_edge,
+             off_edge, how);
+  endfunction
+
+  always @(posedge clk) begin : loss_monitor
+    int now;
+    bit fence_starts;
+    bit b_held;
+    now          = cycle;
+    fence_starts = fence_req === 1'b1 && (loss_req_prev !== 1'b1 || loss_ack_prev === 1'b1);
+    b_held       = loss_bvalid_prev === 1'b1 && loss_bready_prev !== 1'b1;
+
+    if (monitor_on && !finished) begin
+
+      // First edge after the fall of the pin
+      if (loss_watch && !loss_active && loss_good_prev === 1'b1 && pwr_sw_good === 1'b0) begin
+        loss_watch          = 1'b0;
+        loss_active         = 1'b1;
+        loss_edge           = now + 1;
+        loss_off_edge       = -1;
+        loss_open_fence     = -1;
+        loss_open_fence_ack = -1;
+        loss_held_fence     = -1;
+        loss_bad_edge       = -1;
+        loss_w_idle         = 0;
+        loss_rsp_idle       = 0;
+      end
+
+      // A fence first seen at the loss edge is not judged, because it
+      // would count as open at that edge and as refused from it
+      if (loss_active && now == loss_edge) begin
+        if (loss_fence_from >= 0 && fence_ack !== 1'b1) begin
+          loss_open_fence = loss_fence_from;
+        end
+      end else if (loss_active && now > loss_edge) begin
+        loss_w_idle   += s_axi_wvalid !== 1'b1;
+        loss_rsp_idle += rsp_valid !== 1'b1;
+
+        // Ports held until FAULT ends
+        if (loss_bad_edge < 0) begin
+          if (s_axi_wready !== 1'b0) begin
+            loss_bad_edge = now;
+            loss_bad_what = $sformatf("s_axi_wready %b", s_axi_wready);
+          end else if (rsp_ready !== 1'b0) begin
+            loss_bad_edge = now;
+            loss_bad_what = $sformatf("rsp_ready %b", rsp_ready);
+          end else if (s_axi_bvalid !== 1'b0 && !b_held) begin
+            loss_bad_edge = now;
+            loss_bad_what = $sformatf("new B offered (bvalid %b, ID %0d, bresp %0d)", s_axi_bvalid, s_axi_bid,
+                                      s_axi_bresp);
+          end
+        end
+
+        // Fence open at the loss, acknowledged at the next edge
+        if (loss_open_fence >= 0 && loss_open_fence_ack < 0) begin
+          if (fence_ack === 1'b1) begin
+            loss_open_fence_ack = now;
+          end else if (now >= loss_edge + 2) begin
+            loss_open_fence_ack = now;
+            model.fail($sformatf("loss of power-good at edge %0d: fence raised at edge %0d not acknowledged at the next edge",
+                                 loss_edge, loss_open_fence));
+          end
+        end
+
+        // FAULT follows the loss edge and lasts at least two cycles, so
+        // OFF is entered at loss_edge + 3 or later. A fence raised before
+        // then is acknowledged at the edge after the one that enters OFF.
+        if (fence_starts && loss_held_fence < 0 && now <= loss_edge + 3) begin
+          loss_held_fence = now;
+        end
+        if (loss_held_fence >= 0 && now > loss_held_fence && fence_ack === 1'b1) begin
+          if (now - 2 < loss_edge + 3) begin
+            model.fail($sformatf("loss of power-good at edge %0d: fence raised at edge %0d acknowledged at edge %0d, before FAULT can end",
+                                 loss_edge, loss_held_fence, now));
+          end
+          loss_window_close(now - 2, "OFF from the held fence");
+        end else if (loss_held_fence < 0 && now >= loss_edge + 3) begin
+          loss_window_close(loss_edge + 3, "shortest FAULT");
+        end else if (now > loss_edge + 200) begin
+          model.fail($sformatf("loss of power-good at edge %0d: fence raised at edge %0d not acknowledged", loss_edge,
+                               loss_held_fence));
+          loss_window_close(now, "fence never acknowledged");
+        end
+      end
+    end
+
+    // Open fence, as the monitor counts fences
+    if (fence_ack === 1'b1) begin
+      loss_fence_from = -1;
+    end
+    if (fence_starts) begin
+      loss_fence_from = now;
+    end
+
+    loss_good_prev   = pwr_sw_good;
+    loss_req_prev    = fence_req;
+    loss_ack_prev    = fence_ack;
+    loss_bvalid_prev = s_axi_bvalid;
+    loss_bready_prev = s_axi_bready;
+  end
+
+  // ===================================================================
   // End of run
   // ===================================================================
 

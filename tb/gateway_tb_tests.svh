@@ -1008,6 +1008,7 @@
   endtask
 
   task automatic power_loss(string what);
+    loss_watch            = 1'b1;
     rail_fault            = 1'b1;
     wait (pwr_sw_good == 1'b0);
     model.power_fault();
@@ -1145,16 +1146,26 @@
     wait (pwr_sw_good === 1'b1);
     @(posedge clk);
     good_edge = good_rise_edge;
+    while (cycle - good_edge < int'(PWR_SETTLE_RESET) + 2) begin
+      @(posedge clk);
+    end
+    axi_write(AXI_BASE, 64);
+    rsp_fetch(STREAM_BASE, 32);
     while (cycle - good_edge < int'(PWR_SETTLE_RESET) + SLICE_RESET_CYCLES / 2 + 2) begin
       @(posedge clk);
     end
     if (core_ready !== '0) begin
       model.fail("power_loss/loss_in_up_reset: ports ready before the end of UP_RESET");
     end
+    loss_watch = 1'b1;
     rail_fault = 1'b1;
     wait (pwr_sw_good === 1'b0);
     wait_cycles(UNKNOWN_WINDOW_CYCLES + 3);
     expect_core_ready_low = 1'b1;
+    if (loss_w_idle != 0 || loss_rsp_idle != 0) begin
+      model.fail("power_loss/loss_in_up_reset: W beats or response beats not offered across the loss");
+    end
+    wait_idle(600, "power_loss/loss_in_up_reset retire", 1'b0);
     wait_power_state(PWR_OFF, 20, "power_loss/loss_in_up_reset");
     check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_in_up_reset PWR_ERR");
     apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
@@ -1172,6 +1183,7 @@
     unknown_window       = 1'b1;
     phase_expect         = EXPECT_EITHER;
     fence_confirms       = 1'b0;
+    loss_watch           = 1'b1;
     good_glitch          = 1'b1;
     #(8.0);
     good_glitch          = 1'b0;
@@ -1221,6 +1233,71 @@
     axi_random_writes(4, AXI_BASE, 100);
     wait_idle(400, "power_loss/settle_glitch traffic");
     axi_sweep(AXI_BASE, 32, "power_loss/settle_glitch read");
+
+    loss_window_case();
+  endtask
+
+  // W beats, response beats and B responses flow when power-good falls.
+  // The fence open at the loss stays requested, so the next fence is
+  // raised while FAULT lasts and its acknowledge marks the entry to OFF.
+  task automatic loss_window_case();
+    int accepted;
+    int tag;
+    int b_before;
+    int b_at_loss;
+
+    $display("case power_loss/loss_window");
+    accepted = w_count;
+    b_before = model.b_count;
+    for (int i = 0; i < 24; i++) begin
+      axi_write(AXI_BASE + 2 * i, 2);
+    end
+    take_tag(tag);
+    for (int k = 0; k < 40; k++) begin
+      rsp_beat(STREAM_BASE + k, tag, k == 39);
+    end
+    while (w_count < accepted + 16) @(posedge clk);
+
+    @(negedge clk);
+    fence_req = 1'b1;
+    fork
+      begin
+        wait_fence_ack(40, "power_loss/loss_window fence open at the loss");
+        wait_fence_ack(60, "power_loss/loss_window fence raised in FAULT");
+        @(negedge clk);
+        fence_req = 1'b0;
+      end
+      begin
+        @(posedge clk);
+        b_at_loss = model.b_count;
+        #(period_ns * 0.3);
+        power_loss("power_loss/loss_window");
+      end
+    join
+
+    if (loss_active || loss_open_fence < 0 || loss_held_fence < 0) begin
+      model.fail("power_loss/loss_window: the two fences did not span the loss");
+    end
+    if (loss_w_idle != 0 || loss_rsp_idle != 0) begin
+      model.fail("power_loss/loss_window: W beats or response beats not offered throughout the window");
+    end
+    $display("loss window: %0d B taken before the loss, open fence raised at edge %0d and acknowledged at %0d, next fence raised at %0d, OFF at edge %0d",
+             b_at_loss - b_before, loss_open_fence, loss_open_fence_ack, loss_held_fence, loss_off_edge);
+
+    wait_idle(800, "power_loss/loss_window retire", 1'b0);
+    wait_power_state(PWR_OFF, 20, "power_loss/loss_window");
+    check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_window PWR_ERR");
+    apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+    model.power_off();
+    fence_next_cycle = 1'b1;
+    fence(4, "power_loss/loss_window isolated fence");
+    power_up("power_loss/loss_window");
+    axi_random_writes(6, AXI_BASE, 80);
+    rsp_random_fetches(4, STREAM_BASE, 80);
+    wait_cycles(10);
+    fence(300, "power_loss/loss_window after");
+    wait_idle(800, "power_loss/loss_window after");
+    axi_sweep(AXI_BASE, 32, "power_loss/loss_window read");
   endtask
 
   // ===================================================================
