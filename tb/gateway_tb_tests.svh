@@ -1235,6 +1235,7 @@
     axi_sweep(AXI_BASE, 32, "power_loss/settle_glitch read");
 
     loss_window_case();
+    loss_in_bist_case();
   endtask
 
   // W beats, response beats and B responses flow when power-good falls.
@@ -1298,6 +1299,56 @@
     fence(300, "power_loss/loss_window after");
     wait_idle(800, "power_loss/loss_window after");
     axi_sweep(AXI_BASE, 32, "power_loss/loss_window read");
+  endtask
+
+  // Power-good falls a quarter into March C-, with requests waiting
+  task automatic loss_in_bist_case();
+    logic [31:0] status;
+    int          start;
+
+    $display("case power_loss/loss_in_bist");
+    axi_random_writes(4, AXI_BASE, 100);
+    wait_idle(400, "power_loss/loss_in_bist fill");
+    apb_write(REG_BIST_CMD, BIST_START);
+    start = cycle;
+    expect_accept_low = 1'b1;
+    check_register(REG_BIST_STATUS, BIST_BUSY, "power_loss/loss_in_bist running");
+    axi_write(AXI_BASE + 8, 4);
+    axi_read(AXI_BASE + 16, 2);
+    rsp_fetch(STREAM_BASE, 2);
+    wait_cycles(BIST_OPERATIONS_PER_BANK / 4);
+    expect_accept_low = 1'b0;
+    power_loss("power_loss/loss_in_bist");
+
+    apb_read(REG_BIST_STATUS, status);
+    if (cycle - start >= BIST_OPERATIONS_PER_BANK) begin
+      model.fail("power_loss/loss_in_bist: BIST could have ended by itself before the status was read");
+    end
+    if (status[2:0] !== 3'b110) begin
+      model.fail($sformatf("power_loss/loss_in_bist: BIST_STATUS %08h after the loss, expected DONE and FAIL", status));
+    end
+    check_register(REG_BIST_FAIL, 32'hFFFF_FFFF, "power_loss/loss_in_bist BIST_FAIL");
+    wait_idle(600, "power_loss/loss_in_bist retire", 1'b0);
+    wait_power_state(PWR_OFF, 20, "power_loss/loss_in_bist");
+    check_register(REG_PWR_ERR, PWR_ERR_LOSS, "power_loss/loss_in_bist PWR_ERR");
+    apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+    model.power_off();
+    fence_next_cycle = 1'b1;
+
+    power_up("power_loss/loss_in_bist");
+    check_register(REG_BIST_STATUS, BIST_DONE | BIST_FAILED, "power_loss/loss_in_bist status after power-up");
+    check_register(REG_BIST_FAIL, 32'hFFFF_FFFF, "power_loss/loss_in_bist BIST_FAIL after power-up");
+    axi_random_writes(6, AXI_BASE, 80);
+    rsp_random_fetches(4, STREAM_BASE, 80);
+    core_pairs(4, CORE_BASE, 80);
+    wait_cycles(10);
+    fence(300, "power_loss/loss_in_bist after");
+    wait_idle(1500, "power_loss/loss_in_bist after");
+    axi_sweep(AXI_BASE, 32, "power_loss/loss_in_bist read");
+
+    run_bist(32'h0, "power_loss/loss_in_bist next run");
+    model.memory.all_zero();
+    axi_sweep(AXI_BASE, 16, "power_loss/loss_in_bist zeros");
   endtask
 
   // ===================================================================
