@@ -187,6 +187,10 @@ module ordering_table
   logic bvalid_q;
   logic b_ready_slot;
   logic b_load;
+  logic b_fresh_q;
+  logic b_hidden_q;
+  logic b_hide;
+  logic b_offered;
 
   assign aw_pop = aw_valid & ~slot_valid_q[alloc_q];
 
@@ -204,7 +208,13 @@ module ordering_table
   // No B is loaded while the slices are being lost, because the pop taken
   // back can leave the burst flags unknown until the retirement.
   assign b_ready_slot = slot_valid_q[b_slot_q] & slot_popped_q[b_slot_q] & slot_landed_q[b_slot_q];
-  assign b_load       = b_ready_slot & (~bvalid_q | s_axi_bready) & ~slices_lost;
+  assign b_load       = b_ready_slot & (~bvalid_q | b_done) & ~slices_lost;
+
+  // A B loaded at the edge at which the loss is seen was decided before
+  // it, on landing counts that the slices' last outputs may have made
+  // unreliable. It is held back, not offered, until the loss is retired.
+  assign b_hide    = b_hidden_q | (loss_seen & b_fresh_q);
+  assign b_offered = bvalid_q & ~b_hide;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -278,9 +288,19 @@ module ordering_table
         s_axi_bresp            <= slot_error_q[b_slot_q] ? SLVERR : 2'b00;
         slot_valid_q[b_slot_q] <= 1'b0;
         b_slot_q               <= b_slot_q + 3'd1;
-      end else if (s_axi_bready) begin
+      end else if (b_done) begin
         bvalid_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      b_fresh_q  <= 1'b0;
+      b_hidden_q <= 1'b0;
+    end else begin
+      b_fresh_q  <= b_load;
+      b_hidden_q <= b_hide & slices_lost;
     end
   end
 
@@ -345,8 +365,8 @@ module ordering_table
     end
   end
 
-  assign s_axi_bvalid = bvalid_q & reset_n;
-  assign b_done       = bvalid_q & s_axi_bready;
+  assign s_axi_bvalid = b_offered & reset_n;
+  assign b_done       = b_offered & s_axi_bready;
   assign wlast_error  = wlast_event_q & ~loss_seen;
 
   // =====================================================================
