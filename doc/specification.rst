@@ -549,7 +549,9 @@ both skids, the W descriptor and the open flag of the head's tag return to
 the values they held before that pop, and its events never reach the tag,
 epoch and WLAST bookkeeping. Its beat is dropped after the retirement with
 the rest of its burst or tag, although its data may already have gone to the
-lost slices. If the first synchronizer flop resolves late, the pop one cycle
+lost slices. A B loaded at the edge at which the loss is seen was decided in
+that last cycle, so it is held back and first offered after FAULT ends
+(``b_hidden_q``), as the Interface Reference, section 9.3, requires. If the first synchronizer flop resolves late, the pop one cycle
 earlier also rests on the slice outputs. That pop stands as decided, because
 every register behind the credit check follows the one decision, and its
 beat is retired with errors like the others.
