@@ -111,3 +111,13 @@ max    = 5
 [[goal]]
 figure = "bench_remote_read_latency_cycles"
 max    = 8
+
+# Outline at about 52% utilization. The routed content is the top's own
+# cells and taps (6,915 um2) and eight slices of cells, taps and four SRAMs
+# (5,143 um2 each), 48,059 um2 in all; at 52% that asks for a core of
+# 92,421 um2, and the die adds the margin around its core (713 um2). The
+# floor stands at 56%, so that the outline stays about 52% and is not packed.
+[[goal]]
+figure = "die_area_um2"
+min    = 86500
+max    = 93200
