@@ -27,8 +27,14 @@ set reports $::env(REPORTS_DIR)
 # and 23.7 mW for the top's own cells (250.1 mW in all, run
 # gateway_signoff_01, less eight slices). The SRAM share is an
 # estimate, since the SRAM model is typical-only and abstract.
+# IR_SLICE_MW sets another slice power, such as the one at the bench's
+# SRAM access rate.
 set slice_watts 28.3e-3
 set top_watts 23.7e-3
+if { [info exists ::env(IR_SLICE_MW)] } {
+  set slice_watts [expr { $::env(IR_SLICE_MW) * 1e-3 }]
+}
+puts "Slice power [format %.2f [expr { $slice_watts * 1e3 }]] mW, top cells [format %.2f [expr { $top_watts * 1e3 }]] mW"
 set volts 0.70
 
 set placed_area 0
