@@ -56,29 +56,61 @@ ci:
 # Hand-off views
 # ---------------------------------------------------------------------
 
-# GDS, LEF, Liberty by corner, netlist and SPEF of both levels, the SDC by
-# mode, the UPF, the pin order and the drop reports of the last sign-off.
-HANDOFF := build/handoff
+# GDS, routed DEF, LEF, Liberty by corner, netlists and the SPEF of every
+# corner that sign-off extracted, of both levels, the SDC by mode, the
+# UPF, the pin order, grid and supply reports, the drop reports of the
+# last sign-off runs and a manifest. A missing file of a sign-off run
+# fails the target.
+HANDOFF      := build/handoff
+SIGNOFF_RUNS := build/signoff
+HANDOFF_VIEWS = $(foreach level,$(LEVELS),gds-$(level) views-$(level))
+BUMP_LEVELS   = $(foreach level,$(LEVELS),$(if $($(level)_GRID_SOURCES),$(level)))
 
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc upf reports)
+.PHONY: handoff views
+handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(addprefix $(HANDOFF)/,gds def lef lib netlist spef sdc upf reports)
+	set -e; \
 	for level in $(LEVELS); do \
 	  results=build/$$level/results/asap7/$$level/base; \
-	  reports=build/$$level/reports/asap7/$$level/base; \
+	  views=$(VIEWS_BUILD)/$$level; \
+	  run=$(SIGNOFF_RUNS)/$$level; \
 	  cp $$results/6_final.gds $(HANDOFF)/gds/$$level.gds; \
-	  cp $$results/$$level.lef $(HANDOFF)/lef/; \
-	  cp $$results/$${level}_slow.lib $$results/$${level}_typical.lib $$results/$${level}_fast.lib $(HANDOFF)/lib/; \
+	  cp $$results/6_final.def $(HANDOFF)/def/$$level.def; \
+	  cp $$views/$$level.lef $(HANDOFF)/lef/; \
+	  cp $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib $(HANDOFF)/lib/; \
 	  cp $$results/6_final.v $(HANDOFF)/netlist/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/spef/$$level.spef; \
-	  cp $$reports/pin_order.csv $(HANDOFF)/reports/$${level}_pin_order.csv; \
-	  if [ -d build/signoff/$$level/ir ]; then \
-	    cp -r build/signoff/$$level/ir $(HANDOFF)/reports/$${level}_ir; \
-	  fi; \
+	  cp $$views/$${level}_pg.v $(HANDOFF)/netlist/; \
+	  corners=$$(find $$run/timing -mindepth 2 -maxdepth 2 -type d -printf '%f\n' 2>/dev/null | sort -u); \
+	  test -n "$$corners" || { echo "no timed corner in $$run"; exit 1; }; \
+	  for corner in $$corners; do \
+	    test -f $$run/parasitics/$$corner.spef || { echo "no $$run/parasitics/$$corner.spef"; exit 1; }; \
+	    cp $$run/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef; \
+	  done; \
+	  reports="pin_order grid_straps grid_vias supply_pins"; \
+	  case " $(BUMP_LEVELS) " in *" $$level "*) reports="$$reports bump_map" ;; esac; \
+	  for report in $$reports; do \
+	    cp $$views/$$report.csv $(HANDOFF)/reports/$${level}_$$report.csv; \
+	  done; \
+	  python3 scripts/flow/drop_report.py $$run signoff/$$level.toml $(HANDOFF)/reports/$${level}_drop.txt; \
 	done
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	cp upf/gateway.upf $(HANDOFF)/upf/
 	cp signoff/gateway_bumps.toml $(HANDOFF)/reports/gateway_bumps.toml
+	python3 scripts/flow/manifest.py $(HANDOFF) $(SIGNOFF_RUNS) $(LEVELS)
+	cat $(HANDOFF)/MANIFEST.txt
+
+# The small text views are committed in views/, and the sign-off
+# configurations hold the built ones to them under [[rebuilt]].
+views: handoff
+	for level in $(LEVELS); do \
+	  mkdir -p views/$$level; \
+	  cp $(HANDOFF)/lef/$$level.lef $(HANDOFF)/lib/$${level}_*.lib views/$$level/; \
+	  for report in $(HANDOFF)/reports/$${level}_*.csv $(HANDOFF)/reports/$${level}_drop.txt; do \
+	    cp $$report views/$$level/$$(basename $$report | sed "s/^$${level}_//"); \
+	  done; \
+	done
+	cp $(HANDOFF)/MANIFEST.txt views/
 
 # ---------------------------------------------------------------------
 # Sign-off
@@ -86,16 +118,17 @@ handoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level))
 
 # Every level from a clean checkout to GDS, the top's bump feed points
 # written again from its routed grid (signoff/gateway_bumps.toml, which
-# git then shows if they moved), the sign-off command on each, the
-# hand-off views with the drop reports of those runs, then the project's
-# own checks. A failure of one step does not stop the
+# git then shows if they moved), the pin order, grid and supply reports
+# that the configurations hold to views/, the sign-off command on each,
+# the hand-off views with the drop reports of those runs, then the
+# project's own checks. A failure of one step does not stop the
 # others, and the target fails at the end if any failed.
 OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               reset-x-netlist-gateway scan-shift-bank_slice scan-shift-gateway \
               power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
               check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
-signoff: $(foreach level,$(LEVELS),gds-$(level) abstract-$(level) pins-$(level)) sources-gateway
+signoff: sources-gateway $(HANDOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 4 || status=1; \

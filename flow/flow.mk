@@ -42,6 +42,11 @@ gateway_PLACE        = flow/gateway/regions.tcl flow/gateway/pins.tcl \
 gateway_CTS          = flow/common/cts_repair.tcl
 gateway_ECO          = flow/gateway/eco.tcl
 
+# Power domain of a hardened level in the UPF, and the bump feed points
+# that sign-off reads at the top.
+bank_slice_DOMAIN    = PD_SLICE
+gateway_GRID_SOURCES = signoff/gateway_bumps.toml
+
 # Picture widths in pixels: the top's cells show only from about 2,400.
 bank_slice_IMAGE_WIDTH = 400
 gateway_IMAGE_WIDTH    = 2400
@@ -55,6 +60,11 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(abspath $($(1)_SOURCES))" \
   SDC_FILE=$(abspath $($(1)_SDC))
+
+# Reports and netlists for the hand-off, each level in a folder of its
+# own. Their sessions log there too, away from the flow's logs.
+VIEWS_BUILD := $(FLOW_BUILD)/views
+views_make   = $(call flow_make,$(1)) $(PNR_TOOL_VARS) LOG_DIR=$(VIEWS_BUILD)/$(1)/logs
 
 # Databases that the reports of the later stages read.
 report_stage_cts   = 4_cts
@@ -84,6 +94,7 @@ define flow_level
 $(1)_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_REPORTS = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 $(1)_LOGS    = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+$(1)_VIEWS   = $(VIEWS_BUILD)/$(1)
 
 $$(eval $$(call flow_stamp,$(1)_synth,$$($(1)_SOURCES) $$($(1)_SDC) $$(SYNTH_SCRIPT) flow/$(1)/config.mk))
 $$(eval $$(call flow_stamp,$(1)_layout_sdc,flow/$(1)/layout.sdc))
@@ -192,11 +203,54 @@ sources-$(1): $$($(1)_RESULTS)/6_final.def
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/power_sources.tcl \
 	  SOURCES_FILE=$(CURDIR)/signoff/$(1)_bumps.toml RUN_LOG_NAME_STEM=6_sources run
 
+# The abstract and the timing views as handed over. Their first line
+# names the program that wrote them and is dropped, so that the
+# committed copies do not change with the tool's version.
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_RESULTS)/$(1).lef
+	mkdir -p $$(@D)
+	sed '1{/generated-by/d}' $$< > $$@
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_RESULTS)/$(1)_%.lib
+	mkdir -p $$(@D)
+	sed '1{/generated-by/d}' $$< > $$@
+
+# Every view of the level that build/views holds.
+.PHONY: views-$(1)
+views-$(1): $$(addprefix $$($(1)_VIEWS)/$(1),.lef _slow.lib _typical.lib _fast.lib) \
+            pins-$(1) grid-$(1) supply-netlist-$(1)
+
 # Pin order of the finished level, for integration.
 .PHONY: pins-$(1)
 pins-$(1): $$($(1)_RESULTS)/6_final.def
-	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) RUN_SCRIPT=$(CURDIR)/scripts/flow/pin_order.tcl \
-	  PIN_ORDER_FILE=$$($(1)_REPORTS)/pin_order.csv RUN_LOG_NAME_STEM=6_pins run
+	mkdir -p $$($(1)_VIEWS)
+	$$(call views_make,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/flow/pin_order.tcl \
+	  PIN_ORDER_FILE=$$($(1)_VIEWS)/pin_order.csv RUN_LOG_NAME_STEM=pins run
+
+# Straps, via arrays and, at the top, the bump map of the routed grid.
+.PHONY: grid-$(1)
+grid-$(1): $$($(1)_RESULTS)/6_final.odb $$($(1)_GRID_SOURCES)
+	mkdir -p $$($(1)_VIEWS)
+	$$(call views_make,$(1)) RUN_SCRIPT=$(CURDIR)/scripts/flow/grid_report.tcl \
+	  GRID_LAYOUT=$$(abspath $$<) GRID_DIR=$$($(1)_VIEWS) GRID_SOURCES=$$(abspath $$($(1)_GRID_SOURCES)) \
+	  RUN_LOG_NAME_STEM=grid run
+
+# Power-aware netlist of the routed level, after every supply pin is
+# held to its rail in the UPF. The fault cases point it at another
+# layout and folder.
+$(1)_SUPPLY_LAYOUT ?= $$($(1)_RESULTS)/6_final.odb
+$(1)_SUPPLY_DIR    ?= $$($(1)_VIEWS)
+
+.PHONY: supply-netlist-$(1)
+supply-netlist-$(1): $$($(1)_SUPPLY_LAYOUT) upf/gateway.upf
+	mkdir -p $$($(1)_SUPPLY_DIR)
+	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) LOG_DIR=$$(abspath $$($(1)_SUPPLY_DIR))/logs \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/supply_netlist.tcl SUPPLY_LAYOUT=$$(abspath $$<) \
+	  SUPPLY_UPF=$(CURDIR)/upf/gateway.upf SUPPLY_DOMAIN=$$($(1)_DOMAIN) \
+	  SUPPLY_REPORT=$$(abspath $$($(1)_SUPPLY_DIR))/supply_pins.csv \
+	  SUPPLY_NETLIST=$$(abspath $$($(1)_SUPPLY_DIR))/$(1)_pg.v RUN_LOG_NAME_STEM=supply run
+
+# The finishing stage writes the routed database beside its DEF.
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_final.def ;
 
 # A picture of the placed or the finished design.
 image-place-$(1): $$($(1)_RESULTS)/3_place.def

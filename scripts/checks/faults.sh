@@ -40,6 +40,8 @@ while read -r name target kind message; do
              settings=("${level}_CHECK_SDC=$case_folder/$name.sdc") ;;
     config)  input="$folder/$name.mk"
              settings=("${level}_CHECK_CONFIG=$input") ;;
+    final)   input="$folder/$name.odb"
+             settings=("${level}_SUPPLY_LAYOUT=$input" "${level}_SUPPLY_DIR=$folder/$name.supply") ;;
     netlist) input="$folder/$name.v"
              settings=("${level}_EQUIV_NETLIST=$input" "${level}_EQUIV_DIR=$folder/$name.equiv") ;;
     *)       echo "fault $name: input kind '$kind' not known"
