@@ -115,3 +115,30 @@ workload = "test=workload"
 # figure when accessed every cycle, above the workload's access rate, so
 # power and drop are estimates.
 macro_mw.fakeram_256x64 = 3.0
+
+# ---------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------
+
+# The small text views of the hand-off, as built before this run. The
+# manifest and the drop reports in views/ are left out, because the
+# manifest names the commit and the drop reports come from this run.
+[[rebuilt]]
+committed = "views/bank_slice/bank_slice.lef"
+built     = "build/views/bank_slice/bank_slice.lef"
+
+[[rebuilt]]
+committed = "views/bank_slice/bank_slice_*.lib"
+built     = "build/views/bank_slice/bank_slice_*.lib"
+
+[[rebuilt]]
+committed = "views/bank_slice/pin_order.csv"
+built     = "build/views/bank_slice/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/bank_slice/grid_*.csv"
+built     = "build/views/bank_slice/grid_*.csv"
+
+[[rebuilt]]
+committed = "views/bank_slice/supply_pins.csv"
+built     = "build/views/bank_slice/supply_pins.csv"

@@ -186,3 +186,34 @@ reason = "a read beat is answered OKAY or SLVERR only, so bit 0 of the response 
 workload = "test=workload"
 # The SRAMs sit inside the slices, whose power comes from their own
 # sign-off run, where each bank counts at 3.0 mW.
+
+# ---------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------
+
+# The small text views of the hand-off, as built before this run. The
+# manifest and the drop reports in views/ are left out, because the
+# manifest names the commit and the drop reports come from this run.
+[[rebuilt]]
+committed = "views/gateway/gateway.lef"
+built     = "build/views/gateway/gateway.lef"
+
+[[rebuilt]]
+committed = "views/gateway/gateway_*.lib"
+built     = "build/views/gateway/gateway_*.lib"
+
+[[rebuilt]]
+committed = "views/gateway/pin_order.csv"
+built     = "build/views/gateway/pin_order.csv"
+
+[[rebuilt]]
+committed = "views/gateway/grid_*.csv"
+built     = "build/views/gateway/grid_*.csv"
+
+[[rebuilt]]
+committed = "views/gateway/supply_pins.csv"
+built     = "build/views/gateway/supply_pins.csv"
+
+[[rebuilt]]
+committed = "views/gateway/bump_map.csv"
+built     = "build/views/gateway/bump_map.csv"
