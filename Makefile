@@ -60,7 +60,8 @@ ci:
 # corner that sign-off extracted, of both levels, the SDC by mode, the
 # UPF, the pin order, grid and supply reports, the drop reports of the
 # last sign-off runs and a manifest. A missing file of a sign-off run
-# fails the target.
+# fails the target, and so does a top GDS without the eight slices drawn
+# in it, which the flow's stream merges from the slice's own GDS.
 HANDOFF      := build/handoff
 SIGNOFF_RUNS := build/signoff
 HANDOFF_VIEWS = $(foreach level,$(LEVELS),gds-$(level) views-$(level))
@@ -94,6 +95,7 @@ handoff: $(HANDOFF_VIEWS)
 	  done; \
 	  python3 scripts/flow/drop_report.py $$run signoff/$$level.toml $(HANDOFF)/reports/$${level}_drop.txt; \
 	done
+	klayout -b -r scripts/flow/gds_blocks.py -rd gds=$(HANDOFF)/gds/gateway.gds -rd cell=bank_slice -rd count=8
 	cp constraints/*.sdc $(HANDOFF)/sdc/
 	cp upf/gateway.upf $(HANDOFF)/upf/
 	cp signoff/gateway_bumps.toml $(HANDOFF)/reports/gateway_bumps.toml
