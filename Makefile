@@ -6,7 +6,7 @@
 SHELL  := /bin/bash
 LEVELS := bank_slice gateway
 
-.PHONY: all ci ci-slice ci-top bench model signoff
+.PHONY: all ci ci-slice ci-top bench model signoff release
 all: ci
 
 include tools/tools.mk
@@ -103,11 +103,15 @@ handoff: $(HANDOFF_VIEWS)
 	cat $(HANDOFF)/MANIFEST.txt
 
 # The small text views are committed in views/, and the sign-off
-# configurations hold the built ones to them under [[rebuilt]].
+# configurations hold the built ones to them under [[rebuilt]]. The
+# top's Liberty (about 14 MB a corner) goes by checksum in the manifest.
+COMMITTED_LIB_LEVELS := bank_slice
+
 views: handoff
 	for level in $(LEVELS); do \
 	  mkdir -p views/$$level; \
-	  cp $(HANDOFF)/lef/$$level.lef $(HANDOFF)/lib/$${level}_*.lib views/$$level/; \
+	  cp $(HANDOFF)/lef/$$level.lef views/$$level/; \
+	  case " $(COMMITTED_LIB_LEVELS) " in *" $$level "*) cp $(HANDOFF)/lib/$${level}_*.lib views/$$level/ ;; esac; \
 	  for report in $(HANDOFF)/reports/$${level}_*.csv $(HANDOFF)/reports/$${level}_drop.txt; do \
 	    cp $$report views/$$level/$$(basename $$report | sed "s/^$${level}_//"); \
 	  done; \
@@ -130,13 +134,20 @@ OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
               check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
+SIGNOFF_FLAGS ?=
+
 signoff: sources-gateway $(HANDOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 || status=1; \
+	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# The release: the same rebuild, runs and checks, with the sign-off
+# command held to its release bars at every level.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release

@@ -199,10 +199,6 @@ committed = "views/gateway/gateway.lef"
 built     = "build/views/gateway/gateway.lef"
 
 [[rebuilt]]
-committed = "views/gateway/gateway_*.lib"
-built     = "build/views/gateway/gateway_*.lib"
-
-[[rebuilt]]
 committed = "views/gateway/pin_order.csv"
 built     = "build/views/gateway/pin_order.csv"
 
