@@ -11,6 +11,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set hold_margin $::env(LAYOUT_HOLD_MARGIN)
 
+# Setup is repaired to a margin on the routed layout, since the worst
+# paths (the ports into the AXI ingress and ordering table) sit in
+# registers clocked up to 73 ps before the budgets' reference register,
+# and their slack moved 12 ps with an unrelated change.
+set setup_margin 40
+
 # ---------------------------------------------------------------------
 # Parasitics and misses
 # ---------------------------------------------------------------------
@@ -83,7 +89,7 @@ foreach port [get_ports -filter "direction == output"] {
 set port_buffers [expr { [llength [$block getInsts]] - [dict size $before] }]
 puts "ECO: $port_buffers ports buffered again"
 
-set repair [expr { $port_buffers > 0 || $setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 }]
+set repair [expr { $port_buffers > 0 || $setup_slack < $setup_margin || $hold_slack < 0 || $slew_misses > 0 }]
 
 # ---------------------------------------------------------------------
 # Repair round
@@ -99,7 +105,7 @@ if { $repair } {
     repair_design -slew_margin 10
   }
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup_margin 0 -hold_margin $hold_margin
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
   detailed_placement
   check_placement -verbose
 
