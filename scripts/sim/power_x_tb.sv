@@ -193,6 +193,107 @@ module power_x_tb;
   endfunction
 
   // ===================================================================
+  // Core handshake
+  // ===================================================================
+
+  localparam int HOLD_CYCLES = 10000;
+
+  // Request and ready of a core port as its slice sees them
+  function automatic logic slice_valid(input int port);
+    unique case (port / 2)
+      0: return dut.u_slice_0.core_valid[port % 2];
+      1: return dut.u_slice_1.core_valid[port % 2];
+      2: return dut.u_slice_2.core_valid[port % 2];
+      3: return dut.u_slice_3.core_valid[port % 2];
+      4: return dut.u_slice_4.core_valid[port % 2];
+      5: return dut.u_slice_5.core_valid[port % 2];
+      6: return dut.u_slice_6.core_valid[port % 2];
+      default: return dut.u_slice_7.core_valid[port % 2];
+    endcase
+  endfunction
+
+  function automatic logic slice_ready(input int port);
+    unique case (port / 2)
+      0: return dut.u_slice_0.core_ready[port % 2];
+      1: return dut.u_slice_1.core_ready[port % 2];
+      2: return dut.u_slice_2.core_ready[port % 2];
+      3: return dut.u_slice_3.core_ready[port % 2];
+      4: return dut.u_slice_4.core_ready[port % 2];
+      5: return dut.u_slice_5.core_ready[port % 2];
+      6: return dut.u_slice_6.core_ready[port % 2];
+      default: return dut.u_slice_7.core_ready[port % 2];
+    endcase
+  endfunction
+
+  // A slice takes a core request in exactly the cycles in which the core
+  // sees it accepted. The ports are read a quarter period after the
+  // falling edge, once the harness has driven them.
+  int handshake_reports = 0;
+
+  always @(negedge clk) begin
+    logic slice_taken;
+    logic core_taken;
+    #(CLOCK_NS / 4.0);
+    if (monitor_on) begin
+      for (int port = 0; port < 16; port++) begin
+        slice_taken = slice_valid(port) & slice_ready(port);
+        core_taken  = core_valid[port] & core_ready[port];
+        if ((slice_taken === 1'b1) != (core_taken === 1'b1)) begin
+          if (handshake_reports < NAMES_REPORTED) begin
+            handshake_reports++;
+            fail($sformatf("core port %0d at %0.1f ns: %s", port, $realtime,
+                           slice_taken === 1'b1 ? "slice takes a request without core_ready"
+                                                : "core_ready without the slice taking the request"));
+          end else begin
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // A core write raised once the sequencer has closed the port while its
+  // slice still takes requests, which is the drain ahead of a power-down,
+  // and held through OFF until the port opens after power-up.
+  task automatic core_write_held(input int port, input int address);
+    logic [63:0] data;
+    realtime     raised;
+    int          waited;
+
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(core_ready[port] === 1'b0 && slice_ready(port) === 1'b1) && waited < WAIT_CYCLES);
+    if (!(core_ready[port] === 1'b0 && slice_ready(port) === 1'b1)) begin
+      fail($sformatf("core port %0d was not seen closed while its slice was ready", port));
+      return;
+    end
+
+    data                      = {$urandom(), $urandom()};
+    raised                    = $realtime;
+    core_we[port]             = 1'b1;
+    core_addr[10*port +: 10]  = 10'(address);
+    core_wdata[64*port +: 64] = data;
+    core_be[8*port +: 8]      = 8'hFF;
+    core_valid[port]          = 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (core_ready[port] !== 1'b1 && waited < HOLD_CYCLES);
+    if (core_ready[port] !== 1'b1) begin
+      fail($sformatf("core write held on port %0d since %0.1f ns was not taken within %0d cycles", port, raised,
+                     HOLD_CYCLES));
+    end else begin
+      note($sformatf("core write held on port %0d from %0.1f ns, taken at %0.1f ns", port, raised, $realtime));
+    end
+    @(negedge clk);
+    core_valid[port] = 1'b0;
+  endtask
+
+  // ===================================================================
   // Phases
   // ===================================================================
 
@@ -340,10 +441,14 @@ module power_x_tb;
     traffic_round(64);
 
     if (run_case == "cycle") begin
+      fork
+        core_write_held(5, 320);
+      join_none
       power_down();
       traffic_while_off(256);
       repeat (300) @(negedge clk);
       power_up();
+      wait fork;
       traffic_round(128);
       note($sformatf("traffic resumed after power-up with correct data at %0.1f ns", $realtime));
     end else if (run_case == "loss") begin
