@@ -136,6 +136,17 @@ $(CHECK_FAULTS)/bank_slice/%.v: $(CHECK_CASES)/%.v.sed $(bank_slice_EQUIV_NETLIS
 	sed -f $< $(bank_slice_EQUIV_NETLIST) > $@
 	! cmp -s $(bank_slice_EQUIV_NETLIST) $@
 
+# The top's netlist from synthesis alone, linked and written as a DEF
+# with no layout. Sign-off's faults of crossings and structure copy it
+# over the routed DEF in their own copy of the build.
+UNPLACED_DEF := $(CHECK_FAULTS)/gateway/unplaced.def
+
+.PHONY: unplaced-gateway
+unplaced-gateway: $(gateway_EARLY_NETLIST)
+	mkdir -p $(dir $(UNPLACED_DEF))
+	$(call flow_make,gateway) $(PNR_TOOL_VARS) RUN_SCRIPT=$(abspath tests/faults/unplaced.tcl) \
+	  UNPLACED_NETLIST=$(abspath $<) UNPLACED_DEF=$(UNPLACED_DEF) RUN_LOG_NAME_STEM=fault_unplaced run
+
 # ---------------------------------------------------------------------
 # Fault cases
 # ---------------------------------------------------------------------

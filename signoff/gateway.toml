@@ -186,3 +186,37 @@ reason = "a read beat is answered OKAY or SLVERR only, so bit 0 of the response 
 workload = "test=workload"
 # The SRAMs sit inside the slices, whose power comes from their own
 # sign-off run, where each bank counts at 3.0 mW.
+
+# ---------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------
+
+# Isolation and the core handshake, in the power cycle of the RTL
+[[fault]]
+name    = "clamp_removed"
+patch   = "tests/faults/clamp_removed.patch"
+command = "make power-x-rtl"
+says    = "outputs core_rsp_valid unknown at"
+
+[[fault]]
+name    = "core_valid_ungated"
+patch   = "tests/faults/core_valid_ungated.patch"
+command = "make power-x-rtl"
+says    = "slice takes a request without core_ready"
+
+# The crossings need only the netlist, so the patched top is synthesized
+# and its unplaced DEF stands in for the routed one.
+[[fault]]
+name  = "power_good_one_stage"
+patch = "tests/faults/power_good_one_stage.patch"
+build = "make unplaced-gateway && rm -f build/gateway/results/asap7/gateway/base/6_final.def && cp build/checks/faults/gateway/unplaced.def build/gateway/results/asap7/gateway/base/6_final.def"
+fails = "crossings:synchroniser/pwr_sw_good"
+
+# Scan chains of the routed top and slice
+[[fault]]
+name    = "chain_into_slice"
+build   = "sed -i -f tests/faults/chain_into_slice.v.sed build/gateway/results/asap7/gateway/base/6_final.v && grep -q -F '.SI(\\g_lane[0].u_clamp_north.data_in[0] )' build/gateway/results/asap7/gateway/base/6_final.v"
+command = "make scan-shift-gateway"
+says    = "is cut at net scan_in[0]"
+needs   = ["build/gateway/results/asap7/gateway/base/6_final.v",
+           "build/bank_slice/results/asap7/bank_slice/base/6_final.v"]
