@@ -220,3 +220,11 @@ command = "make scan-shift-gateway"
 says    = "is cut at net scan_in[0]"
 needs   = ["build/gateway/results/asap7/gateway/base/6_final.v",
            "build/bank_slice/results/asap7/bank_slice/base/6_final.v"]
+
+# Drop on VDD with one of its five bumps on the wrong rail. The power
+# and drop runs take about 16 minutes, so only the release run plants it.
+[[fault]]
+name    = "bump_wrong_rail"
+patch   = "tests/faults/bump_wrong_rail.patch"
+fails   = "ir:drop/VDD"
+release = true
