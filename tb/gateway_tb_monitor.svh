@@ -54,6 +54,102 @@
   bit record_r_responses = 1'b0;
 
   // ===================================================================
+  // SRAM enables allowed by the accepted traffic
+  // ===================================================================
+
+  // A bank's SRAM is enabled only for a granted access, the write cycle of
+  // a read-modify-write or a BIST operation (Scratchpad Gateway:
+  // Specification, sections 3.5 and 7). Each accepted request adds the
+  // enables it may cost to its bank, and the macros' own count must never
+  // pass that sum. Requests that are later dropped or retired leave the sum
+  // high, which the bound allows.
+  int sram_allowed[SLICES][BANKS_PER_SLICE];
+  bit sram_reported;
+
+  initial begin
+    foreach (sram_allowed[s, b]) begin
+      sram_allowed[s][b] = 0;
+    end
+    sram_reported = 1'b0;
+  end
+
+  // Full strobes write once, partial ones read and write, none are dropped
+  function automatic int write_enables(logic [7:0] strobe);
+    if (strobe == 8'h00) begin
+      return 0;
+    end
+    return strobe == 8'hFF ? 1 : 2;
+  endfunction
+
+  function automatic void allow_line_write(int line, logic [63:0] strobe);
+    int bank;
+    bank = bank_of_line(line);
+    for (int s = 0; s < SLICES; s++) begin
+      sram_allowed[s][bank] += write_enables(strobe[8*s +: 8]);
+    end
+  endfunction
+
+  // The W beat's line, taken before the model counts the beat
+  function automatic void allow_w_beat(logic [63:0] strobe);
+    foreach (model.write_bursts[i]) begin
+      if (model.write_bursts[i].beats_taken <= int'(model.write_bursts[i].length)) begin
+        allow_line_write(burst_line(model.write_bursts[i].address, model.write_bursts[i].length,
+                                    model.write_bursts[i].burst, model.write_bursts[i].beats_taken), strobe);
+        return;
+      end
+    end
+  endfunction
+
+  // An unsupported burst may go anywhere, so it is allowed on every bank
+  function automatic void allow_read_burst(logic [15:0] address, logic [7:0] length, logic [2:0] size,
+                                           logic [1:0] burst);
+    int bank;
+    for (int beat = 0; beat <= int'(length); beat++) begin
+      bank = bank_of_line(burst_line(address, length, burst, beat));
+      for (int s = 0; s < SLICES; s++) begin
+        if (burst_supported(burst, size, length)) begin
+          sram_allowed[s][bank]++;
+        end else begin
+          for (int b = 0; b < BANKS_PER_SLICE; b++) begin
+            sram_allowed[s][b]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void allow_core(int port, logic write, logic [9:0] address, logic [7:0] enables);
+    sram_allowed[port / 2][address[1:0]] += write && enables != 8'hFF ? 2 : 1;
+  endfunction
+
+  // A START that is refused leaves the sum high
+  always @(posedge apb_clk) begin
+    if (apb_psel && !apb_penable && apb_pwrite && apb_paddr == REG_BIST_CMD && apb_pwdata[0]) begin
+      foreach (sram_allowed[s, b]) begin
+        sram_allowed[s][b] += BIST_OPERATIONS_PER_BANK;
+      end
+    end
+  end
+
+  function automatic void check_sram_enables();
+    if (sram_reported) begin
+      return;
+    end
+    if (sram_fault_pkg::unplaced > 0) begin
+      sram_reported = 1'b1;
+      model.fail($sformatf("%0d SRAM enables on a macro outside every slice and bank", sram_fault_pkg::unplaced));
+      return;
+    end
+    foreach (sram_allowed[s, b]) begin
+      if (!sram_reported && sram_fault_pkg::enables[4 * s + b] > sram_allowed[s][b]) begin
+        sram_reported = 1'b1;
+        model.fail($sformatf("SRAM of slice %0d bank %0d enabled %0d times, the accepted traffic allows %0d",
+                             s, b, sram_fault_pkg::enables[4 * s + b], sram_allowed[s][b]));
+      end
+    end
+  endfunction
+
+  // ===================================================================
   // Previous-edge state
   // ===================================================================
 
@@ -126,12 +222,14 @@
       end
       if (s_axi_wvalid && s_axi_wready === 1'b1) begin
         w_count++;
+        allow_w_beat(s_axi_wstrb);
         model.w_accepted(edge_index, s_axi_wdata, s_axi_wstrb, s_axi_wlast);
       end else if (s_axi_wvalid && w_mid_burst()) begin
         w_stall_cycles++;
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         ar_count++;
+        allow_read_burst(s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst);
         model.ar_accepted(edge_index, s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst,
                           phase_expect);
       end
@@ -139,6 +237,7 @@
       // Response stream
       if (rsp_valid && rsp_ready === 1'b1) begin
         rsp_count++;
+        allow_line_write(int'(rsp_addr), rsp_strb);
         for (int s = 0; s < SLICES; s++) begin
           rsp_lane_writes += rsp_strb[8*s +: 8] != 8'h00;
         end
@@ -154,6 +253,7 @@
       for (int p = 0; p < CORE_PORTS; p++) begin
         if (core_valid[p] && core_ready[p] === 1'b1) begin
           core_count++;
+          allow_core(p, core_we[p], core_addr[10*p +: 10], core_be[8*p +: 8]);
           if (core_we[p] && core_be[8*p +: 8] != 8'hFF && core_be[8*p +: 8] != 8'h00) begin
             core_extra_accesses++;
           end
@@ -219,6 +319,13 @@
       end
 
       check_outputs();
+      check_sram_enables();
+    end
+
+    // Counting starts once the ports are up and stops while the monitor
+    // is off, because a random start or a scan shift can enable a macro
+    if (!monitor_on) begin
+      sram_fault_pkg::counting = 1'b0;
     end
 
     // History for the next edge
@@ -466,7 +573,16 @@
   // ===================================================================
 
   task automatic end_run();
+    int enabled;
+    int allowed;
     finished = 1'b1;
+    enabled  = 0;
+    allowed  = 0;
+    foreach (sram_allowed[s, b]) begin
+      enabled += sram_fault_pkg::enables[4 * s + b];
+      allowed += sram_allowed[s][b];
+    end
+    $display("SRAM enables: %0d, allowed by the accepted traffic %0d", enabled, allowed);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -143,6 +143,7 @@
       end
     end
     on_edge = cycle;
+    sram_fault_pkg::counting = monitor_on;
     expect_core_ready_low = 1'b0;
     fence_next_cycle      = 1'b0;
     phase_expect          = EXPECT_EITHER;

@@ -17,9 +17,11 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
   string       own_path;
+  int          own_bank;
 
   initial begin
     own_path = $sformatf("%m");
+    own_bank = sram_fault_pkg::bank_of_path(own_path);
   end
 
   // ---------------------------------------------------------------------
@@ -59,6 +61,15 @@ module fakeram_256x64 (
           memory[sram_fault_pkg::coupling_victim][sram_fault_pkg::coupling_bit] <= sram_fault_pkg::coupling_value;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Enable count
+  // ---------------------------------------------------------------------
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      sram_fault_pkg::count_enable(own_bank);
     end
   end
 

@@ -1,6 +1,6 @@
 // =====================================================================
 // sram_fault_pkg.sv
-// Stuck-at and coupling faults for the SRAM model
+// SRAM model faults and enable counts
 // =====================================================================
 
 `timescale 1ns / 1ps
@@ -43,6 +43,35 @@ package sram_fault_pkg;
   function automatic void clear();
     fault_instance    = "";
     coupling_instance = "";
+  endfunction
+
+  // Enable counts while counting is set, indexed 4 * slice + bank. The
+  // macros find their bank from their own path, and one that finds none
+  // is counted as unplaced.
+  bit counting      = 1'b0;
+  int enables[32]   = '{default: 0};
+  int unplaced      = 0;
+
+  function automatic int bank_of_path(string path);
+    for (int s = 0; s < 8; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (name_matches($sformatf("u_slice_%0d.g_bank[%0d]", s, b), path)) begin
+          return 4 * s + b;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void count_enable(int index);
+    if (!counting) begin
+      return;
+    end
+    if (index < 0) begin
+      unplaced++;
+    end else begin
+      enables[index]++;
+    end
   endfunction
 
   function automatic string normalize(string path);
