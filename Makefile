@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks.mk
 include sims.mk
+include formal.mk
 -include model/murphi/model.mk
 
 # ---------------------------------------------------------------------
