@@ -54,7 +54,10 @@ are given in the following table.
      - top and slice RTL, slice outputs unknown while the rail is off
      - passes for the off and on cycle and for the loss of power-good. No
        top register or output is unknown while the slices are isolated,
-       and traffic is correct after power-up.
+       and traffic is correct after power-up. The core and slice sides of
+       all 16 core handshakes are compared in every cycle, and a core write
+       is held on port 5 from the drain until the port opens again, so a
+       core valid that reaches a slice ungated fails the check.
    * - ``power-x-netlist``
      - routed top netlist, slice outputs unknown while the rail is off
      - passes in both cases. No top flop is unknown in OFF after a loss,
