@@ -89,6 +89,24 @@ foreach port [get_ports -filter "direction == output"] {
 set port_buffers [expr { [llength [$block getInsts]] - [dict size $before] }]
 puts "ECO: $port_buffers ports buffered again"
 
+# Repair at placement sizes most output port buffers down to the delay
+# cell HB1xp67, about 70 ps at SS. Flat timing of both levels, whose
+# budget reference lies in a slice 76 ps before the top's, then missed
+# on s_axi_rdata, so each output buffer goes back to the port buffer.
+set delay_cell HB1xp67_ASAP7_75t_L
+foreach port [get_ports -filter "direction == output"] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if { [llength $driver] != 1 } {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if { [get_property [get_property $cell liberty_cell] name] eq $delay_cell } {
+    replace_cell $cell $port_buffer
+    incr port_buffers
+  }
+}
+puts "ECO: $port_buffers port buffers added or resized"
+
 set repair [expr { $port_buffers > 0 || $setup_slack < $setup_margin || $hold_slack < 0 || $slew_misses > 0 }]
 
 # ---------------------------------------------------------------------
