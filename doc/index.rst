@@ -29,8 +29,10 @@ Scratchpad Gateway: Design Review               faults found in the architecture
 Model Checking of the Ordering Table and Fence  Murphi models of the ordering table and
                                                 fence, their results, decisions and
                                                 bench cases
-Scratchpad Gateway: Integration Notes           hand-off views, supplies, bumps, clocks,
-                                                resets, software sequences and test hookup
+Scratchpad Gateway: Integration Notes           release run, hand-off views, supplies,
+                                                bumps and drop, clocks, resets, power
+                                                control, software sequences, test hookup
+                                                and known limits
 Gateway Testbench: Plan                         testbench runs, cases and printed figures
 Scratchpad Gateway: Runs                        table and records of the layout runs
 =============================================== ==========================================

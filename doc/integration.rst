@@ -19,26 +19,111 @@ given in the Interface Reference, and its design, floorplan and budgets in the
 Specification. This document gives what the chip needs to place, connect,
 time, operate and test the block, and the limits of the delivered views.
 
-The block is not signed off. The slice's whole sign-off run on the current
-RTL, run bank_slice_signoff_04, ended SIGNOFF PASS on the layout rebuilt in
-run bank_slice_signoff_03. The top's current layout is that of run
-gateway_route_05, on which the sign-off command's slack and electrical groups
-pass. The top's last whole sign-off run, gateway_signoff_02, was made on the
-earlier layout of run gateway_route_04 and failed only its ``levels`` check
-(section 10).
+Release 1.0 is commit 5e7195c. Its views come from run release_01, which
+rebuilt both levels from a fresh clone of that commit. The slice ended SIGNOFF
+PASS in it and the top ended SIGNOFF TBD-RELEASE (section 2). The top's
+release layout is that of run gateway_route_06.
 
-2 Hand-off Views
+2 Release 1.0
+=============
+
+2.1 Release run
+---------------
+
+Run release_01 is ``make release`` from a fresh clone of commit 5e7195c into
+an empty build folder. It rebuilt the slice and the top from RTL to GDS, ran
+``signoff run ... --release`` on ``bank_slice`` and then on ``gateway``,
+wrote the hand-off views with ``make handoff`` and then ran the project's own
+checks. The slice's run, bank_slice_signoff_05, ended with the following
+verdict.
+
+::
+
+   SIGNOFF PASS bank_slice: 28 passed; not applicable: lock, frozen, antenna, levels, goals, faults
+
+The top's run, gateway_signoff_03, ended SIGNOFF TBD-RELEASE. The hand-off
+step ended TBD-RELEASE and the project's own checks ended TBD-RELEASE. The
+figures of both sign-off runs are given in the following table. Setup is at
+the slow corner and hold at the worse of the slow and fast corners. Power
+and drop are estimates (section 5.3).
+
+=================================== ===================== =====================
+Figure                              bank_slice_signoff_05 gateway_signoff_03
+=================================== ===================== =====================
+Verdict                             SIGNOFF PASS          SIGNOFF TBD-RELEASE
+Setup slack                         +30.8 ps              TBD-RELEASE ps
+Hold slack                          +5.6 ps               TBD-RELEASE ps
+Power at the peak workload          28.3 mW               TBD-RELEASE mW
+Static drop, VDD                    none on this level    TBD-RELEASE%
+Static drop, VDD_SW                 0.27%                 TBD-RELEASE%
+Static drop, VSS                    0.27%                 TBD-RELEASE%
+Mutants caught                      30 of 30              TBD-RELEASE
+Control mutants caught              19 of 20              TBD-RELEASE
+=================================== ===================== =====================
+
+The slice names its supply VDD, which is VDD_SW at the top. The slice's
+uncaught control mutant is mutant 94 (section 11).
+
+2.2 Layout after the release
+----------------------------
+
+On the release layout the flat timing of both levels (``make flat-timing``)
+gave -1.6 ps of setup in ``func`` at the slow corner, on the ``s_axi_rdata``
+outputs. In flat timing the budget's reference register lies inside a slice,
+76 ps earlier than the reference that sign-off finds on the top with the
+slices as timing views, so every output budget is 76 ps shorter there. Commit
+47d6774, after the release, puts the placement's port buffer back on the
+outputs that repair had sized down to a delay cell. The following table
+compares the two layouts (run gateway_route_07). The later layout had no
+whole sign-off run, and its figures come from the sign-off command's slack
+and electrical groups and from the project's flat timing.
+
+=================================== ===================== =====================
+Figure                              gateway_route_06      gateway_route_07
+=================================== ===================== =====================
+Commit                              5e7195c (release)     47d6774
+Sign-off slack group, setup         +36.7 ps              +39.4 ps
+Sign-off slack group, hold          +12.2 ps              +12.0 ps
+Flat timing, ``func``, slow, setup  -1.6 ps               +21.2 ps
+Standard cells of the top           48,232                48,219
+=================================== ===================== =====================
+
+A rebuild at commit 47d6774 or later gives the layout of run
+gateway_route_07, not that of the release.
+
+2.3 Faults planted by sign-off
+------------------------------
+
+The top's sign-off configuration plants the faults in the following table,
+one at a time, and requires the named check to fail on each. The slice's
+configuration plants none. In run gateway_signoff_03 the faults check ended
+TBD-RELEASE.
+
+=========================== ============================================== ========================
+Fault                       Planted                                        Caught by
+=========================== ============================================== ========================
+``clamp_removed``           ``core_rsp_valid`` of slice 5 leaves the top   own check
+                            without its clamp                              ``power-x-rtl``
+``core_valid_ungated``      ``core_valid`` reaches a slice without its     own check
+                            gate                                           ``power-x-rtl``
+``power_good_one_stage``    power-good synchronized by one flop            crossings
+``chain_into_slice``        a top scan flop takes its scan input from the  own check
+                            unclamped scan output of slice 0               ``scan-shift-gateway``
+``bump_wrong_rail``         one of the five VDD bumps on VSS               static drop on VDD,
+                                                                           release runs only
+=========================== ============================================== ========================
+
+3 Hand-off Views
 ================
 
-2.1 Views
+3.1 Views
 ---------
 
-``make handoff`` collects the views of both levels in ``build/handoff/``, and
-``make signoff`` runs it after the sign-off runs, so that their parasitics
-and drop reports go with the layouts they judged. The views are listed in the
-following table, with the target that makes each and the latest recorded run
-whose database it comes from. The release run replaces those runs, and its
-name is to be taken from runs/ once it is recorded.
+``make handoff`` collects the views of both levels in ``build/handoff/``.
+``make signoff`` and ``make release`` run it after the sign-off runs, so
+that the parasitics and drop reports go with the layouts that those runs
+judged. The views are listed in the following table, with the target that
+makes each and its source in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -47,96 +132,111 @@ name is to be taken from runs/ once it is recorded.
    * - Folder
      - Content
      - Made by
-     - Latest recorded run
+     - Source in release_01
    * - ``gds/``
-     - layout of the slice, and of the top merged with the eight slices
+     - layout of the slice, and of the top merged with the eight slices.
+       The SRAM cells are empty, because the SRAM has no layout.
      - ``make gds-bank_slice``, ``make gds-gateway``
-     - bank_slice_signoff_04, gateway_route_05
+     - rebuild, layouts of bank_slice_signoff_05 and gateway_route_06
    * - ``def/``
      - routed DEF of both levels
      - ``make gds-LEVEL``
-     - bank_slice_signoff_04, gateway_route_05
-   * - ``netlist/``
-     - final gate-level Verilog of each level, and a power-aware netlist of
-       each level with the supplies VDD, VDD_SW and VSS connected
-     - ``make gds-LEVEL``, ``make handoff``
-     - bank_slice_signoff_04, gateway_route_05
-   * - ``spef/``
-     - parasitics that the sign-off command extracted for each level, one
-       file for each extraction corner that it used
-     - ``make signoff``
-     - bank_slice_signoff_04, gateway_signoff_02 (layout of
-       gateway_route_04)
+     - as ``gds/``
    * - ``lef/``
      - abstract of each level with signal pins, supply pins and
        obstructions
      - ``make abstract-LEVEL``
-     - bank_slice_signoff_04, gateway_route_05
+     - as ``gds/``
    * - ``lib/``
      - timing model of each level at the slow, typical and fast corners
-       (section 3)
+       (section 4)
      - ``make abstract-LEVEL``
-     - bank_slice_signoff_04, gateway_route_05
+     - as ``gds/``
+   * - ``netlist/``
+     - ``LEVEL.v``, the final gate-level Verilog of each level, and
+       ``LEVEL_pg.v``, a power-aware netlist with VDD, VDD_SW and VSS
+       connected at each cell and macro as the UPF states. Fill, tap and
+       decap cells, which have no signal pin, are left out of it.
+     - ``make gds-LEVEL``, ``make handoff``
+     - as ``gds/``
+   * - ``spef/``
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef`` from
+       the sign-off command's own extraction. The three are identical,
+       because ASAP7 has one RC set.
+     - ``make handoff``, after the sign-off runs
+     - bank_slice_signoff_05, gateway_signoff_03
    * - ``sdc/``
-     - constraints of both levels, one file for each mode, with the shared
-       clock and port files (Constraints, section 9)
+     - the ten constraint files of both levels, one for each mode with
+       the shared clock and port files (Constraints, section 9)
      - ``make handoff``, from ``constraints/``
-     - the release commit
+     - commit 5e7195c
    * - ``upf/``
-     - power domains, supplies, power states and isolation (Constraints,
-       section 8)
+     - ``gateway.upf``, power domains, supplies, power states and
+       isolation (Constraints, section 8)
      - ``make handoff``, from ``upf/``
-     - the release commit
+     - commit 5e7195c
    * - ``reports/``
-     - pin order of each level, with the scan pins and the supply pins
-       listed apart from the functional pins. Grid reports by rail and
-       layer, with the via arrays. The bump map with the feed points of
-       each bump. The drop reports of the sign-off runs.
-     - ``make pins-LEVEL``, ``make sources-gateway``, ``make handoff``,
-       ``make signoff``
-     - bank_slice_signoff_04, gateway_signoff_02 for the drop reports,
-       gateway_route_05 for the rest
-   * - ``MANIFEST``
-     - each file of the hand-off with its size, SHA-256, commit and run
+     - pin order of each level, with the scan ports and the supply straps
+       listed apart from the functional pins. Grid straps and grid vias
+       by rail and layer, and supply pins by rail. The top's bump map and
+       ``gateway_bumps.toml``, the bump feed points that sign-off used.
+       The drop reports of the sign-off runs, marked as estimates.
+     - ``make pins-LEVEL``, ``make sources-gateway``, ``make handoff``
+     - bank_slice_signoff_05 and gateway_signoff_03 for the drop reports,
+       the rebuild for the rest
+   * - ``MANIFEST.txt``
+     - each file of the hand-off with its size and SHA-256, and the
+       commit, sign-off run and verdict that it comes with
      - ``make handoff``
-     - the release run
+     - release_01
 
 The MANIFEST of the release run is authoritative. Where this document and
-the MANIFEST differ on a file, its commit or its run, the MANIFEST holds. The
-small text views are also committed, in ``views/``. GDS, DEF, netlists and
-SPEF are rebuilt from the committed sources and are not committed.
+the MANIFEST differ on a file, its commit or its run, the MANIFEST holds.
 
-The Liberty models and the ``func`` SDC time the block's ports against the
-same budgets as the chip (Constraints, section 4). The Liberty models are
-written from the routed database with the layout's constraints, which are
-those of ``func``, so ``slices_off`` and ``shift`` must be timed on the
-netlist and SPEF with the SDC of that mode.
+The two port files of the SDC source ``sdc.tcl``, the budget helper of the
+sign-off command's installation, so the SDC is not self-contained and can be
+read only where that helper is present. The Liberty models and the ``func``
+SDC time the block's ports against the same budgets as the chip
+(Constraints, section 4). The Liberty models are written from the routed
+database with the layout's constraints, which are those of ``func``, so
+``slices_off`` and ``shift`` must be timed on the netlist and SPEF with the
+SDC of that mode.
 
-2.2 What was run
-----------------
+3.2 What sign-off read
+----------------------
 
-No recorded run has yet built the views in the form of section 2.1. The
-last hand-off build was part of a ``make signoff`` from a clean clone at
-commit 62d796e, which rebuilt both levels and wrote the GDS, LEF, Liberty,
-final netlist, the flow's SPEF, SDC, UPF, pin order and bump feed points.
-At that commit the views were collected before the sign-off runs, so they
-held no drop report. Its slice run ended SIGNOFF PASS, and its top run was still in the constraint
-audit of the ``shift`` mode when its figures were taken, with all the checks
-that had finished passed. The DEF, the power-aware netlists, the sign-off
-parasitics, the grid reports and the MANIFEST have not been handed over by
-any recorded run.
+LVS reads the GDS and holds it to the routed DEF, and reads no netlist. The
+gate-level runs read the synthesized netlist, which is not handed over, and
+a final netlist that the sign-off command writes itself from the routed DEF,
+as ``LEVEL.v`` is written from the same layout. Neither reads the
+power-aware netlists, and no check of the project reads them either.
 
-3 Corners and Modes
+3.3 Committed views
+-------------------
+
+The small text views are committed in ``views/`` by ``make views``. They are
+the LEF, pin order, grid, bump and supply views of both levels and the
+slice's Liberty. The top's Liberty, about 14 MB a corner, is not committed
+and goes by its checksum in the MANIFEST. Both sign-off configurations hold
+the committed views to the ones that the rebuild wrote (``[[rebuilt]]``), so
+a layout change that is not committed fails sign-off. That check passed in
+run bank_slice_signoff_05 and ended TBD-RELEASE in run gateway_signoff_03.
+The manifest and the drop reports are also committed but are not compared,
+because the manifest names the commit and the drop reports come from the
+sign-off run itself. GDS, DEF, netlists and SPEF are rebuilt from the
+committed sources and are not committed.
+
+4 Corners and Modes
 ===================
 
 The block is timed at the three corners in the following table. The slow
-corner is the specification's, and the slack figures in this document are setup at the
-slow corner and hold at the fast corner.
+corner is the specification's. Setup figures in this document are at the
+slow corner, and hold figures are the worse of the slow and fast corners.
 
 ========== ======================== ==========================================
 Corner     Process, supply, temp.   Figures and view
 ========== ======================== ==========================================
-slow       SS, 0.63 V, 100 C        setup slack, ``LEVEL_slow.lib``
+slow       SS, 0.63 V, 100 C        setup and hold slack, ``LEVEL_slow.lib``
 typical    TT, 0.70 V, 25 C         clock slew at the registers,
                                     ``LEVEL_typical.lib``
 fast       FF, 0.77 V, 0 C          hold slack, ``LEVEL_fast.lib``
@@ -166,10 +266,10 @@ The chip must time the block in ``slices_off`` as well as in ``func``,
 because the slices are isolated and stopped in all power states other than
 ON and DRAIN.
 
-4 Physical Integration
+5 Physical Integration
 ======================
 
-4.1 Pins and layers
+5.1 Pins and layers
 -------------------
 
 The pins lie on the edges given in the following table (Specification,
@@ -192,7 +292,7 @@ block and line up from the west to the east edge, so that group wiring can
 cross the gateway east to west on M6 (Specification, section 9.5). The chip
 must not route over the block on M7 to M9.
 
-4.2 Supplies and bumps
+5.2 Supplies and bumps
 ----------------------
 
 The block has the three supplies listed in the following table. The ground is
@@ -215,12 +315,40 @@ block must be placed so that the chip's bump grid falls on these sites.
 VDD_SW bumps lie only over the slices, each slice lies under a column of
 the grid, and the north row over the north strip takes VDD and VSS.
 
+5.3 Static drop
+---------------
+
 The static drop limit is shared between the levels, 2.0% for the top and
 0.4% for each slice at the peak workload (Specification, section 6.5). The
 chip's package and bumps are outside this budget and must be budgeted by the
 chip.
 
-4.3 Regulator handshake
+Sign-off counts every SRAM at 3.0 mW, its power when accessed in every cycle,
+so its drop is the bound with all 32 SRAMs active. The testbench's peak
+workload (run ``workload``, case ``peak``) reached 26.7 SRAM accesses a cycle
+of 32. The project's own grid run, ``make ir-gateway IR_STAGE=6_final``
+(``flow/gateway/ir_grid.tcl``), solves the top's grid from the bumps on the
+routed database, with each slice drawing a set power and the top's cells
+23.7 mW. It was run on the layout of run gateway_route_06 at the
+slice power of sign-off and at 26.3 mW, the slice's power with its SRAMs at
+the bench's access rate. The following table gives the worst drop of each
+rail. Every figure is an estimate, because the SRAM view is typical only and
+has no power figure.
+
+=========================== ====== ============== ============ ============ ============
+Run                         Level  Slice power    VDD          VDD_SW       VSS
+=========================== ====== ============== ============ ============ ============
+bank_slice_signoff_05       slice  28.3 mW        none         0.27%        0.27%
+gateway_signoff_03          top    TBD-RELEASE mW TBD-RELEASE% TBD-RELEASE% TBD-RELEASE%
+grid run, gateway_route_06  top    28.3 mW        1.32%        1.01%        1.13%
+grid run, gateway_route_06  top    26.3 mW        1.32%        0.94%        1.06%
+=========================== ====== ============== ============ ============ ============
+
+The slice's drop adds to the top's. At sign-off's slice power the grid run
+and run bank_slice_signoff_05 give 1.28% on VDD_SW and 1.40% on VSS at the
+slice's cells, against the 2.4% that the two levels share.
+
+5.4 Regulator handshake
 -----------------------
 
 ``pwr_sw_off_req`` and ``pwr_sw_good`` are asynchronous to both clocks. The
@@ -241,7 +369,7 @@ regulator must follow the rules below.
 own clock. It is low during and after a core reset and throughout test mode,
 so VDD_SW must be supplied at chip power-up and during scan test.
 
-5 Clocks and Resets
+6 Clocks and Resets
 ===================
 
 The clocks and resets must meet the requirements in the following table.
@@ -273,10 +401,10 @@ Port delays count from the mean clock arrival at the block's registers
 budgets of the Constraints, section 4, from that arrival. ``pwr_sw_good`` is
 synchronized inside the block.
 
-6 Power Control and Isolation
+7 Power Control and Isolation
 =============================
 
-6.1 Power states
+7.1 Power states
 ----------------
 
 The power sequencer runs in the ``clk`` domain, and its state code is read in
@@ -298,7 +426,7 @@ Code State         Seen by software
 8    FAULT         power-good lost, work in flight retired with errors
 ==== ============= ===========================================================
 
-6.2 Isolation and clamps
+7.2 Isolation and clamps
 ------------------------
 
 Every slice output is clamped to 0 by an AND gate in the top, on VDD, while
@@ -345,7 +473,31 @@ ports behave as the Interface Reference, section 9.4, gives: ``core_ready``,
 SLVERR, response beats are dropped and reported with ``rsp_done_err``, and a
 fence is acknowledged in the next cycle.
 
-7 Registers
+7.3 Power cycle of the routed netlist
+-------------------------------------
+
+The four-state power-cycle check (``make power-x-netlist``) simulates the
+routed top's final netlist with the slice outputs driven unknown while their
+rail is off, and watches the 8,940 top flops and the top's outputs. It was run
+on the layout of run gateway_route_06 and passed. The following table gives
+its two cases.
+
+===================== ======= ======== =================================================
+Case                  Cycles  Isolated Result
+===================== ======= ======== =================================================
+off and on            1,241   659      no top flop or output unknown while the slices
+                                       were isolated, traffic resumed with correct data
+loss of power-good    1,031   458      slices isolated 4 cycles after the loss (limit 5),
+                                       no top flop or output unknown while isolated,
+                                       traffic resumed with correct data
+===================== ======= ======== =================================================
+
+In the loss case ``core_ready``, ``core_rsp_valid``, ``core_rdata`` and
+``scan_out`` were unknown for 3 cycles and ``s_axi_rdata`` for 2, between the
+loss and isolation. These outputs are driven from the slice outputs through
+the clamps, so they can be unknown in that window, as section 5.4 states.
+
+8 Registers
 ===========
 
 The APB registers that software uses are listed in the following table. The
@@ -371,10 +523,10 @@ Offset Name          Access Reset      Fields used by software
 0x024  AXI_ERR       W1C    0          bit 0 WLAST, bit 1 unsupported burst
 ====== ============= ====== ========== =======================================
 
-8 Software Sequences
+9 Software Sequences
 ====================
 
-8.1 Power-down
+9.1 Power-down
 --------------
 
 1. Stop remote traffic to the cluster, or accept that bursts arriving from
@@ -387,7 +539,7 @@ Offset Name          Access Reset      Fields used by software
 
 SRAM contents are lost over the power cycle.
 
-8.2 Power-up
+9.2 Power-up
 ------------
 
 1. Check that the state code in PWR_STATUS is 7 (OFF).
@@ -398,7 +550,7 @@ SRAM contents are lost over the power cycle.
    come. Clear TIMEOUT and repeat from step 3 once the regulator is ready.
 6. Load the data that the cluster needs, because the banks start undefined.
 
-8.3 Error recovery
+9.3 Error recovery
 ------------------
 
 A loss of power-good while the slices are up sets LOSS in PWR_ERR and retires
@@ -409,7 +561,7 @@ cluster's own fetches see SLVERR or ``rsp_done_err`` and must retry.
    once power-good is low.
 2. Wait for state 7.
 3. Write PWR_ERR with the bits that were set, to clear them.
-4. Power up as in section 8.2, and reload the banks.
+4. Power up as in section 9.2, and reload the banks.
 
 If power-good comes back high during FAULT, the state stays in FAULT until
 PWR_TIMEOUT cycles have passed, then enters OFF with TIMEOUT set as well.
@@ -418,7 +570,7 @@ AXI_ERR records a WLAST that disagreed with the burst length and an
 unsupported burst. Both are cleared by writing one, and neither stops the
 block.
 
-8.4 Memory BIST
+9.4 Memory BIST
 ---------------
 
 1. Check that the state code is 4 (ON) and that the response stream is idle.
@@ -436,8 +588,8 @@ AXI bursts, new response tags and core requests are held off while BIST
 runs. A loss of power-good during BIST ends it with DONE, FAIL and every bit
 of BIST_FAIL set.
 
-9 Test Hookup
-=============
+10 Test Hookup
+==============
 
 The block is full scan with 40 chains on ``scan_in[39:0]`` and
 ``scan_out[39:0]``, on the east edge. The chains shift on the rising edge at
@@ -464,19 +616,20 @@ the latest runs that recorded them.
      - ``scan_in[38:32]``, ``scan_out[38:32]``, the top
      - ``clk``
      - 1,267 or 1,268
-     - gateway_route_04
+     - gateway_route_04, gateway_route_06
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``, the top's APB registers
      - ``apb_clk``
      - 65
-     - gateway_route_04
+     - gateway_route_04, gateway_route_06
 
 The tester must therefore clock both ``clk`` and ``apb_clk``. The tester and
 the chip's scan wiring have 4,000 ps of the 10 ns shift period on each side
-of a chain (Constraints, section 4). The scan shift simulation passed 512
-bits through each chain of the routed netlists of those runs. It passed
-again on the top's layout of run gateway_route_05, whose chain lengths were
-not recorded. The top's chains are stitched in the layout, and the RTL ties
+of a chain (Constraints, section 4). The scan shift simulation (``make
+scan-shift-gateway``) passed 512 bits through each chain of the routed
+netlists of those runs, with no wrong or unknown bit. Sign-off's fault
+``chain_into_slice`` requires it to find a top chain that runs into a slice
+(section 2.3). The top's chains are stitched in the layout, and the RTL ties
 ``scan_out[39:32]`` low, so scan patterns must be made from the final
 netlist of the hand-off.
 
@@ -484,9 +637,9 @@ netlist of the hand-off.
 clock gate on, isolation off and the rail request low, and lets ``rst_n`` and
 ``apb_rst_n`` assert the resets directly (Interface Reference, section 15).
 ``scan_en`` and ``test_mode`` must be low in functional operation. Memory BIST
-is run in functional mode over APB (section 8.4), not from the scan pins.
+is run in functional mode over APB (section 9.4), not from the scan pins.
 
-10 Known Limits
+11 Known Limits
 ===============
 
 The limits of the delivered block are listed in the following table, each
@@ -500,65 +653,66 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
    * - Limit
      - Figure
      - Run
-   * - Not signed off
-     - The top's last whole sign-off run passed 28 of its 29 checks and
-       failed ``levels``, because the slice's passing run was older than
-       the top RTL that the slice's testbench reads. No whole run has been
-       made on the top's current layout.
-     - gateway_signoff_02, gateway_route_05
    * - SRAM view typical only
      - ``fakeram_256x64`` has a typical view and no power figure. Its
        delays carry a 10% derate at each corner, and the slow and fast
        Liberty of both levels rest on it.
      - all runs
    * - Power, estimated
-     - 251.0 mW at the peak workload, 226.6 mW of it in the slices, and
-       28.3 mW in one slice
-     - gateway_signoff_02, bank_slice_signoff_03 (repeated in
-       bank_slice_signoff_04)
+     - 28.3 mW in one slice and TBD-RELEASE mW in the block at the peak
+       workload, with every SRAM at 3.0 mW
+     - bank_slice_signoff_05, gateway_signoff_03
    * - Static drop, estimated
-     - The top's drop is 1.59% on VDD (11.1 mV), 0.93% on VDD_SW (6.5 mV)
-       and 1.02% on VSS (7.16 mV), against 2.0%, and the slice's 0.27%
-       against 0.4%. The drop has
-       not been solved on the layout of run gateway_route_05.
-     - gateway_signoff_02 on gateway_route_04, bank_slice_signoff_03
+     - Sign-off's drop is the bound with all 32 SRAMs accessed in every
+       cycle, against the 26.7 of 32 that the bench's peak workload
+       reached (section 5.3).
+     - bank_slice_signoff_05, gateway_signoff_03, grid run on
+       gateway_route_06
    * - DRC sampled
      - The sign-off command runs the kit's deck on a sample of the die's
        10 um windows, 36 of them or a fifth, whichever is more. It read
        183 of the top's 912 windows and 36 of the slice's 96, with no
-       marker beyond those of a stock block. The router reported no marker
-       on either layout.
-     - gateway_signoff_02, bank_slice_signoff_02, bank_slice_route_01,
-       gateway_route_05
+       marker beyond those of a stock block. The top's DRC in the release
+       run ended TBD-RELEASE. The router reported no marker on the top's
+       layouts before and after the release.
+     - gateway_signoff_02, bank_slice_signoff_02, gateway_signoff_03,
+       gateway_route_06, gateway_route_07
    * - Mutant survivors
-     - Three mutants change nothing that the Interface Reference defines at
-       the ports, so no test can catch them. They are listed with their
-       causes in ``signoff/pending``: ``mutant_slice_94`` (a free entry of
-       the read command store in ``gateway_port``), ``mutant_slice_99``
-       (the SRAM enabled in idle cycles in ``bank_controller``) and
-       ``mutant_gateway_93`` (a lost reset in ``core_port``, seen only on
-       ``core_rdata`` while ``core_rsp_valid`` is low). In the top's
-       mutant runs, mutant 93 was the one survivor.
-     - ``signoff/pending``, gateway_signoff_02, gateway_route_05
-   * - Setup margin of the port paths
-     - +16.6 ps of setup in sign-off and +10.4 ps in flat timing of both
-       levels, against +4.6 ps and +1.8 ps on the previous layout. The
-       worst paths of run gateway_route_04 ran from ``s_axi_rready`` to the
-       read gather's select registers, whose clock arrives 75 ps before
-       the register that the port budget counts from, and to
-       ``core_rdata``.
-     - gateway_route_05, gateway_route_04
+     - Two mutants change nothing that the Interface Reference defines at
+       the ports, and stay listed with their causes in
+       ``signoff/pending``. ``mutant_slice_94`` rewrites a free entry of
+       the read command store in ``gateway_port``. That no rewritten entry
+       is read rests on a bounded proof (``make proof-read-store``).
+       ``mutant_gateway_93`` loses a reset in ``core_port``, seen only on
+       ``core_rdata`` while ``core_rsp_valid`` is low. Slice mutant 99,
+       the SRAM enabled in idle cycles, is now caught by the testbench's
+       check of each SRAM's enables against the accepted traffic. The
+       release run caught 30 of 30 slice mutants and 19 of 20 in control
+       logic, and TBD-RELEASE at the top.
+     - ``signoff/pending``, bank_slice_signoff_05, gateway_signoff_03
+   * - Port timing
+     - The ECO stage repairs the routed top's setup to a 40 ps margin.
+       On the release layout sign-off's slack group gave +36.7 ps, and the
+       release run TBD-RELEASE ps. Flat timing of both levels gave -1.6 ps
+       in ``func`` at the slow corner on ``s_axi_rdata``, whose budget
+       counts from a reference register inside a slice 76 ps earlier than
+       the top's. Commit 47d6774 lifts it to +21.2 ps, with +39.4 ps in
+       sign-off's slack group, but its layout had no whole sign-off run
+       (section 2.2).
+     - gateway_route_06, gateway_signoff_03, gateway_route_07
    * - FAULT after a loss
      - The AXI write and response ports stay held until the sequencer
        leaves FAULT, which lasts up to PWR_TIMEOUT cycles if power-good
-       comes back high during it (section 8.3).
+       comes back high during it (section 9.3).
      - design behaviour, not a run
    * - Size against the first estimate
-     - 157,294 placed cells against about 195,000, about 81%. They are
-       eight slices of 13,638 cells and the top's 48,190. The write buffers are at their
+     - 157,336 placed standard cells against about 195,000, about 81%.
+       They are eight slices of 13,638 cells and the top's 48,232 (48,219
+       on the layout after the release). The write buffers are at their
        largest accepted depth of six, and no logic was added to reach a
        size.
-     - bank_slice_route_01, gateway_route_05
+     - bank_slice_route_01, gateway_route_06, gateway_route_07
 
-Because of the small setup margin, the chip's neighbours must meet the port
-budgets of the Constraints, section 4, without borrowing from the block.
+The chip's neighbours must meet the port budgets of the Constraints,
+section 4, without borrowing from the block, because flat timing leaves
+little margin on the ``s_axi_rdata`` outputs of the release layout.
