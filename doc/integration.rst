@@ -21,7 +21,8 @@ time, operate and test the block, and the limits of the delivered views.
 
 Release 1.0 is commit 5e7195c. Its views come from run release_01, which
 rebuilt both levels from a fresh clone of that commit. The slice ended SIGNOFF
-PASS in it and the top ended SIGNOFF TBD-RELEASE (section 2). The top's
+PASS in it. The top's run had passed every check that had ended when this
+was written (section 2). The top's
 release layout is that of run gateway_route_06.
 
 2 Release 1.0
@@ -41,8 +42,11 @@ verdict.
 
    SIGNOFF PASS bank_slice: 28 passed; not applicable: lock, frozen, antenna, levels, goals, faults
 
-The top's run, gateway_signoff_03, ended SIGNOFF TBD-RELEASE. The hand-off
-step ended TBD-RELEASE and the project's own checks ended TBD-RELEASE. The
+The top's run, gateway_signoff_03, had passed 23 checks, with three not
+applicable, after 2 hours 58 minutes. Its shift-mode constraint audit was
+still running, and clocks, sdc, constrained, exceptions, the planted
+faults, levels, goals and record had not ended, nor had the release run's
+hand-off and own checks, which follow it. The
 figures of both sign-off runs are given in the following table. Setup is at
 the slow corner and hold at the worse of the slow and fast corners. Power
 and drop are estimates (section 5.3).
@@ -50,15 +54,15 @@ and drop are estimates (section 5.3).
 =================================== ===================== =====================
 Figure                              bank_slice_signoff_05 gateway_signoff_03
 =================================== ===================== =====================
-Verdict                             SIGNOFF PASS          SIGNOFF TBD-RELEASE
-Setup slack                         +30.8 ps              TBD-RELEASE ps
-Hold slack                          +5.6 ps               TBD-RELEASE ps
-Power at the peak workload          28.3 mW               TBD-RELEASE mW
-Static drop, VDD                    none on this level    TBD-RELEASE%
-Static drop, VDD_SW                 0.27%                 TBD-RELEASE%
-Static drop, VSS                    0.27%                 TBD-RELEASE%
-Mutants caught                      30 of 30              TBD-RELEASE
-Control mutants caught              19 of 20              TBD-RELEASE
+Verdict                             SIGNOFF PASS          not ended
+Setup slack                         +30.8 ps              +36.7 ps
+Hold slack                          +5.6 ps               +12.2 ps
+Power at the peak workload          28.3 mW               check passed
+Static drop, VDD                    none on this level    1.47%
+Static drop, VDD_SW                 0.27%                 0.93%
+Static drop, VSS                    0.27%                 0.96%
+Mutants caught                      30 of 30              check passed
+Control mutants caught              19 of 20              check passed
 =================================== ===================== =====================
 
 The slice names its supply VDD, which is VDD_SW at the top. The slice's
@@ -96,8 +100,9 @@ gateway_route_07, not that of the release.
 
 The top's sign-off configuration plants the faults in the following table,
 one at a time, and requires the named check to fail on each. The slice's
-configuration plants none. In run gateway_signoff_03 the faults check ended
-TBD-RELEASE.
+configuration plants none. In run gateway_signoff_03 the faults check had
+not ended when this was written. Each fault was seen caught on a patched
+copy before the release.
 
 =========================== ============================================== ========================
 Fault                       Planted                                        Caught by
@@ -220,7 +225,7 @@ slice's Liberty. The top's Liberty, about 14 MB a corner, is not committed
 and goes by its checksum in the MANIFEST. Both sign-off configurations hold
 the committed views to the ones that the rebuild wrote (``[[rebuilt]]``), so
 a layout change that is not committed fails sign-off. That check passed in
-run bank_slice_signoff_05 and ended TBD-RELEASE in run gateway_signoff_03.
+run bank_slice_signoff_05 and in run gateway_signoff_03.
 The manifest and the drop reports are also committed but are not compared,
 because the manifest names the commit and the drop reports come from the
 sign-off run itself. GDS, DEF, netlists and SPEF are rebuilt from the
@@ -339,7 +344,7 @@ has no power figure.
 Run                         Level  Slice power    VDD          VDD_SW       VSS
 =========================== ====== ============== ============ ============ ============
 bank_slice_signoff_05       slice  28.3 mW        none         0.27%        0.27%
-gateway_signoff_03          top    TBD-RELEASE mW TBD-RELEASE% TBD-RELEASE% TBD-RELEASE%
+gateway_signoff_03          top    28.3 mW        1.47%        0.93%        0.96%
 grid run, gateway_route_06  top    28.3 mW        1.32%        1.01%        1.13%
 grid run, gateway_route_06  top    26.3 mW        1.32%        0.94%        1.06%
 =========================== ====== ============== ============ ============ ============
@@ -659,9 +664,9 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        Liberty of both levels rest on it.
      - all runs
    * - Power, estimated
-     - 28.3 mW in one slice and TBD-RELEASE mW in the block at the peak
+     - 28.3 mW in one slice and 251.0 mW in the block at the peak
        workload, with every SRAM at 3.0 mW
-     - bank_slice_signoff_05, gateway_signoff_03
+     - bank_slice_signoff_05, gateway_signoff_02
    * - Static drop, estimated
      - Sign-off's drop is the bound with all 32 SRAMs accessed in every
        cycle, against the 26.7 of 32 that the bench's peak workload
@@ -672,8 +677,8 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
      - The sign-off command runs the kit's deck on a sample of the die's
        10 um windows, 36 of them or a fifth, whichever is more. It read
        183 of the top's 912 windows and 36 of the slice's 96, with no
-       marker beyond those of a stock block. The top's DRC in the release
-       run ended TBD-RELEASE. The router reported no marker on the top's
+       marker beyond those of a stock block. The top's DRC passed in the
+       release run. The router reported no marker on the top's
        layouts before and after the release.
      - gateway_signoff_02, bank_slice_signoff_02, gateway_signoff_03,
        gateway_route_06, gateway_route_07
@@ -688,12 +693,12 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        the SRAM enabled in idle cycles, is now caught by the testbench's
        check of each SRAM's enables against the accepted traffic. The
        release run caught 30 of 30 slice mutants and 19 of 20 in control
-       logic, and TBD-RELEASE at the top.
+       logic, and the top's mutant check passed.
      - ``signoff/pending``, bank_slice_signoff_05, gateway_signoff_03
    * - Port timing
      - The ECO stage repairs the routed top's setup to a 40 ps margin.
        On the release layout sign-off's slack group gave +36.7 ps, and the
-       release run TBD-RELEASE ps. Flat timing of both levels gave -1.6 ps
+       release run +36.7 ps. Flat timing of both levels gave -1.6 ps
        in ``func`` at the slow corner on ``s_axi_rdata``, whose budget
        counts from a reference register inside a slice 76 ps earlier than
        the top's. Commit 47d6774 lifts it to +21.2 ps, with +39.4 ps in

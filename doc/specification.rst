@@ -640,6 +640,35 @@ and to the top's own cells, and each slice gets 0.4%, from its M6 pins to its
 cells. A slice's own drop is expected near 0.3%. Every IR figure that counts
 SRAM current is an estimate.
 
+The following table adds the top's and the slice's drops of the release run
+(runs gateway_signoff_03 and bank_slice_signoff_05) on each rail and compares
+the sum with 2.4%. The slice's rails are VDD_SW and VSS at the top. VDD
+reaches only the top's own cells.
+
+======== ================ ================ ================ ========
+Rail     Top              Slice            Sum              Limit
+======== ================ ================ ================ ========
+VDD      1.47%            none             1.47%            2.4%
+VDD_SW   0.93%            0.27%            1.20%            2.4%
+VSS      0.96%            0.27%            1.23%            2.4%
+======== ================ ================ ================ ========
+
+Sign-off counts each SRAM at 3.0 mW, its power when accessed in every cycle,
+so its figures are the bound with all 32 SRAMs active. The peak workload
+reached 26.7 SRAM accesses a cycle of the 32 it offers. At that rate a slice
+draws 26.3 mW in place of 28.3 mW (4 x 3.0 mW x 26.7 / 32 for its SRAMs).
+The project's own grid run (``make ir-gateway IR_STAGE=6_final``, on the
+routed top of run gateway_route_06) gives both cases in the following
+table, with the top's cells at 23.7 mW. It sees only the top's grid, so the
+slice's 0.27% adds to its VDD_SW and VSS figures. All are estimates.
+
+============================== ======== ======== ========
+Slice power                    VDD      VDD_SW   VSS
+============================== ======== ======== ========
+28.3 mW, every SRAM at 3.0 mW  1.32%    1.01%    1.13%
+26.3 mW, bench access rate     1.32%    0.94%    1.06%
+============================== ======== ======== ========
+
 7 Memory BIST
 =============
 
@@ -1030,23 +1059,24 @@ run has produced is marked as not measured.
    * - Setup slack, slice, sign-off
      - at least 0
      - +30.8 ps
-     - bank_slice_signoff_03
+     - bank_slice_signoff_05
    * - Hold slack, slice, sign-off
      - at least 0
      - +5.6 ps
-     - bank_slice_signoff_03
+     - bank_slice_signoff_05
    * - Setup slack, top, sign-off, every mode
      - at least 0
-     - +4.6 ps
-     - gateway_signoff_02
+     - +36.7 ps
+     - gateway_signoff_03
    * - Hold slack, top, sign-off, every mode
      - at least 0
-     - +12.3 ps
-     - gateway_signoff_02
+     - +12.2 ps
+     - gateway_signoff_03
    * - Setup and hold, flat across both levels, functional mode
      - at least 0
-     - +1.8 ps at SS, +10.3 ps at FF
-     - gateway_route_04
+     - -1.6 ps at SS, +10.3 ps at FF; +21.2 ps and +10.3 ps after
+       commit 47d6774
+     - gateway_route_06, gateway_route_07
    * - Slice core utilization
      - none set
      - 69% routed
@@ -1074,20 +1104,20 @@ run has produced is marked as not measured.
      - gateway_route_04
    * - Static IR drop, top, VDD
      - at most 2.0%
-     - 1.59% (estimate)
-     - gateway_signoff_02
+     - 1.47% (estimate)
+     - gateway_signoff_03
    * - Static IR drop, top, VDD_SW
      - at most 2.0%
      - 0.93% (estimate)
-     - gateway_signoff_02
+     - gateway_signoff_03
    * - Static IR drop, top, VSS
      - at most 2.0%
-     - 1.02% (estimate)
-     - gateway_signoff_02
+     - 0.96% (estimate)
+     - gateway_signoff_03
    * - Static IR drop, slice, VDD_SW
      - at most 0.4%
      - 0.27% (estimate)
-     - bank_slice_signoff_03
+     - bank_slice_signoff_05
    * - Peak power, SRAMs and logic
      - section 6.4 (estimate)
      - 251.0 mW in all, 28.3 mW in each slice (estimate)
