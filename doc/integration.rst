@@ -21,8 +21,8 @@ time, operate and test the block, and the limits of the delivered views.
 
 Release 1.0 is commit 5e7195c. Its views come from run release_01, which
 rebuilt both levels from a fresh clone of that commit. The slice ended SIGNOFF
-PASS in it. The top's run had passed every check that had ended when this
-was written (section 2). The top's
+PASS in it. The top's run ended SIGNOFF FAIL on its record of figures alone
+(section 2). The top's
 release layout is that of run gateway_route_06.
 
 2 Release 1.0
@@ -42,27 +42,32 @@ verdict.
 
    SIGNOFF PASS bank_slice: 28 passed; not applicable: lock, frozen, antenna, levels, goals, faults
 
-The top's run, gateway_signoff_03, had passed 23 checks, with three not
-applicable, after 2 hours 58 minutes. Its shift-mode constraint audit was
-still running, and clocks, sdc, constrained, exceptions, the planted
-faults, levels, goals and record had not ended, nor had the release run's
-hand-off and own checks, which follow it. The
-figures of both sign-off runs are given in the following table. Setup is at
+The top's run, gateway_signoff_03, ended with the following line. Its only
+failed check compares the run's figures with ``runs/signoff.csv``. The count
+of endpoints under a timing exception, 1,186 on the release layout, had not
+been renewed from 1,176 on an older layout. Every check of the design
+passed.
+
+::
+
+   SIGNOFF FAIL gateway (not signed off): 30 passed; failed: record; not applicable: lock, frozen, antenna
+
+The figures of both sign-off runs are given in the following table. Setup is at
 the slow corner and hold at the worse of the slow and fast corners. Power
 and drop are estimates (section 5.3).
 
 =================================== ===================== =====================
 Figure                              bank_slice_signoff_05 gateway_signoff_03
 =================================== ===================== =====================
-Verdict                             SIGNOFF PASS          not ended
+Verdict                             SIGNOFF PASS          SIGNOFF FAIL, record
 Setup slack                         +30.8 ps              +36.7 ps
 Hold slack                          +5.6 ps               +12.2 ps
-Power at the peak workload          28.3 mW               check passed
+Power at the peak workload          28.3 mW               250.7 mW
 Static drop, VDD                    none on this level    1.47%
 Static drop, VDD_SW                 0.27%                 0.93%
 Static drop, VSS                    0.27%                 0.96%
-Mutants caught                      30 of 30              check passed
-Control mutants caught              19 of 20              check passed
+Mutants caught                      30 of 30              30 of 30
+Control mutants caught              19 of 20              19 of 20
 =================================== ===================== =====================
 
 The slice names its supply VDD, which is VDD_SW at the top. The slice's
@@ -100,9 +105,8 @@ gateway_route_07, not that of the release.
 
 The top's sign-off configuration plants the faults in the following table,
 one at a time, and requires the named check to fail on each. The slice's
-configuration plants none. In run gateway_signoff_03 the faults check had
-not ended when this was written. Each fault was seen caught on a patched
-copy before the release.
+configuration plants none. In run gateway_signoff_03 each of the five was
+caught.
 
 =========================== ============================================== ========================
 Fault                       Planted                                        Caught by
@@ -664,9 +668,9 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        Liberty of both levels rest on it.
      - all runs
    * - Power, estimated
-     - 28.3 mW in one slice and 251.0 mW in the block at the peak
+     - 28.3 mW in one slice and 250.7 mW in the block at the peak
        workload, with every SRAM at 3.0 mW
-     - bank_slice_signoff_05, gateway_signoff_02
+     - bank_slice_signoff_05, gateway_signoff_03
    * - Static drop, estimated
      - Sign-off's drop is the bound with all 32 SRAMs accessed in every
        cycle, against the 26.7 of 32 that the bench's peak workload
@@ -693,7 +697,7 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        the SRAM enabled in idle cycles, is now caught by the testbench's
        check of each SRAM's enables against the accepted traffic. The
        release run caught 30 of 30 slice mutants and 19 of 20 in control
-       logic, and the top's mutant check passed.
+       logic, and 30 of 30 and 19 of 20 at the top.
      - ``signoff/pending``, bank_slice_signoff_05, gateway_signoff_03
    * - Port timing
      - The ECO stage repairs the routed top's setup to a 40 ps margin.

@@ -15,49 +15,45 @@ from a fresh clone of commit 5e7195c into an empty build folder. The top
 was rebuilt from its RTL to GDS on four threads, with the slice of run
 bank_slice_signoff_05, to the layout of run gateway_route_06, and given to
 ``signoff run signoff/gateway.toml -j 4 --release`` after the slice's run
-had ended SIGNOFF PASS. The run started at 19:42.
+had ended SIGNOFF PASS.
 
-2 Checks Finished
-=================
+2 Result
+========
 
-The following lines are those of the run's log at 22:40, 2 hours 58
-minutes in. The checks clocks, sdc, constrained and exceptions, the faults
-that the run plants, levels, goals and record had not ended. The constraint
-audit of shift mode at SS had been running for 70 minutes on one thread.
+The run took 3 hours 24 minutes (19:42 to 23:06), most of it in the
+constraint audit of shift mode at SS (about 2 hours 53 minutes on one
+thread), the DRC deck and the mutants. It ended with the following line.
 
 ::
 
-   N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  rebuilt      6 of 6 items passed, 0 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 42 s
-   PASS  size         2 of 2 items passed, 44 s
-   PASS  structure    7 of 7 items passed, 51 s
-   PASS  design       14 of 14 items passed, 94 s
-   PASS  lvs          7 of 7 items passed, 680 s
-   PASS  grid         9 of 9 items passed, 704 s
-   PASS  macros       7 of 7 items passed, 838 s
-   PASS  equiv        6 of 6 items passed, 900 s
-   PASS  rtl          6 of 6 items passed, 1276 s
-   PASS  crossings    11 of 11 items passed, 1329 s
-   PASS  power        4 of 4 items passed, 1664 s
-   PASS  bench        16 of 16 items passed, 1720 s
-   PASS  parasitics   3 of 3 items passed, 1959 s
-   PASS  electrical   19 of 19 items passed, 1961 s
-   PASS  slack        51 of 51 items passed, 1964 s
-   PASS  corners      14 of 14 items passed, 1964 s
-   PASS  routing      6 of 6 items passed, 2222 s
-   PASS  ir           3 of 3 items passed, 2356 s
-   PASS  coverage     3 of 3 items passed, 2358 s
-   PASS  gatesim      24 of 24 items passed, 6181 s
-   PASS  drc          3 of 3 items passed, 8841 s
-   PASS  mutants      2 of 2 items passed, 8935 s
+   SIGNOFF FAIL gateway (not signed off): 30 passed; failed: record; not applicable: lock, frozen, antenna
 
-The clone stood outside the folder that holds the locked limits, so
-``lock`` had nothing to compare. The gate-level runs took 1 hour 43 minutes
-here, against 12.5 minutes alone, because they ran beside the DRC deck and
-the other checks.
+Every check of the design passed: timing, electrical, drop, DRC, LVS,
+equivalence, crossings, gate-level runs (24 of 24), bench, coverage, mutants
+(30 of 30, control 19 of 20), clocks, sdc, constrained, exceptions, the
+committed views (``rebuilt``), the outline goal, ``levels`` against the
+slice's passing run, and the five planted faults, each caught.
+
+::
+
+   fail excepted_endpoints: 1186, recorded as 1176 (within 0.02)
+   faults | chain_into_slice | the command exited with 2 and printed 'is cut at net scan_in[0]'
+   faults | clamp_removed | the command exited with 2 and printed 'outputs core_rsp_valid unknown at'
+   faults | core_valid_ungated | the command exited with 2 and printed 'slice takes a request without core_ready'
+   faults | power_good_one_stage | caught by crossings:synchroniser/pwr_sw_good
+   faults | bump_wrong_rail | caught by ir:drop/VDD: 5.834 % (at most 2)
+
+``record`` failed on one figure. The count of endpoints under a timing
+exception is 1,186 on this layout against 1,176 in ``runs/signoff.csv``,
+which run gateway_signoff_02 wrote on run gateway_route_04, and a count must
+match exactly. The ECO stage's new setup margin moved it, and the file was
+renewed before the release for the slack, placement, routing and power
+figures only, not for the exceptions check, whose run takes about three
+hours. The miss stands in ``signoff/pending``. The clone stood outside the
+folder that holds the locked limits, so ``lock`` had nothing to compare.
+The gate-level runs took 1 hour 43 minutes here, against 12.5 minutes
+alone, because they ran beside the DRC deck and the other checks. Power at
+the peak workload was 250.7 mW (estimate).
 
 3 Timing
 ========
@@ -79,15 +75,15 @@ Run gateway_route_06 explains the port paths at the top of the setup list.
 4 Static Drop
 =============
 
-The drop solver's lines for each rail were the following, with each slice
+The drop figures for each rail were the following, with each slice
 at the power of its own run (28.3 mW, every SRAM at 3.0 mW), at 0.70 V.
 They are estimates.
 
 ::
 
-   VDD     Worstcase IR drop: 1.03e-02 V   Percentage drop : 1.47 %
-   VDD_SW  Worstcase IR drop: 6.50e-03 V   Percentage drop : 0.93 %
-   VSS     Worstcase IR drop: 6.73e-03 V   Percentage drop : 0.96 %
+   drop/VDD     1.4711 % (at most 2), 10.3 mV at hold15829 (431.271, 7.29)
+   drop/VDD_SW  0.92929 % (at most 2), 6.5 mV at u_slice_0 (45.414, 86.384)
+   drop/VSS     0.96086 % (at most 2), 6.73 mV at u_slice_7 (426.438, 86)
 
 Added to the slice's own 0.27% (run bank_slice_signoff_05), VDD_SW reaches
 1.20% and VSS 1.23%, and VDD stays at 1.47%, each against the 2.4% that 3%

@@ -15,23 +15,32 @@ into an empty build folder, on this machine, started at 19:05. It rebuilds
 both levels from their RTL to GDS, runs the sign-off command with
 ``--release`` on the slice and then on the top, writes the hand-off views
 (``make handoff``) and runs every check of the project's own (the Makefile's
-``OWN_CHECKS``). The steps so far were the following.
+``OWN_CHECKS``). The steps were the following.
 
 ============================= ================= ==============================
 Step                          Time              Result
 ============================= ================= ==============================
 Rebuild of both levels        19:05 to 19:10    both levels to GDS and views
 Slice, bank_slice_signoff_05  19:10 to 19:42    SIGNOFF PASS, 28 passed
-Top, gateway_signoff_03       from 19:42        23 passed, 3 not applicable,
-                                                8 not ended at 22:40
-Hand-off and own checks       after the top     not reached at 22:40
+Top, gateway_signoff_03       19:42 to 23:06    SIGNOFF FAIL, 30 passed,
+                                                record failed
+Hand-off                      23:06 to 23:07    views and manifest written
+Own checks                    23:07 to 23:12    15 of 17 passed
 ============================= ================= ==============================
 
-The slice's verdict line was the following.
+The verdict lines were the following.
 
 ::
 
    SIGNOFF PASS bank_slice: 28 passed; not applicable: lock, frozen, antenna, levels, goals, faults
+   SIGNOFF FAIL gateway (not signed off): 30 passed; failed: record; not applicable: lock, frozen, antenna
+
+The top's only failed check is ``record`` (run gateway_signoff_03). The
+manifest of the hand-off (``views/MANIFEST.txt``) names commit 5e7195c and
+lists 45 files: GDS, DEF, LEF, Liberty at three corners, final and
+power-aware netlists, sign-off's SPEF at three corners, the SDC by mode,
+the UPF, and the pin order, grid, bump, supply and drop reports of both
+levels.
 
 2 Not Ended
 ===========
