@@ -42,13 +42,26 @@ power-aware netlists, sign-off's SPEF at three corners, the SDC by mode,
 the UPF, and the pin order, grid, bump, supply and drop reports of both
 levels.
 
-2 Not Ended
-===========
+2 Own Checks
+============
 
-When these records were written, the top's run was in the constraint audit
-of shift mode at the slow corner, which had run 70 minutes on one thread,
-and its checks clocks, sdc, constrained, exceptions, faults, levels, goals
-and record had not ended. The hand-off and the own checks follow the top's
-run. Run gateway_route_07 shows that the own check ``flat-timing`` fails
-on this commit's layout (-1.6 ps in func at SS), which commit 47d6774
-mends.
+The whole run took 4 hours 7 minutes and ended with make's error, because
+two of the 17 own checks failed. The other 15 passed: reset-x-rtl,
+power-x-rtl, scan-mode-rtl, reset-x-netlist at both levels, scan-shift at
+both levels (3,564 scan flops on 4 chains in the slice, 37,452 on 40 chains
+in the top with its slices), power-x-netlist (8,940 top flops and eight
+slices' clamps, both power cases), vt-mix at both levels (no SLVT),
+check-floorplan at both levels, check-faults, sim-faults and
+flat-timing-fault.
+
+* ``flat-timing`` failed in func at SS, -1.6 ps on ``s_axi_rdata``, as run
+  gateway_route_07 had found on this layout. Commit 47d6774 mends it.
+* ``model`` failed on one of its own bad variants. The variant
+  ``msg_wrong_stale_report`` of the message model was rejected, as it must
+  be, but with another violation than the one the case expects ("epoch
+  reused while a slice still counts core writes in it" in place of
+  "fence_ack while a write accepted before the fence"). Every model of the
+  design passed. Run again in the working copy at the same commit, the case
+  reached the expected violation (91 states), so which violation the
+  multi-threaded search meets first varies. The case is listed in
+  ``signoff/pending``.
