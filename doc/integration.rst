@@ -19,7 +19,8 @@ given in the Interface Reference, and its design, floorplan and budgets in the
 Specification. This document gives what the chip needs to place, connect,
 time, operate and test the block, and the limits of the delivered views.
 
-Release 1.0 is commit 5e7195c. Its views come from run release_01, which
+The release candidate is commit 5e7195c, not yet release 1.0, since its
+top did not sign off. Its views come from run release_01, which
 rebuilt both levels from a fresh clone of that commit. The slice ended SIGNOFF
 PASS in it. The top's run ended SIGNOFF FAIL on its record of figures alone
 (section 2). The top's
