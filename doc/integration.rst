@@ -26,7 +26,7 @@ PASS in it. The top's run ended SIGNOFF FAIL on its record of figures alone
 (section 2). The top's
 release layout is that of run gateway_route_06.
 
-2 Release 1.0
+2 Release Run
 =============
 
 2.1 Release run
