@@ -17,6 +17,9 @@ bank_slice_signoff_05, to the layout of run gateway_route_06, and given to
 ``signoff run signoff/gateway.toml -j 4 --release`` after the slice's run
 had ended SIGNOFF PASS.
 
+.. image:: gateway_route_06.png
+   :width: 600
+
 2 Result
 ========
 
