@@ -38,7 +38,13 @@ completes once its last beat was accepted and all its beats landed.
 
 ``make model`` runs every configuration through ``model/murphi/run_model.sh``
 and fails if one fails or runs past five minutes. The generated checker is
-compiled with ``cc -O2 -mcx16`` and runs on four threads. Idle record fields
+compiled with ``cc -O2 -mcx16``. A model that must pass runs on four
+threads; a wrong variant runs on one thread, so that it meets the same
+violation first in every run: on four threads ``msg_wrong_stale_report``,
+which breaks two properties, reported "epoch reused while a slice still
+counts core writes in it" in one of seven runs and the expected
+``fence_ack`` violation in the others, and on one thread it reported the
+``fence_ack`` violation at 173 states in six runs of six. Idle record fields
 and empty queue entries are undefined, so they do not split states.
 
 2 Message-Level Model
@@ -161,7 +167,9 @@ table shows.
 
 The results below were measured with ``make model`` (about five and a half
 minutes in all, while other jobs shared the machine), four
-checker threads per run. Every configuration passed, and every wrong variant
+checker threads per passing run (``make model`` took 6 min 23 s on
+commit eeb618c with the wrong variants on one thread, beside a sign-off
+run). Every configuration passed, and every wrong variant
 of section 6 was rejected.
 
 ========================  =======================  ===========  ============  =========

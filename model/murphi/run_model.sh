@@ -6,7 +6,10 @@
 # run_model.sh NAME MODEL DEADLOCK EXPECT [CONSTANT=VALUE ...]
 #
 # EXPECT is "pass", or the error text that a deliberately wrong variant must
-# produce. Every configuration gets five minutes of checking.
+# produce. Every configuration gets five minutes of checking. A wrong variant
+# is searched on one thread: with several threads the search order varies
+# from run to run, and a variant that breaks two properties then reports
+# either one first.
 
 set -u
 
@@ -19,6 +22,9 @@ shift 4
 build=${MODEL_BUILD:-build/model}
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-4}
+if [ "$expect" != pass ]; then
+    threads=1
+fi
 mkdir -p "$build"
 source="$build/$name.m"
 log="$build/$name.log"
