@@ -136,11 +136,12 @@ OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 4
 
 signoff: sources-gateway $(HANDOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -149,6 +150,9 @@ signoff: sources-gateway $(HANDOFF_VIEWS)
 	exit $$status
 
 # The release: the same rebuild, runs and checks, with the sign-off
-# command held to its release bars at every level.
+# command held to its release bars at every level. It runs alone on the
+# machine, so the sign-off command gets eight cores: on four, the top's
+# three constraint audits (about 70 minutes each, one core each) waited
+# for one another behind the other checks.
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8
