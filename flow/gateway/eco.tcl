@@ -68,43 +68,38 @@ foreach inst [$block getInsts] {
 }
 
 # Timing repair can take out a port's buffer where it gains nothing,
-# which sign-off counts as a port without one, so a buffer goes back on
-# each such port first. The port buffering command adds one to every
-# output, so outputs are checked one by one. Edits from here on are
-# routed at the end.
+# which sign-off counts as a port without one, and it sizes most of the
+# output port buffers down to the delay cell HB1xp67, about 70 ps at SS.
+# Flat timing of both levels, whose budget reference lies in a slice
+# 76 ps before the top's, then missed on s_axi_rdata. Each output
+# therefore gets the port buffer back: inserted where its driver is no
+# buffer, or resized from the delay cell. The port buffering command adds
+# one to every output, so outputs are checked one by one. Edits from here
+# on are routed at the end.
 global_route -start_incremental
 buffer_ports -inputs
 
 # The cell that port buffering chose at placement
 set port_buffer BUFx3_ASAP7_75t_L
+set delay_cell HB1xp67_ASAP7_75t_L
+set resized 0
 foreach port [get_ports -filter "direction == output"] {
   set net [get_nets -of_objects $port]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if { [llength $driver] == 1 && ![get_property [get_cells -of_objects $driver] is_buffer] } {
-    regsub -all {[^A-Za-z0-9_]} [get_name $port] _ name
-    insert_buffer -net $net -buffer_cell $port_buffer \
-      -buffer_name eco_output_$name -net_name eco_output_$name
-  }
-}
-set port_buffers [expr { [llength [$block getInsts]] - [dict size $before] }]
-puts "ECO: $port_buffers ports buffered again"
-
-# Repair at placement sizes most output port buffers down to the delay
-# cell HB1xp67, about 70 ps at SS. Flat timing of both levels, whose
-# budget reference lies in a slice 76 ps before the top's, then missed
-# on s_axi_rdata, so each output buffer goes back to the port buffer.
-set delay_cell HB1xp67_ASAP7_75t_L
-foreach port [get_ports -filter "direction == output"] {
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
   if { [llength $driver] != 1 } {
     continue
   }
   set cell [get_cells -of_objects $driver]
-  if { [get_property [get_property $cell liberty_cell] name] eq $delay_cell } {
+  if { ![get_property $cell is_buffer] } {
+    regsub -all {[^A-Za-z0-9_]} [get_name $port] _ name
+    insert_buffer -net $net -buffer_cell $port_buffer \
+      -buffer_name eco_output_$name -net_name eco_output_$name
+  } elseif { [get_property [get_property $cell liberty_cell] name] eq $delay_cell } {
     replace_cell $cell $port_buffer
-    incr port_buffers
+    incr resized
   }
 }
+set port_buffers [expr { [llength [$block getInsts]] - [dict size $before] + $resized }]
 puts "ECO: $port_buffers port buffers added or resized"
 
 set repair [expr { $port_buffers > 0 || $setup_slack < $setup_margin || $hold_slack < 0 || $slew_misses > 0 }]
