@@ -23,9 +23,11 @@ had ended SIGNOFF PASS.
 2 Result
 ========
 
-The run took 3 hours 24 minutes (19:42 to 23:06), most of it in the
-constraint audit of shift mode at SS (about 2 hours 53 minutes on one
-thread), the DRC deck and the mutants. It ended with the following line.
+The run took 3 hours 24 minutes (19:42 to 23:06). The three constraint
+audits at SS took 68 to 77 minutes each on one thread, but on four cores
+only two of them ran at once: func and slices_off from 20:17, shift from
+21:29 to 22:37 (file times of the run's timing folder). The DRC deck and
+the mutants ran beside them. It ended with the following line.
 
 ::
 
@@ -51,8 +53,9 @@ exception is 1,186 on this layout against 1,176 in ``runs/signoff.csv``,
 which run gateway_signoff_02 wrote on run gateway_route_04, and a count must
 match exactly. The ECO stage's new setup margin moved it, and the file was
 renewed before the release for the slack, placement, routing and power
-figures only, not for the exceptions check, whose run takes about three
-hours. The miss stands in ``signoff/pending``. The clone stood outside the
+figures only, not for the exceptions check, whose run waits for the three
+audits (83 minutes on eight cores, run gateway_exceptions_01, which renewed
+it). The miss stood in ``signoff/pending`` until then. The clone stood outside the
 folder that holds the locked limits, so ``lock`` had nothing to compare.
 The gate-level runs took 1 hour 43 minutes here, against 12.5 minutes
 alone, because they ran beside the DRC deck and the other checks. Power at
