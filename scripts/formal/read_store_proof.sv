@@ -202,8 +202,86 @@ module read_store_proof #(
   // write into the entry under the write pointer would change a command
   always @* begin
     if (rst_n) begin
-      assert (occupancy != 4'(STORE_DEPTH) || request_free);
+      full_passes_oldest: assert (occupancy != 4'(STORE_DEPTH) || request_free);
       cover (occupancy == 4'(STORE_DEPTH));
+    end
+  end
+
+  // ===================================================================
+  // Induction invariants
+  // ===================================================================
+
+  // The unbounded proof needs these facts of the reachable states. They
+  // are asserted, never assumed, so each is proven with the store property.
+  (* keep *) wire [STORE_DEPTH-1:0] command_write;
+  (* keep *) wire [STORE_DEPTH-1:0] command_read;
+  (* keep *) wire [3:0]             fill_bank;
+  (* keep *) wire [STORE_DEPTH-1:0] return_valid;
+  (* keep *) wire [STORE_DEPTH-1:0] return_write;
+  (* keep *) wire [STORE_DEPTH-1:0] return_read;
+  (* keep *) wire                   head_valid;
+  (* keep *) wire [3:0]             bist_hold;
+  (* keep *) wire                   bist_engine_running;
+
+  function automatic logic onehot(input logic [STORE_DEPTH-1:0] bits);
+    onehot = bits != '0 && (bits & (bits - 1'b1)) == '0;
+  endfunction
+
+  // Ring shape. A run of valid entries starts only at the read pointer and
+  // ends only before the write pointer, and the pointers meet only when
+  // the ring is empty or full.
+  logic command_ring;
+  logic return_ring;
+
+  always @* begin
+    command_ring = onehot(command_write) && onehot(command_read)
+                && ((command_write == command_read) == (command_valid == '0 || command_valid == '1));
+    return_ring  = onehot(return_write) && onehot(return_read)
+                && ((return_write == return_read) == (return_valid == '0 || return_valid == '1));
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (command_valid[i] && !command_valid[(i + STORE_DEPTH - 1) % STORE_DEPTH] && !command_read[i]) begin
+        command_ring = 1'b0;
+      end
+      if (command_valid[i] && !command_valid[(i + 1) % STORE_DEPTH] && !command_write[(i + 1) % STORE_DEPTH]) begin
+        command_ring = 1'b0;
+      end
+      if (return_valid[i] && !return_valid[(i + STORE_DEPTH - 1) % STORE_DEPTH] && !return_read[i]) begin
+        return_ring = 1'b0;
+      end
+      if (return_valid[i] && !return_valid[(i + 1) % STORE_DEPTH] && !return_write[(i + 1) % STORE_DEPTH]) begin
+        return_ring = 1'b0;
+      end
+    end
+  end
+
+  // Read credits in every place
+  logic [3:0] return_occupancy;
+  logic [3:0] returning_count;
+  logic [4:0] credits_total;
+
+  always @* begin
+    return_occupancy = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      return_occupancy = return_occupancy + 4'(return_valid[i]);
+    end
+    returning_count = '0;
+    for (int i = 0; i < RETURN_EDGES - 1; i++) begin
+      returning_count = returning_count + 4'(returning[i]);
+    end
+    credits_total = 5'(read_credits) + 5'(returning_count) + 5'(occupancy) + 5'(|read_request)
+                  + 5'(|fill_bank) + 5'(return_occupancy) + 5'(head_valid);
+  end
+
+  always @* begin
+    if (rst_n) begin
+      assert (credits_total == 5'(RQ_DEPTH));
+      assert (command_ring);
+      assert (return_ring);
+
+      // A BIST run stops every bank arbiter, so no read may be open then
+      assert (!bist_running || (read_credits == 4'(RQ_DEPTH) && returning == '0));
+      assert (!bist_engine_running || bist_running);
+      assert (bist_hold == 4'd0 || bist_running);
     end
   end
 
