@@ -692,7 +692,8 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        the ports, and stay listed with their causes in
        ``signoff/pending``. ``mutant_slice_94`` rewrites a free entry of
        the read command store in ``gateway_port``. That no rewritten entry
-       is read rests on a bounded proof (``make proof-read-store``).
+       is read rests on a proof by k-induction that covers every cycle
+       after reset (``make proof-read-store``).
        ``mutant_gateway_93`` loses a reset in ``core_port``, seen only on
        ``core_rdata`` while ``core_rsp_valid`` is low. Slice mutant 99,
        the SRAM enabled in idle cycles, is now caught by the testbench's
