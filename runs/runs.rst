@@ -38,6 +38,8 @@ gateway_route_06       routed    +36.2   0     +12.3  0         0     6,816
 gateway_route_07       routed    +33.7   0     +12.2  0         0     6,850
 bank_slice_signoff_05  sign-off  +30.8   0     +5.6   -         0     5,143
 gateway_signoff_03     sign-off  +36.7   0     +12.2  -         0     6,816
+bank_slice_signoff_06  sign-off  +30.8   0     +5.6   -         0     5,143
+gateway_signoff_04     sign-off  +39.4   0     +12.0  -         0     6,850
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
