@@ -19,12 +19,10 @@ given in the Interface Reference, and its design, floorplan and budgets in the
 Specification. This document gives what the chip needs to place, connect,
 time, operate and test the block, and the limits of the delivered views.
 
-The release candidate is commit 5e7195c, not yet release 1.0, since its
-top did not sign off. Its views come from run release_01, which
-rebuilt both levels from a fresh clone of that commit. The slice ended SIGNOFF
-PASS in it. The top's run ended SIGNOFF FAIL on its record of figures alone
-(section 2). The top's
-release layout is that of run gateway_route_06.
+Release 1.0 is commit be136c0. Its views come from run release_02, which
+rebuilt both levels from a fresh clone of that commit, and both levels ended
+SIGNOFF PASS in it with the sign-off command's release bars (section 2). The
+top's release layout is that of run gateway_route_07.
 
 2 Release Run
 =============
@@ -32,39 +30,30 @@ release layout is that of run gateway_route_06.
 2.1 Release run
 ---------------
 
-Run release_01 is ``make release`` from a fresh clone of commit 5e7195c into
-an empty build folder. It rebuilt the slice and the top from RTL to GDS, ran
-``signoff run ... --release`` on ``bank_slice`` and then on ``gateway``,
-wrote the hand-off views with ``make handoff`` and then ran the project's own
-checks. The slice's run, bank_slice_signoff_05, ended with the following
-verdict.
+Run release_02 is ``make release`` from a fresh clone of commit be136c0
+into an empty build folder. It rebuilt the slice and the top from RTL to
+GDS, ran ``signoff run ... --release -j 8`` on ``bank_slice`` and then on
+``gateway``, wrote the hand-off views with ``make handoff`` and then ran
+the project's own checks, all 17 of which passed. It took 2 hours 54
+minutes. The two sign-off runs ended with the following verdicts.
 
 ::
 
-   SIGNOFF PASS bank_slice: 28 passed; not applicable: lock, frozen, antenna, levels, goals, faults
-
-The top's run, gateway_signoff_03, ended with the following line. Its only
-failed check compares the run's figures with ``runs/signoff.csv``. The count
-of endpoints under a timing exception, 1,186 on the release layout, had not
-been renewed from 1,176 on an older layout. Every check of the design
-passed.
-
-::
-
-   SIGNOFF FAIL gateway (not signed off): 30 passed; failed: record; not applicable: lock, frozen, antenna
+   SIGNOFF PASS bank_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
+   SIGNOFF PASS gateway: 32 passed; not applicable: frozen, antenna
 
 The figures of both sign-off runs are given in the following table. Setup is at
 the slow corner and hold at the worse of the slow and fast corners. Power
 and drop are estimates (section 5.3).
 
 =================================== ===================== =====================
-Figure                              bank_slice_signoff_05 gateway_signoff_03
+Figure                              bank_slice_signoff_06 gateway_signoff_04
 =================================== ===================== =====================
-Verdict                             SIGNOFF PASS          SIGNOFF FAIL, record
-Setup slack                         +30.8 ps              +36.7 ps
-Hold slack                          +5.6 ps               +12.2 ps
-Power at the peak workload          28.3 mW               250.7 mW
-Static drop, VDD                    none on this level    1.47%
+Verdict                             SIGNOFF PASS          SIGNOFF PASS
+Setup slack                         +30.8 ps              +39.4 ps
+Hold slack                          +5.6 ps               +12.0 ps
+Power at the peak workload          28.3 mW               250.8 mW
+Static drop, VDD                    none on this level    1.52%
 Static drop, VDD_SW                 0.27%                 0.93%
 Static drop, VSS                    0.27%                 0.96%
 Mutants caught                      30 of 30              30 of 30
@@ -74,39 +63,27 @@ Control mutants caught              19 of 20              19 of 20
 The slice names its supply VDD, which is VDD_SW at the top. The slice's
 uncaught control mutant is mutant 94 (section 11).
 
-2.2 Layout after the release
-----------------------------
+2.2 Layout of the release
+-------------------------
 
-On the release layout the flat timing of both levels (``make flat-timing``)
-gave -1.6 ps of setup in ``func`` at the slow corner, on the ``s_axi_rdata``
-outputs. In flat timing the budget's reference register lies inside a slice,
-76 ps earlier than the reference that sign-off finds on the top with the
-slices as timing views, so every output budget is 76 ps shorter there. Commit
-47d6774, after the release, puts the placement's port buffer back on the
-outputs that repair had sized down to a delay cell. The following table
-compares the two layouts (run gateway_route_07). The later layout had no
-whole sign-off run, and its figures come from the sign-off command's slack
-and electrical groups and from the project's flat timing.
-
-=================================== ===================== =====================
-Figure                              gateway_route_06      gateway_route_07
-=================================== ===================== =====================
-Commit                              5e7195c (release)     47d6774
-Sign-off slack group, setup         +36.7 ps              +39.4 ps
-Sign-off slack group, hold          +12.2 ps              +12.0 ps
-Flat timing, ``func``, slow, setup  -1.6 ps               +21.2 ps
-Standard cells of the top           48,232                48,219
-=================================== ===================== =====================
-
-A rebuild at commit 47d6774 or later gives the layout of run
-gateway_route_07, not that of the release.
+The release's top layout is that of run gateway_route_07; the rebuilt
+routed DEF of each level is byte-identical to the one that run and the
+slice's earlier runs made. Its ECO stage puts the placement's port buffer
+(BUFx3) back on the outputs that repair had sized down to a delay cell.
+Without it, in the first release run (release_01, commit 5e7195c), flat
+timing of both levels missed by 1.6 ps in ``func`` at the slow corner on
+the ``s_axi_rdata`` outputs: in flat timing the budget's reference
+register lies inside a slice, 76 ps earlier than the reference that
+sign-off finds on the top with the slices as timing views, so every output
+budget is 76 ps shorter there. In release_02 flat timing gave +21.2 ps of
+setup and +10.3 ps of hold (``make flat-timing``).
 
 2.3 Faults planted by sign-off
 ------------------------------
 
 The top's sign-off configuration plants the faults in the following table,
 one at a time, and requires the named check to fail on each. The slice's
-configuration plants none. In run gateway_signoff_03 each of the five was
+configuration plants none. In run gateway_signoff_04 each of the five was
 caught.
 
 =========================== ============================================== ========================
@@ -142,12 +119,12 @@ makes each and its source in the release run.
    * - Folder
      - Content
      - Made by
-     - Source in release_01
+     - Source in release_02
    * - ``gds/``
      - layout of the slice, and of the top merged with the eight slices.
        The SRAM cells are empty, because the SRAM has no layout.
      - ``make gds-bank_slice``, ``make gds-gateway``
-     - rebuild, layouts of bank_slice_signoff_05 and gateway_route_06
+     - rebuild, layouts of bank_slice_signoff_06 and gateway_route_07
    * - ``def/``
      - routed DEF of both levels
      - ``make gds-LEVEL``
@@ -174,17 +151,17 @@ makes each and its source in the release run.
        the sign-off command's own extraction. The three are identical,
        because ASAP7 has one RC set.
      - ``make handoff``, after the sign-off runs
-     - bank_slice_signoff_05, gateway_signoff_03
+     - bank_slice_signoff_06, gateway_signoff_04
    * - ``sdc/``
      - the ten constraint files of both levels, one for each mode with
        the shared clock and port files (Constraints, section 9)
      - ``make handoff``, from ``constraints/``
-     - commit 5e7195c
+     - commit be136c0
    * - ``upf/``
      - ``gateway.upf``, power domains, supplies, power states and
        isolation (Constraints, section 8)
      - ``make handoff``, from ``upf/``
-     - commit 5e7195c
+     - commit be136c0
    * - ``reports/``
      - pin order of each level, with the scan ports and the supply straps
        listed apart from the functional pins. Grid straps and grid vias
@@ -192,13 +169,13 @@ makes each and its source in the release run.
        ``gateway_bumps.toml``, the bump feed points that sign-off used.
        The drop reports of the sign-off runs, marked as estimates.
      - ``make pins-LEVEL``, ``make sources-gateway``, ``make handoff``
-     - bank_slice_signoff_05 and gateway_signoff_03 for the drop reports,
+     - bank_slice_signoff_06 and gateway_signoff_04 for the drop reports,
        the rebuild for the rest
    * - ``MANIFEST.txt``
      - each file of the hand-off with its size and SHA-256, and the
        commit, sign-off run and verdict that it comes with
      - ``make handoff``
-     - release_01
+     - release_02
 
 The MANIFEST of the release run is authoritative. Where this document and
 the MANIFEST differ on a file, its commit or its run, the MANIFEST holds.
@@ -230,7 +207,7 @@ slice's Liberty. The top's Liberty, about 14 MB a corner, is not committed
 and goes by its checksum in the MANIFEST. Both sign-off configurations hold
 the committed views to the ones that the rebuild wrote (``[[rebuilt]]``), so
 a layout change that is not committed fails sign-off. That check passed in
-run bank_slice_signoff_05 and in run gateway_signoff_03.
+run bank_slice_signoff_06 and in run gateway_signoff_04.
 The manifest and the drop reports are also committed but are not compared,
 because the manifest names the commit and the drop reports come from the
 sign-off run itself. GDS, DEF, netlists and SPEF are rebuilt from the
@@ -348,14 +325,15 @@ has no power figure.
 =========================== ====== ============== ============ ============ ============
 Run                         Level  Slice power    VDD          VDD_SW       VSS
 =========================== ====== ============== ============ ============ ============
-bank_slice_signoff_05       slice  28.3 mW        none         0.27%        0.27%
+bank_slice_signoff_06       slice  28.3 mW        none         0.27%        0.27%
 gateway_signoff_03          top    28.3 mW        1.47%        0.93%        0.96%
+gateway_signoff_04          top    28.3 mW        1.52%        0.93%        0.96%
 grid run, gateway_route_06  top    28.3 mW        1.32%        1.01%        1.13%
 grid run, gateway_route_06  top    26.3 mW        1.32%        0.94%        1.06%
 =========================== ====== ============== ============ ============ ============
 
 The slice's drop adds to the top's. At sign-off's slice power the grid run
-and run bank_slice_signoff_05 give 1.28% on VDD_SW and 1.40% on VSS at the
+and run bank_slice_signoff_06 give 1.28% on VDD_SW and 1.40% on VSS at the
 slice's cells, against the 2.4% that the two levels share.
 
 5.4 Regulator handshake
@@ -489,8 +467,8 @@ fence is acknowledged in the next cycle.
 The four-state power-cycle check (``make power-x-netlist``) simulates the
 routed top's final netlist with the slice outputs driven unknown while their
 rail is off, and watches the 8,940 top flops and the top's outputs. It was run
-on the layout of run gateway_route_06 and passed. The following table gives
-its two cases.
+on the release layout in run release_02 and passed. The following table
+gives its two cases.
 
 ===================== ======= ======== =================================================
 Case                  Cycles  Isolated Result
@@ -669,24 +647,24 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        Liberty of both levels rest on it.
      - all runs
    * - Power, estimated
-     - 28.3 mW in one slice and 250.7 mW in the block at the peak
+     - 28.3 mW in one slice and 250.8 mW in the block at the peak
        workload, with every SRAM at 3.0 mW
-     - bank_slice_signoff_05, gateway_signoff_03
+     - bank_slice_signoff_06, gateway_signoff_04
    * - Static drop, estimated
      - Sign-off's drop is the bound with all 32 SRAMs accessed in every
        cycle, against the 26.7 of 32 that the bench's peak workload
        reached (section 5.3).
-     - bank_slice_signoff_05, gateway_signoff_03, grid run on
+     - bank_slice_signoff_06, gateway_signoff_04, grid run on
        gateway_route_06
    * - DRC sampled
      - The sign-off command runs the kit's deck on a sample of the die's
        10 um windows, 36 of them or a fifth, whichever is more. It read
        183 of the top's 912 windows and 36 of the slice's 96, with no
-       marker beyond those of a stock block. The top's DRC passed in the
-       release run. The router reported no marker on the top's
-       layouts before and after the release.
-     - gateway_signoff_02, bank_slice_signoff_02, gateway_signoff_03,
-       gateway_route_06, gateway_route_07
+       marker beyond those of a stock block. DRC passed at both levels in
+       the release run. The router reported no marker on the top's
+       release layout.
+     - gateway_signoff_02, bank_slice_signoff_02, gateway_signoff_04,
+       gateway_route_07
    * - Mutant survivors
      - Two mutants change nothing that the Interface Reference defines at
        the ports, and stay listed with their causes in
@@ -700,29 +678,27 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        check of each SRAM's enables against the accepted traffic. The
        release run caught 30 of 30 slice mutants and 19 of 20 in control
        logic, and 30 of 30 and 19 of 20 at the top.
-     - ``signoff/pending``, bank_slice_signoff_05, gateway_signoff_03
+     - ``signoff/pending``, bank_slice_signoff_06, gateway_signoff_04
    * - Port timing
      - The ECO stage repairs the routed top's setup to a 40 ps margin.
-       On the release layout sign-off's slack group gave +36.7 ps, and the
-       release run +36.7 ps. Flat timing of both levels gave -1.6 ps
-       in ``func`` at the slow corner on ``s_axi_rdata``, whose budget
-       counts from a reference register inside a slice 76 ps earlier than
-       the top's. Commit 47d6774 lifts it to +21.2 ps, with +39.4 ps in
-       sign-off's slack group, but its layout had no whole sign-off run
-       (section 2.2).
-     - gateway_route_06, gateway_signoff_03, gateway_route_07
+       The release run gave +39.4 ps of setup in sign-off. Flat timing of
+       both levels gave +21.2 ps in ``func`` at the slow corner on
+       ``s_axi_rdata``, whose budget counts from a reference register
+       inside a slice 76 ps earlier than the top's; without the port
+       buffers that the ECO stage puts back it was -1.6 ps in the first
+       release run (section 2.2).
+     - gateway_signoff_04, release_02, release_01
    * - FAULT after a loss
      - The AXI write and response ports stay held until the sequencer
        leaves FAULT, which lasts up to PWR_TIMEOUT cycles if power-good
        comes back high during it (section 9.3).
      - design behaviour, not a run
    * - Size against the first estimate
-     - 157,336 placed standard cells against about 195,000, about 81%.
-       They are eight slices of 13,638 cells and the top's 48,232 (48,219
-       on the layout after the release). The write buffers are at their
-       largest accepted depth of six, and no logic was added to reach a
-       size.
-     - bank_slice_route_01, gateway_route_06, gateway_route_07
+     - 157,323 placed standard cells against about 195,000, about 81%.
+       They are eight slices of 13,638 cells and the top's 48,219. The
+       write buffers are at their largest accepted depth of six, and no
+       logic was added to reach a size.
+     - bank_slice_signoff_06, gateway_signoff_04
 
 The chip's neighbours must meet the port budgets of the Constraints,
 section 4, without borrowing from the block, because flat timing leaves

@@ -641,14 +641,14 @@ cells. A slice's own drop is expected near 0.3%. Every IR figure that counts
 SRAM current is an estimate.
 
 The following table adds the top's and the slice's drops of the release run
-(runs gateway_signoff_03 and bank_slice_signoff_05) on each rail and compares
+(runs gateway_signoff_04 and bank_slice_signoff_06) on each rail and compares
 the sum with 2.4%. The slice's rails are VDD_SW and VSS at the top. VDD
 reaches only the top's own cells.
 
 ======== ================ ================ ================ ========
 Rail     Top              Slice            Sum              Limit
 ======== ================ ================ ================ ========
-VDD      1.47%            none             1.47%            2.4%
+VDD      1.52%            none             1.52%            2.4%
 VDD_SW   0.93%            0.27%            1.20%            2.4%
 VSS      0.96%            0.27%            1.23%            2.4%
 ======== ================ ================ ================ ========
@@ -1059,24 +1059,23 @@ run has produced is marked as not measured.
    * - Setup slack, slice, sign-off
      - at least 0
      - +30.8 ps
-     - bank_slice_signoff_05
+     - bank_slice_signoff_06
    * - Hold slack, slice, sign-off
      - at least 0
      - +5.6 ps
-     - bank_slice_signoff_05
+     - bank_slice_signoff_06
    * - Setup slack, top, sign-off, every mode
      - at least 0
-     - +36.7 ps
-     - gateway_signoff_03
+     - +39.4 ps
+     - gateway_signoff_04
    * - Hold slack, top, sign-off, every mode
      - at least 0
-     - +12.2 ps
-     - gateway_signoff_03
+     - +12.0 ps
+     - gateway_signoff_04
    * - Setup and hold, flat across both levels, functional mode
      - at least 0
-     - -1.6 ps at SS, +10.3 ps at FF; +21.2 ps and +10.3 ps after
-       commit 47d6774
-     - gateway_route_06, gateway_route_07
+     - +21.2 ps at SS, +10.3 ps at FF
+     - release_02
    * - Slice core utilization
      - none set
      - 69% routed
@@ -1104,24 +1103,24 @@ run has produced is marked as not measured.
      - gateway_route_04
    * - Static IR drop, top, VDD
      - at most 2.0%
-     - 1.47% (estimate)
-     - gateway_signoff_03
+     - 1.52% (estimate)
+     - gateway_signoff_04
    * - Static IR drop, top, VDD_SW
      - at most 2.0%
      - 0.93% (estimate)
-     - gateway_signoff_03
+     - gateway_signoff_04
    * - Static IR drop, top, VSS
      - at most 2.0%
      - 0.96% (estimate)
-     - gateway_signoff_03
+     - gateway_signoff_04
    * - Static IR drop, slice, VDD_SW
      - at most 0.4%
      - 0.27% (estimate)
-     - bank_slice_signoff_05
+     - bank_slice_signoff_06
    * - Peak power, SRAMs and logic
      - section 6.4 (estimate)
-     - 251.0 mW in all, 28.3 mW in each slice (estimate)
-     - gateway_signoff_02
+     - 250.8 mW in all, 28.3 mW in each slice (estimate)
+     - gateway_signoff_04
    * - Top port buffer and wire
      - 80 ps (estimate)
      - not measured
