@@ -186,15 +186,17 @@ module read_store_proof #(
   (* keep *) wire [3:0]             read_request;
   (* keep *) wire [3:0]             read_done;
 
+  function automatic logic [3:0] entries(input logic [STORE_DEPTH-1:0] valid);
+    entries = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      entries = entries + 4'(valid[i]);
+    end
+  endfunction
+
   logic [3:0] occupancy;
   logic       request_free;
 
-  always @* begin
-    occupancy = '0;
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      occupancy = occupancy + 4'(command_valid[i]);
-    end
-  end
+  assign occupancy = entries(command_valid);
 
   assign request_free = ~|read_request | |read_done;
 
@@ -230,40 +232,35 @@ module read_store_proof #(
   // Ring shape. A run of valid entries starts only at the read pointer and
   // ends only before the write pointer, and the pointers meet only when
   // the ring is empty or full.
+  function automatic logic ring(input logic [STORE_DEPTH-1:0] valid,
+                                input logic [STORE_DEPTH-1:0] write,
+                                input logic [STORE_DEPTH-1:0] read);
+    ring = onehot(write) && onehot(read)
+        && ((write == read) == (valid == '0 || valid == '1));
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (valid[i] && !valid[(i + STORE_DEPTH - 1) % STORE_DEPTH] && !read[i]) begin
+        ring = 1'b0;
+      end
+      if (valid[i] && !valid[(i + 1) % STORE_DEPTH] && !write[(i + 1) % STORE_DEPTH]) begin
+        ring = 1'b0;
+      end
+    end
+  endfunction
+
   logic command_ring;
   logic return_ring;
 
-  always @* begin
-    command_ring = onehot(command_write) && onehot(command_read)
-                && ((command_write == command_read) == (command_valid == '0 || command_valid == '1));
-    return_ring  = onehot(return_write) && onehot(return_read)
-                && ((return_write == return_read) == (return_valid == '0 || return_valid == '1));
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      if (command_valid[i] && !command_valid[(i + STORE_DEPTH - 1) % STORE_DEPTH] && !command_read[i]) begin
-        command_ring = 1'b0;
-      end
-      if (command_valid[i] && !command_valid[(i + 1) % STORE_DEPTH] && !command_write[(i + 1) % STORE_DEPTH]) begin
-        command_ring = 1'b0;
-      end
-      if (return_valid[i] && !return_valid[(i + STORE_DEPTH - 1) % STORE_DEPTH] && !return_read[i]) begin
-        return_ring = 1'b0;
-      end
-      if (return_valid[i] && !return_valid[(i + 1) % STORE_DEPTH] && !return_write[(i + 1) % STORE_DEPTH]) begin
-        return_ring = 1'b0;
-      end
-    end
-  end
+  assign command_ring = ring(command_valid, command_write, command_read);
+  assign return_ring  = ring(return_valid, return_write, return_read);
 
   // Read credits in every place
   logic [3:0] return_occupancy;
   logic [3:0] returning_count;
   logic [4:0] credits_total;
 
+  assign return_occupancy = entries(return_valid);
+
   always @* begin
-    return_occupancy = '0;
-    for (int i = 0; i < STORE_DEPTH; i++) begin
-      return_occupancy = return_occupancy + 4'(return_valid[i]);
-    end
     returning_count = '0;
     for (int i = 0; i < RETURN_EDGES - 1; i++) begin
       returning_count = returning_count + 4'(returning[i]);
