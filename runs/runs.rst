@@ -60,3 +60,17 @@ Run                        Stage      VDD      VDD_SW   VSS
 gateway_ir_floorplan_01    placed     0.45%    1.92%    1.64%
 gateway_ir_place_01        placed     1.25%    1.01%    1.15%
 ========================== ========== ======== ======== ========
+
+Runs that rebuild the design and judge it as a whole, or renew part of the
+sign-off record, are listed below; each has its own record.
+
+========================== ============ ============================================
+Run                        Commit       Result
+========================== ============ ============================================
+release_01                 5e7195c      slice SIGNOFF PASS, top SIGNOFF FAIL on
+                                        ``record``; 15 of 17 own checks
+gateway_exceptions_01      eeb618c      top's exception figures renewed in
+                                        ``runs/signoff.csv`` (1,186 endpoints)
+release_02                 be136c0      SIGNOFF PASS at both levels, 17 of 17 own
+                                        checks; release 1.0
+========================== ============ ============================================
