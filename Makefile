@@ -57,12 +57,19 @@ ci:
 # Hand-off views
 # ---------------------------------------------------------------------
 
-# GDS, routed DEF, LEF, Liberty by corner, netlists and the SPEF of every
-# corner that sign-off extracted, of both levels, the SDC by mode, the
+# GDS, routed DEF, LEF, Liberty by corner, netlists and the one SPEF
+# per level that sign-off extracted, of both levels, the SDC by mode, the
 # UPF, the pin order, grid and supply reports, the drop reports of the
 # last sign-off runs and a manifest. A missing file of a sign-off run
 # fails the target, and so does a top GDS without the eight slices drawn
 # in it, which the flow's stream merges from the slice's own GDS.
+#
+# The kit has one set of RC rules, so sign-off writes the same
+# extraction for every corner. The target fails where the corners' SPEF
+# differ in more than their *DATE line, since one file would then not
+# serve them all. The GDS is written again without timestamps and the
+# SPEF with an empty *DATE, so that a rebuild of the same layout gives
+# the same checksums.
 HANDOFF      := build/handoff
 SIGNOFF_RUNS := build/signoff
 HANDOFF_VIEWS = $(foreach level,$(LEVELS),gds-$(level) views-$(level))
@@ -77,7 +84,7 @@ handoff: $(HANDOFF_VIEWS)
 	  results=build/$$level/results/asap7/$$level/base; \
 	  views=$(VIEWS_BUILD)/$$level; \
 	  run=$(SIGNOFF_RUNS)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/gds/$$level.gds; \
+	  klayout -b -r scripts/flow/gds_copy.py -rd source=$$results/6_final.gds -rd target=$(HANDOFF)/gds/$$level.gds; \
 	  cp $$results/6_final.def $(HANDOFF)/def/$$level.def; \
 	  cp $$views/$$level.lef $(HANDOFF)/lef/; \
 	  cp $$views/$${level}_slow.lib $$views/$${level}_typical.lib $$views/$${level}_fast.lib $(HANDOFF)/lib/; \
@@ -85,10 +92,15 @@ handoff: $(HANDOFF_VIEWS)
 	  cp $$views/$${level}_pg.v $(HANDOFF)/netlist/; \
 	  corners=$$(find $$run/timing -mindepth 2 -maxdepth 2 -type d -printf '%f\n' 2>/dev/null | sort -u); \
 	  test -n "$$corners" || { echo "no timed corner in $$run"; exit 1; }; \
+	  first=; \
 	  for corner in $$corners; do \
-	    test -f $$run/parasitics/$$corner.spef || { echo "no $$run/parasitics/$$corner.spef"; exit 1; }; \
-	    cp $$run/parasitics/$$corner.spef $(HANDOFF)/spef/$${level}_$$corner.spef; \
+	    spef=$$run/parasitics/$$corner.spef; \
+	    test -f $$spef || { echo "no $$spef"; exit 1; }; \
+	    first=$${first:-$$spef}; \
+	    cmp -s <(sed '0,/^\*DATE /{/^\*DATE /d}' $$first) <(sed '0,/^\*DATE /{/^\*DATE /d}' $$spef) \
+	      || { echo "$$spef is another extraction than $$first, so one SPEF does not serve every corner"; exit 1; }; \
 	  done; \
+	  sed '0,/^\*DATE /s/^\*DATE .*/*DATE ""/' $$first > $(HANDOFF)/spef/$$level.spef; \
 	  reports="pin_order grid_straps grid_vias supply_pins"; \
 	  case " $(BUMP_LEVELS) " in *" $$level "*) reports="$$reports bump_map" ;; esac; \
 	  for report in $$reports; do \

@@ -122,8 +122,11 @@ makes each and its source in the release run.
      - Source in release_02
    * - ``gds/``
      - layout of the slice, and of the top merged with the eight slices.
-       The SRAM cells are empty, because the SRAM has no layout.
-     - ``make gds-bank_slice``, ``make gds-gateway``
+       The SRAM cells are empty, because the SRAM has no layout. Each
+       file is the flow's GDS written again by KLayout with its
+       timestamps set to zero, and is read back and compared with the
+       flow's GDS as it is written.
+     - ``make gds-bank_slice``, ``make gds-gateway``, ``make handoff``
      - rebuild, layouts of bank_slice_signoff_06 and gateway_route_07
    * - ``def/``
      - routed DEF of both levels
@@ -147,9 +150,9 @@ makes each and its source in the release run.
      - ``make gds-LEVEL``, ``make handoff``
      - as ``gds/``
    * - ``spef/``
-     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef`` from
-       the sign-off command's own extraction. The three are identical,
-       because ASAP7 has one RC set.
+     - ``LEVEL.spef``, the sign-off command's own extraction of each
+       level, with its ``*DATE`` line left empty. Every corner uses this
+       one file (section 3.4).
      - ``make handoff``, after the sign-off runs
      - bank_slice_signoff_06, gateway_signoff_04
    * - ``sdc/``
@@ -172,8 +175,8 @@ makes each and its source in the release run.
      - bank_slice_signoff_06 and gateway_signoff_04 for the drop reports,
        the rebuild for the rest
    * - ``MANIFEST.txt``
-     - each file of the hand-off with its size and SHA-256, and the
-       commit, sign-off run and verdict that it comes with
+     - each file of the hand-off with its size and SHA-256, the commit,
+       and the sign-off run of each level (section 3.4)
      - ``make handoff``
      - release_02
 
@@ -192,10 +195,11 @@ SDC of that mode.
 3.2 What sign-off read
 ----------------------
 
-LVS reads the GDS and holds it to the routed DEF, and reads no netlist. The
-gate-level runs read the synthesized netlist, which is not handed over, and
-a final netlist that the sign-off command writes itself from the routed DEF,
-as ``LEVEL.v`` is written from the same layout. Neither reads the
+DRC and LVS read the flow's GDS, of which ``gds/LEVEL.gds`` is the copy
+without timestamps. LVS holds it to the routed DEF and reads no netlist.
+The gate-level runs read the synthesized netlist, which is not handed over,
+and a final netlist that the sign-off command writes itself from the routed
+DEF, as ``LEVEL.v`` is written from the same layout. Neither reads the
 power-aware netlists, and no check of the project reads them either.
 
 3.3 Committed views
@@ -212,6 +216,45 @@ The manifest and the drop reports are also committed but are not compared,
 because the manifest names the commit and the drop reports come from the
 sign-off run itself. GDS, DEF, netlists and SPEF are rebuilt from the
 committed sources and are not committed.
+
+3.4 Manifest and checksums
+--------------------------
+
+The manifest names the commit of the build and, for each level, the
+sign-off run whose reports and parasitics the hand-off carries. A run is
+not named by its record in ``runs/``, which is written after the build, but
+by what the build holds of it, as listed in the following table. Each
+sign-off record in ``runs/`` quotes the SHA-256 of its run's report, so a
+manifest can be matched to its record.
+
+=============== ==========================================================
+Column          Content
+=============== ==========================================================
+verdict         the verdict of ``report.json`` (``SIGNOFF PASS``)
+passed          checks passed, of all checks of the run
+bars            ``release`` for a run with ``--release``, else ``working``
+started         the time at which the command opened the run's folder
+                (its ``.signoff`` file), in UTC
+layout          ``this`` where the run read the routed DEF handed over
+report.json     SHA-256 of the run's ``report.json``
+=============== ==========================================================
+
+Below the runs, the manifest gives the SHA-256 of the flow's GDS that each
+run read, and whether ``gds/LEVEL.gds`` was written from that same file.
+
+ASAP7 has one set of RC rules, so the sign-off command extracts each level
+once and times the SS, TT and FF corners with the same parasitics. One SPEF
+of each level is handed over, and it serves every corner. ``make handoff``
+compares the SPEF of every corner that the run timed, apart from its
+``*DATE`` line, and fails if any two differ.
+
+Every checksum is of the file as handed over. The flow's GDS carries the
+time it was written, and so does the SPEF in its ``*DATE`` line, so the
+hand-off copies are written without them, and a rebuild of the same layout
+gives the same checksums. Release 1.0 (run release_02) was handed over
+before this and holds the flow's GDS with its timestamps and the three
+identical files ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef``,
+one checksum per level.
 
 4 Corners and Modes
 ===================
