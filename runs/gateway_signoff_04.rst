@@ -31,6 +31,18 @@ came last. It ended with the following line.
 
    SIGNOFF PASS gateway: 32 passed; not applicable: frozen, antenna
 
+A hand-off manifest names the run by the following figures, read from the
+run's folder.
+
+============================ ================================================
+Figure                       Value
+============================ ================================================
+Verdict                      SIGNOFF PASS, 32 of 34 checks passed, release
+Started (``.signoff``)       2026-12-21 02:29:41 UTC
+SHA-256 of ``report.json``   ``281b09b1924711911a373407641f932a4e9a556b851555a6455899fb17ef7fd9``
+Routed DEF read              ``bfa59801...``, as in the manifest of release_02
+============================ ================================================
+
 Every check passed, ``lock`` and ``record`` among them: the record now
 holds the 1,186 excepted endpoints of run gateway_exceptions_01. Gate-level
 runs passed 24 of 24, mutants 30 of 30 (control 19 of 20), and the five

@@ -36,6 +36,16 @@ The verdict lines were the following.
    SIGNOFF PASS bank_slice: 29 passed; not applicable: frozen, antenna, levels, goals, faults
    SIGNOFF PASS gateway: 32 passed; not applicable: frozen, antenna
 
+Each sign-off run is identified by its start and the SHA-256 of its
+``report.json``, as in the following table.
+
+======================= ======================= ================================================================
+Run                     Started (UTC)           SHA-256 of ``report.json``
+======================= ======================= ================================================================
+bank_slice_signoff_06   2026-12-21 02:04:07     ``771d33c49ebe045751ee4233d3cd2413e76bca4a9ee7f7b3a03a10ad11c0de75``
+gateway_signoff_04      2026-12-21 02:29:41     ``281b09b1924711911a373407641f932a4e9a556b851555a6455899fb17ef7fd9``
+======================= ======================= ================================================================
+
 The rebuilt routed DEF of each level is byte-identical to that of run
 gateway_route_07 and of the slice's runs before it, so the layout picture
 of the top is that run's.
