@@ -6,7 +6,7 @@
 SHELL  := /bin/bash
 LEVELS := bank_slice gateway
 
-.PHONY: all ci ci-slice ci-top bench model signoff release
+.PHONY: all ci ci-slice ci-top bench model signoff release own-tools
 all: ci
 
 include tools/tools.mk
@@ -147,10 +147,19 @@ OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
               check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
 
+# Programs of the own checks beyond the machine's tools, each with the
+# Debian package that holds it. They are installed, or reported
+# missing, before the rebuild starts, since the own checks run hours
+# after it.
+OWN_CHECK_TOOLS := rumur=rumur
+
+own-tools:
+	scripts/own_tools.sh $(OWN_CHECK_TOOLS)
+
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 4
 
-signoff: sources-gateway $(HANDOFF_VIEWS)
+signoff: own-tools sources-gateway $(HANDOFF_VIEWS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -37,7 +37,8 @@ that credit. B goes out in AW order once every beat has landed, and a tag
 completes once its last beat was accepted and all its beats landed.
 
 ``make model`` runs every configuration through ``model/murphi/run_model.sh``
-and fails if one fails or runs past five minutes. The generated checker is
+and fails if one fails or runs past five minutes, or if rumur or the C
+compiler is not installed. The generated checker is
 compiled with ``cc -O2 -mcx16``. A model that must pass runs on four
 threads; a wrong variant runs on one thread, so that it meets the same
 violation first in every run: on four threads ``msg_wrong_stale_report``,

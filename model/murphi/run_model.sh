@@ -42,6 +42,12 @@ for setting in "$@"; do
 done
 
 # Generate and compile
+for tool in rumur cc; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "FAIL $name: $tool is not installed"
+        exit 1
+    fi
+done
 if ! rumur "$source" -o "$build/$name.c" --deadlock-detection "$deadlock" \
         --threads "$threads" > "$log" 2>&1; then
     echo "FAIL $name: rumur could not generate the checker (see $log)"
