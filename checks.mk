@@ -203,3 +203,64 @@ flat-timing-fault:
 	else \
 	  echo "FAULT flat timing: PASS, the check failed at a 700 ps clock"; \
 	fi
+
+# ---------------------------------------------------------------------
+# Cells added by placement and repair
+# ---------------------------------------------------------------------
+
+# Each level's finished layout against its synthesized netlist and its
+# stage logs, timed on the sign-off extraction of each corner: func at
+# every corner, the other modes at the slow and fast corners for hold.
+# The top is also timed flat with its slices, as make flat-timing reads
+# them. ADDED_FROM names the build that holds the layout and its sign-off
+# runs. The slice reads the top's flat sessions where they were made
+# first.
+# The sessions run in the open timer on sign-off's own database, since
+# the router's timer gave another reference register and 18 ps less
+# setup slack than sign-off on the same slice at the fast corner.
+ADDED_FROM   ?= $(FLOW_BUILD)
+ADDED_DIR    := $(FLOW_BUILD)/added
+ADDED_RUNS   ?= func.slow func.typical func.fast slices_off.slow slices_off.fast shift.slow shift.fast
+ADDED_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized \
+                3_5_place_dp 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 5_4_eco 6_final
+
+.PHONY: added-cells-bank_slice added-cells-gateway
+added-cells-bank_slice added-cells-gateway: added-cells-%:
+	mkdir -p $(ADDED_DIR)/$*/logs
+	rm -f $(ADDED_DIR)/$*/*.tsv
+	for run in $(ADDED_RUNS); do \
+	  mode=$${run%.*}; corner=$${run#*.}; \
+	  case $$corner in slow) spef=SS;; fast) spef=FF;; *) spef=TT;; esac; \
+	  $(call flow_make,$*) OPENROAD_EXE=$(shell command -v openroad) LOG_DIR=$(ADDED_DIR)/$*/logs \
+	    SLICE_RESULTS=$(ADDED_FROM)/bank_slice/results/asap7/bank_slice/base \
+	    RUN_SCRIPT=$(CURDIR)/scripts/flow/added_cells.tcl RUN_LOG_NAME_STEM=$$run \
+	    ADDED_MODE=$$mode ADDED_CORNER=$$corner ADDED_STRUCTURE=$$([ $$run = func.fast ] && echo 1 || echo 0) \
+	    ADDED_SIGNOFF=$(ADDED_FROM)/signoff/$* ADDED_ODB=$(ADDED_FROM)/signoff/$*/layout/final.odb \
+	    ADDED_SPEF=$(ADDED_FROM)/signoff/$*/parasitics/$$spef.spef \
+	    ADDED_SDC=$(CURDIR)/constraints/$*_$$mode.sdc ADDED_OUT=$(ADDED_DIR)/$*/$$run.tsv \
+	    run > /dev/null 2>&1 & \
+	done; \
+	$(call flow_make,$*) $(PNR_TOOL_VARS) LOG_DIR=$(ADDED_DIR)/$*/logs \
+	  SLICE_RESULTS=$(ADDED_FROM)/bank_slice/results/asap7/bank_slice/base \
+	  RUN_SCRIPT=$(CURDIR)/scripts/flow/added_stages.tcl RUN_LOG_NAME_STEM=stages \
+	  ADDED_STAGES="$(foreach stage,$(ADDED_STAGES),$(ADDED_FROM)/$*/results/asap7/$*/base/$(stage).odb)" \
+	  ADDED_OUT=$(ADDED_DIR)/$*/stages.tsv run > /dev/null 2>&1; \
+	if [ $* = gateway ]; then \
+	  for run in $(ADDED_RUNS); do \
+	    mode=$${run%.*}; corner=$${run#*.}; \
+	    [ $$corner = typical ] && continue; \
+	    $(call flow_make,$*) $(PNR_TOOL_VARS) LOG_DIR=$(ADDED_DIR)/$*/logs \
+	      SLICE_RESULTS=$(ADDED_FROM)/bank_slice/results/asap7/bank_slice/base \
+	      RUN_SCRIPT=$(CURDIR)/scripts/flow/added_flat.tcl RUN_LOG_NAME_STEM=flat.$$run \
+	      ADDED_CORNER=$$corner FLAT_SDC=$(CURDIR)/constraints/gateway_$$mode.sdc \
+	      FLAT_TOP_NETLIST=$(ADDED_FROM)/gateway/results/asap7/gateway/base/6_final.v \
+	      FLAT_TOP_SPEF=$(ADDED_FROM)/gateway/results/asap7/gateway/base/6_final.spef \
+	      FLAT_SLICE_NETLIST=$(ADDED_FROM)/bank_slice/results/asap7/bank_slice/base/6_final.v \
+	      FLAT_SLICE_SPEF=$(ADDED_FROM)/bank_slice/results/asap7/bank_slice/base/6_final.spef \
+	      ADDED_OUT=$(ADDED_DIR)/$*/flat.$$run.tsv run > /dev/null 2>&1; \
+	  done; \
+	fi; \
+	wait
+	python3 scripts/flow/added_cells.py --level $* --build $(ADDED_FROM) \
+	  --tables $(ADDED_DIR)/$* --flat $(ADDED_DIR)/gateway --runs $(ADDED_RUNS) > $(ADDED_DIR)/$*/added_cells.txt
+	cat $(ADDED_DIR)/$*/added_cells.txt
