@@ -30,5 +30,6 @@ SDC_HELPER_DIR  ?= /opt/signoff
 # The layout tool repairs the routed layout on its extraction, after
 # the stock detailed route.
 ROUTED_REPAIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))routed_repair.tcl)
+HOLD_REPAIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))hold_repair.tcl)
 PNR_TOOL_VARS    = OPENROAD_EXE=$(shell command -v $(LAYPNR)) \
-                   POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR)
+                   POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR) HOLD_REPAIR_TCL=$(HOLD_REPAIR)
