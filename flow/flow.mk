@@ -23,7 +23,7 @@ bank_slice_FLOORPLAN = flow/bank_slice/macros.tcl flow/bank_slice/pdn.tcl \
 bank_slice_PLACE     = flow/bank_slice/pins.tcl \
                        flow/bank_slice/scan_stitch.tcl flow/common/scan.tcl \
                        flow/common/wire_rc.tcl
-bank_slice_CTS       = flow/common/cts_repair.tcl
+bank_slice_CTS       = flow/common/cts_repair.tcl flow/common/scan.tcl
 
 # The top reads the slice as a hardened block, from its abstract and
 # timing views.
@@ -39,7 +39,7 @@ gateway_FLOORPLAN    = flow/gateway/macros.tcl flow/gateway/pdn.tcl flow/gateway
 gateway_PLACE        = flow/gateway/regions.tcl flow/gateway/pins.tcl \
                        flow/gateway/scan_stitch.tcl flow/common/scan.tcl \
                        flow/common/wire_rc.tcl flow/gateway/place_repair.tcl
-gateway_CTS          = flow/common/cts_repair.tcl
+gateway_CTS          = flow/common/cts_repair.tcl flow/common/scan.tcl
 gateway_ECO          = flow/gateway/eco.tcl
 
 # Power domain of a hardened level in the UPF, and the bump feed points
@@ -101,6 +101,7 @@ $$(eval $$(call flow_stamp,$(1)_layout_sdc,flow/$(1)/layout.sdc))
 $$(eval $$(call flow_stamp,$(1)_floorplan,flow/$(1)/config.mk $$($(1)_FLOORPLAN)))
 $$(eval $$(call flow_stamp,$(1)_place,$$($(1)_PLACE)))
 $$(eval $$(call flow_stamp,$(1)_cts,$$($(1)_CTS) flow/$(1)/layout.sdc))
+$$(eval $$(call flow_stamp,$(1)_grt,flow/common/grt_repair.tcl $$(HOLD_REPAIR)))
 $$(eval $$(call flow_stamp,$(1)_route,$$(ROUTED_REPAIR)))
 $$(eval $$(call flow_stamp,$(1)_eco,$$($(1)_ECO)))
 $$(eval $$(call flow_stamp,$(1)_abstract,scripts/flow/write_abstract.tcl))
@@ -129,7 +130,7 @@ $$($(1)_RESULTS)/3_place.def: $$($(1)_RESULTS)/3_place.odb
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(FLOW_STAMPS)/$(1)_cts.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-cts
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(FLOW_STAMPS)/$(1)_grt.sha
 	$$(call flow_make,$(1)) $$(PNR_TOOL_VARS) do-5_1_grt
 
 $$($(1)_RESULTS)/5_3_fillcell.odb: $$($(1)_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/$(1)_route.sha

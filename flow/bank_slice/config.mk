@@ -67,11 +67,18 @@ export PLACE_PINS_ARGS      = -min_distance 3 -min_distance_in_tracks
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
-# Hold is repaired to 10 ps, since hold inside a block reads 4 to 6 ps
-# worse in flat timing of the top than alone. The routed layout is
-# repaired to the same margin, under a name that the flow keeps for
-# that step.
-export LAYOUT_HOLD_MARGIN   = 10
+# Margins of the layout's own timer, set from its correlation with
+# sign-off. With 8 ps of setup kept in hand by hold repair, a port path
+# through two hold buffers read +8.5 ps in the layout and +15.3 ps at
+# sign-off; with 24 ps it kept +43.3 ps, and the setup repeaters fell
+# below release 1.0's. Hold, repaired only where it missed a margin of
+# 10 ps, read +1.5 ps at sign-off, and hold inside a block reads 4 to
+# 6 ps worse again in flat timing of the top, hence 15 ps. The routed
+# layout is repaired to the same margins, under names that the flow
+# keeps for that step.
+export LAYOUT_SETUP_MARGIN  = 24
+export LAYOUT_HOLD_MARGIN   = 15
+export SETUP_SLACK_MARGIN   = $(LAYOUT_SETUP_MARGIN)
 export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)
 
 # ---------------------------------------------------------------------
@@ -82,6 +89,8 @@ export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)
 # tree, with a leaf buffer of its own, so the pins stay connected.
 export POST_CTS_TCL         = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ---------------------------------------------------------------------
 # Routing

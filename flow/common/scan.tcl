@@ -236,3 +236,190 @@ proc scan_connect_chain { chain order } {
   }
   $port connect $net
 }
+
+# ---------------------------------------------------------------------
+# Order by the clock tree
+# ---------------------------------------------------------------------
+
+# What a net reaches through buffers and inverters: scan inputs and
+# ports, each with the count of inverters on the way.
+proc scan_reach { net { inverted 0 } } {
+  set found {}
+  foreach port [$net getBTerms] {
+    if { [$port getIoType] eq "OUTPUT" } {
+      lappend found [list port [$port getName] $inverted]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      lappend found [list flop $inst $inverted]
+    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      set output [$inst findITerm Y]
+      if { [$output getNet] ne "NULL" } {
+        lappend found {*}[scan_reach [$output getNet] [expr { $inverted + [string match INV* $master] }]]
+      }
+    }
+  }
+  return $found
+}
+
+# The flops of a chain, from its scan input on. The step from one flop
+# to the next may pass buffers and pairs of inverters that repair put
+# in.
+proc scan_chain_flops { chain } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while { 1 } {
+    set hits [scan_reach $net]
+    set next [lsearch -all -inline -index 0 $hits flop]
+    set out [lsearch -all -inline -exact -index 1 $hits "scan_out\[$chain\]"]
+    if { [llength $next] + [llength $out] != 1 } {
+      error "scan chain $chain branches or breaks after [llength $flops] flops"
+    }
+    if { [lindex [concat $next $out] 0 2] % 2 } {
+      error "scan chain $chain inverts after [llength $flops] flops"
+    }
+    if { [llength $out] } {
+      return $flops
+    }
+    lappend flops [lindex $next 0 1]
+    set net [[[lindex $next 0 1] findITerm QN] getNet]
+  }
+}
+
+# Once the tree is built, each chain is stitched again between its
+# first and last flop, which stay with the scan ports: the flops of one
+# leaf net follow each other, and the leaf nets come in falling order of
+# their clock arrival, so that a scan input is clocked no later than the
+# flop that drives it. Stitched by location alone, a chain crossed
+# leaves on most steps, and each step to a later leaf needed hold
+# cells. Leaves whose arrivals lie within one bin (ps) count as equal
+# and follow by distance.
+proc restitch_scan_chains { chains { bin 3.0 } } {
+  set block [ord::get_db_block]
+  foreach chain $chains {
+    set flops [scan_chain_flops $chain]
+    foreach flop $flops {
+      if { ![string match SDFH* [[$flop getMaster] getName]] } {
+        error "scan chain $chain holds [$flop getName], which is no rising-edge scan flop"
+      }
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+
+    # Leaf nets, with their mean arrival and centre
+    array unset leaf
+    foreach flop [lrange $flops 1 end-1] {
+      set arrival [get_property [sta::db_to_sta_pin [$flop findITerm CLK]] arrival_max_rise]
+      lappend leaf([[[$flop findITerm CLK] getNet] getName]) [list $flop $arrival]
+    }
+    set groups {}
+    foreach name [array names leaf] {
+      set sum 0.0
+      set x 0
+      set y 0
+      foreach member $leaf($name) {
+        set sum [expr { $sum + [lindex $member 1] }]
+        lassign [[lindex $member 0] getLocation] fx fy
+        incr x $fx
+        incr y $fy
+      }
+      set count [llength $leaf($name)]
+      lappend groups [list $name [expr { int(floor(-$sum / $count / $bin)) }] \
+                        [expr { $x / $count }] [expr { $y / $count }]]
+    }
+
+    # Leaves from the latest bin to the earliest, nearest first
+    lassign [$first getLocation] at_x at_y
+    set order [list $first]
+    foreach level [lsort -integer -unique [lmap group $groups { lindex $group 1 }]] {
+      set left [lsearch -all -inline -index 1 $groups $level]
+      while { [llength $left] } {
+        set best [scan_nearest [lmap group $left { lrange $group 2 3 }] $at_x $at_y]
+        set name [lindex $left $best 0]
+        set left [lreplace $left $best $best]
+
+        set members [lmap member $leaf($name) { lindex $member 0 }]
+        while { [llength $members] } {
+          set best [scan_nearest [lmap member $members { $member getLocation }] $at_x $at_y]
+          set flop [lindex $members $best]
+          set members [lreplace $members $best $best]
+          lappend order $flop
+          lassign [$flop getLocation] at_x at_y
+        }
+      }
+    }
+    lappend order $last
+
+    # Each step becomes a direct wire, and a buffer or inverter that
+    # then drives nothing is removed.
+    set old_nets {}
+    foreach flop [lrange $order 1 end] {
+      set input [$flop findITerm SI]
+      lappend old_nets [[$input getNet] getName]
+      $input disconnect
+    }
+    for { set index 1 } { $index < [llength $order] } { incr index } {
+      set previous [[[lindex $order $index-1] findITerm QN] getNet]
+      [[lindex $order $index] findITerm SI] connect $previous
+    }
+    scan_remove_idle_cells $old_nets
+    puts "Scan chain $chain stitched again by the tree: [llength $order] flops, [array size leaf] leaf nets."
+  }
+}
+
+# Index of the point nearest to x y.
+proc scan_nearest { points x y } {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach point $points {
+    lassign $point px py
+    set distance [expr { abs($px - $x) + abs($py - $y) }]
+    if { $best_distance < 0 || $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# Buffers and inverters that drive nothing once the chains moved, from
+# the given nets back towards their drivers.
+proc scan_remove_idle_cells { names } {
+  set block [ord::get_db_block]
+  set removed 0
+  while { [llength $names] } {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if { $net eq "NULL" || [llength [$net getBTerms]] } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $loads || $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    lappend names [[[$inst findITerm A] getNet] getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  puts "Scan stitch: removed $removed buffers and inverters left without a load."
+}

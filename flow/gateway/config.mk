@@ -93,6 +93,9 @@ export IO_PLACER_V          = M5 M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
+# Hold repair keeps 24 ps of setup in hand, as in the slice, so that
+# the routed repair and the ECO start near their setup target.
+export LAYOUT_SETUP_MARGIN  = 24
 export LAYOUT_HOLD_MARGIN   = 10
 export HOLD_SLACK_MARGIN    = $(LAYOUT_HOLD_MARGIN)
 
@@ -107,6 +110,8 @@ export SLEW_MARGIN          = 20
 
 export POST_CTS_TCL         = $(FLOW_COMMON)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ---------------------------------------------------------------------
 # Routing

@@ -14,8 +14,12 @@ set hold_margin $::env(LAYOUT_HOLD_MARGIN)
 # Setup is repaired to a margin on the routed layout, since the worst
 # paths (the ports into the AXI ingress and ordering table) sit in
 # registers clocked up to 73 ps before the budgets' reference register,
-# and their slack moved 12 ps with an unrelated change.
-set setup_margin 40
+# and their slack moved 12 ps with an unrelated change. Flat timing
+# counts the inputs from a slice register, which in this tree is
+# clocked about 20 ps after the top's reference; at a margin of 40 ps,
+# s_axi_rready kept +41.9 ps at sign-off but +11.1 ps flat, against the
+# 15 ps that flat timing must keep.
+set setup_margin 48
 
 # ---------------------------------------------------------------------
 # Parasitics and misses
@@ -118,7 +122,10 @@ if { $repair } {
     repair_design -slew_margin 10
   }
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells HB*xp67_*]
+  source $::env(HOLD_REPAIR_TCL)
+  set_dont_use [get_lib_cells HB*xp67_*]
   detailed_placement
   check_placement -verbose
 
