@@ -58,11 +58,12 @@ ci:
 # ---------------------------------------------------------------------
 
 # GDS, routed DEF, LEF, Liberty by corner, netlists and the one SPEF
-# per level that sign-off extracted, of both levels, the SDC by mode, the
-# UPF, the pin order, grid and supply reports, the drop reports of the
-# last sign-off runs and a manifest. A missing file of a sign-off run
-# fails the target, and so does a top GDS without the eight slices drawn
-# in it, which the flow's stream merges from the slice's own GDS.
+# per level that sign-off extracted, of both levels, the SDC by mode and
+# corner, the UPF, the pin order, grid and supply reports, the drop
+# reports of the last sign-off runs and a manifest. A missing file of a
+# sign-off run fails the target, and so does a top GDS without the eight
+# slices drawn in it, which the flow's stream merges from the slice's
+# own GDS.
 #
 # The kit has one set of RC rules, so sign-off writes the same
 # extraction for every corner. The target fails where the corners' SPEF
@@ -109,11 +110,28 @@ handoff: $(HANDOFF_VIEWS)
 	  python3 scripts/flow/drop_report.py $$run signoff/$$level.toml $(HANDOFF)/reports/$${level}_drop.txt; \
 	done
 	klayout -b -r scripts/flow/gds_blocks.py -rd gds=$(HANDOFF)/gds/gateway.gds -rd cell=bank_slice -rd count=8
-	cp constraints/*.sdc $(HANDOFF)/sdc/
+	$(MAKE) --no-print-directory handoff-sdc
 	cp upf/gateway.upf $(HANDOFF)/upf/
 	cp signoff/gateway_bumps.toml $(HANDOFF)/reports/gateway_bumps.toml
 	python3 scripts/flow/manifest.py $(HANDOFF) $(SIGNOFF_RUNS) $(LEVELS)
 	cat $(HANDOFF)/MANIFEST.txt
+
+# One SDC for each level, mode and timed corner, with the files that
+# the mode sources written in place and each port budget counting from
+# the register clock pin that the level's sign-off run picked there, so
+# that the SDC reads without the sign-off command's helper.
+SDC_MODES := func slices_off shift
+
+.PHONY: handoff-sdc
+handoff-sdc:
+	mkdir -p $(HANDOFF)/sdc
+	rm -f $(HANDOFF)/sdc/*.sdc
+	set -e; \
+	for level in $(LEVELS); do \
+	  for mode in $(SDC_MODES); do \
+	    tclsh scripts/flow/handoff_sdc.tcl constraints $(SIGNOFF_RUNS)/$$level $$level $$mode $(HANDOFF)/sdc; \
+	  done; \
+	done
 
 # The small text views are committed in views/, and the sign-off
 # configurations hold the built ones to them under [[rebuilt]]. The
