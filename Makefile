@@ -163,7 +163,8 @@ views: handoff
 OWN_CHECKS := reset-x-rtl power-x-rtl scan-mode-rtl reset-x-netlist-bank_slice \
               reset-x-netlist-gateway scan-shift-bank_slice scan-shift-gateway \
               power-x-netlist vt-mix-bank_slice vt-mix-gateway check-floorplan-bank_slice \
-              check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault model
+              check-floorplan-gateway check-faults sim-faults flat-timing flat-timing-fault \
+              check-handoff-sdc check-handoff-sdc-fault model
 
 # Programs of the own checks beyond the machine's tools, each with the
 # Debian package that holds it. They are installed, or reported

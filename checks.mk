@@ -264,3 +264,75 @@ added-cells-bank_slice added-cells-gateway: added-cells-%:
 	python3 scripts/flow/added_cells.py --level $* --build $(ADDED_FROM) \
 	  --tables $(ADDED_DIR)/$* --flat $(ADDED_DIR)/gateway --runs $(ADDED_RUNS) > $(ADDED_DIR)/$*/added_cells.txt
 	cat $(ADDED_DIR)/$*/added_cells.txt
+
+# Hand-off constraints
+# ---------------------------------------------------------------------
+
+# Each hand-off SDC is read with the hand-off netlist, views and
+# parasitics alone, beside the kit's libraries, and must time every port
+# as the sign-off SDC and its helper do in the same session: worst setup
+# and hold slack within 0.5 ps and the same unconstrained endpoints.
+HANDOFF_SDC_LEVELS  ?= $(LEVELS)
+HANDOFF_SDC_MODES   ?= func slices_off shift
+HANDOFF_SDC_CORNERS ?= SS TT FF
+HANDOFF_SDC_FOLDER  ?= build/handoff
+HANDOFF_SDC_FILES   ?= $(HANDOFF_SDC_FOLDER)/sdc
+HANDOFF_SDC_RUNS    ?= build/signoff
+HANDOFF_SDC_DIR     ?= $(FLOW_BUILD)/handoff-sdc
+HANDOFF_SDC_JOBS    ?= 4
+
+gateway_HANDOFF_BLOCKS = bank_slice
+
+HANDOFF_SDC_SESSIONS = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES), \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(foreach side,signoff handoff, \
+  $(HANDOFF_SDC_DIR)/$(level)/$(mode)/$(corner)/$(side).tsv))))
+
+# $(call port_slack_sdc,LEVEL MODE CORNER SIDE) names the SDC of a session.
+port_slack_sdc = $(abspath $(if $(filter signoff,$(word 4,$(1))), \
+  constraints/$(word 1,$(1))_$(word 2,$(1)).sdc, \
+  $(HANDOFF_SDC_FILES)/$(word 1,$(1))_$(word 2,$(1))_$(word 3,$(1)).sdc))
+
+# One timer session for each level, mode, corner and side, which writes
+# LEVEL/MODE/CORNER/SIDE.tsv and its log beside it.
+$(HANDOFF_SDC_DIR)/%.tsv:
+	@mkdir -p $(@D)
+	@echo "port slack $(subst /, ,$*)"
+	@$(call flow_make,$(word 1,$(subst /, ,$*))) LOG_DIR=$(abspath $(@D)) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/timing/port_slack.tcl RUN_LOG_NAME_STEM=$(notdir $*) \
+	  PORT_HANDOFF=$(abspath $(HANDOFF_SDC_FOLDER)) PORT_LEVEL=$(word 1,$(subst /, ,$*)) \
+	  PORT_CORNER=$(word 3,$(subst /, ,$*)) PORT_BLOCKS="$($(word 1,$(subst /, ,$*))_HANDOFF_BLOCKS)" \
+	  PORT_LIBERTY_COPIES=$(abspath $(HANDOFF_SDC_RUNS))/$(word 1,$(subst /, ,$*))/liberty \
+	  PORT_SDC=$(call port_slack_sdc,$(subst /, ,$*)) PORT_REPORT=$(abspath $@) run > /dev/null
+
+.PHONY: check-handoff-sdc handoff-sdc-sessions
+handoff-sdc-sessions: $(HANDOFF_SDC_SESSIONS)
+
+check-handoff-sdc:
+	rm -rf $(HANDOFF_SDC_DIR)
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_SDC_JOBS) handoff-sdc-sessions || true
+	python3 scripts/timing/compare_port_slack.py $(HANDOFF_SDC_DIR) --levels $(HANDOFF_SDC_LEVELS) \
+	  --modes $(HANDOFF_SDC_MODES) --corners $(HANDOFF_SDC_CORNERS) | tee $(HANDOFF_SDC_DIR)/summary.txt; \
+	exit $${PIPESTATUS[0]}
+
+# The check must fail on the top's functional constraints at SS with
+# the setup budget of fence_ack dropped, which moves neither the worst
+# slack nor the count of unconstrained endpoints.
+HANDOFF_SDC_FAULT = $(FLOW_BUILD)/handoff-sdc-fault
+HANDOFF_SDC_CASE  = $(HANDOFF_SDC_FILES)/gateway_func_SS.sdc
+
+.PHONY: check-handoff-sdc-fault
+check-handoff-sdc-fault:
+	rm -rf $(HANDOFF_SDC_FAULT)
+	mkdir -p $(HANDOFF_SDC_FAULT)/sdc
+	sed -f tests/cases/handoff/fence_ack_setup.sed $(HANDOFF_SDC_CASE) > $(HANDOFF_SDC_FAULT)/sdc/gateway_func_SS.sdc
+	! cmp -s $(HANDOFF_SDC_CASE) $(HANDOFF_SDC_FAULT)/sdc/gateway_func_SS.sdc
+	if $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_LEVELS=gateway HANDOFF_SDC_MODES=func \
+	     HANDOFF_SDC_CORNERS=SS HANDOFF_SDC_FILES=$(HANDOFF_SDC_FAULT)/sdc \
+	     HANDOFF_SDC_DIR=$(HANDOFF_SDC_FAULT)/sessions > $(HANDOFF_SDC_FAULT)/check.log 2>&1; then \
+	  echo "FAULT hand-off SDC: FAIL, the check passed without fence_ack's setup budget"; exit 1; \
+	fi
+	grep -A1 '^level' $(HANDOFF_SDC_FAULT)/check.log
+	grep '^FAIL' $(HANDOFF_SDC_FAULT)/check.log
+	grep -q '^FAIL gateway func SS: port fence_ack setup ' $(HANDOFF_SDC_FAULT)/check.log \
+	  || { echo "FAULT hand-off SDC: FAIL, the check failed but not on fence_ack"; exit 1; }
+	echo "FAULT hand-off SDC: PASS, the check failed without fence_ack's setup budget"
