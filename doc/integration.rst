@@ -183,14 +183,15 @@ makes each and its source in the release run.
 The MANIFEST of the release run is authoritative. Where this document and
 the MANIFEST differ on a file, its commit or its run, the MANIFEST holds.
 
-The two port files of the SDC source ``sdc.tcl``, the budget helper of the
-sign-off command's installation, so the SDC is not self-contained and can be
-read only where that helper is present. The Liberty models and the ``func``
-SDC time the block's ports against the same budgets as the chip
-(Constraints, section 4). The Liberty models are written from the routed
-database with the layout's constraints, which are those of ``func``, so
-``slices_off`` and ``shift`` must be timed on the netlist and SPEF with the
-SDC of that mode.
+In release 1.0 the two port files of the SDC source ``sdc.tcl``, the budget
+helper of the sign-off command's installation, so that SDC can be read only
+where the helper is present. ``make handoff`` now writes a self-contained SDC
+for each mode and corner in their place (section 3.5). The Liberty models
+and the ``func`` SDC time the block's ports against the same budgets as the
+chip (Constraints, section 4). The Liberty models are written from the
+routed database with the layout's constraints, which are those of ``func``,
+so ``slices_off`` and ``shift`` must be timed on the netlist and SPEF with
+the SDC of that mode.
 
 3.2 What sign-off read
 ----------------------
@@ -255,6 +256,90 @@ gives the same checksums. Release 1.0 (run release_02) was handed over
 before this and holds the flow's GDS with its timestamps and the three
 identical files ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef``,
 one checksum per level.
+
+3.5 Self-contained SDC
+----------------------
+
+``make handoff`` writes one SDC for each level, mode and corner,
+``sdc/LEVEL_MODE_CORNER.sdc``, which makes 18 files. Each holds its mode
+file with the clock and port files written in place, and it sources
+nothing. Where the committed constraints call the sign-off helper
+``at_mean_arrival``, the hand-off file names the register clock pin in full
+(``-clock clk -reference_pin PIN``), and the file sets the propagated clocks
+that the helper had set. The pin is the one that the level's sign-off run
+took at that mode and corner, read from the constraints as the run applied
+them (``timing/MODE/CORNER/effective.sdc``), and ``scripts/flow/handoff_sdc.tcl``
+writes the files.
+
+Sign-off times each mode and corner in a session of its own, and the helper
+takes the register nearest the mean clock arrival of that session. The
+reference pin therefore differs between corners, though not between modes,
+and each corner has its own file. The pins of release 1.0 (runs
+bank_slice_signoff_06 and gateway_signoff_04) are given in the following
+table.
+
+========== ========= ====== ==================================================
+Level      Clock     Corner Reference pin
+========== ========= ====== ==================================================
+bank_slice clk       SS     ``g_bank[0].u_bank.g_entry[1].data_q[28]$_DFF_P_/CLK``
+bank_slice clk       TT     ``g_bank[3].u_bank.g_entry[5].data_q[57]$_DFF_P_/CLK``
+bank_slice clk       FF     ``g_core_port[0].u_core_port.g_entry[1].epoch_q$_DFF_P_/CLK``
+gateway    clk       SS     ``u_axi_ingress.u_w.stage_data_q[577]$_DFF_P_/CLK``
+gateway    clk       TT     ``u_response_ingress.entry_q[1039]$_DFFE_PP_/CLK``
+gateway    clk       FF     ``u_ordering.ready_tag_q[64]$_DFFE_PP_/CLK``
+gateway    apb_clk   SS     ``u_apb.request_data[14]$_DFFE_PP_/CLK``
+gateway    apb_clk   TT     ``u_apb.snapshot_q[29]$_DFFE_PP_/CLK``
+gateway    apb_clk   FF     ``u_apb.request_data[5]$_DFFE_PP_/CLK``
+========== ========= ====== ==================================================
+
+``make check-handoff-sdc`` holds the files to sign-off. For each level, mode
+and corner, OpenROAD reads the hand-off netlist, LEF, Liberty and SPEF with
+the kit's cell and SRAM libraries, once with the hand-off SDC and once with
+the committed mode file and its helper. The worst setup and hold slack of
+every port must agree within 0.5 ps, the unconstrained endpoints must be the
+same, and any warning or error while the hand-off SDC is read fails the
+check. Clock ports, ports held by case analysis and ports that reach no cell
+have no slack and are compared by kind. ``make check-handoff-sdc-fault``
+drops the setup budget of ``fence_ack`` from the top's ``func`` file at SS,
+which leaves the worst slack and the unconstrained endpoints as they were,
+and the check must fail on that port.
+
+Note that the check reads the kit's sequential libraries from the sign-off
+run's own copy, in which the clock gates' CLK to GCLK arcs have no ``when``
+condition. With the kit's files OpenSTA leaves 3,268 endpoints of the slice
+and 1,089 of the top unconstrained in ``shift``, against none and one with
+the copy, so an integrator who times ``shift`` with OpenSTA must remove that
+condition as well.
+
+The check was run on release 1.0's netlists, views and SPEF (run
+handoff_sdc_01). Every port agreed to within 0.001 ps at every mode and
+corner, and the worst slacks of each level agree with those of its sign-off
+run to within 0.01 ps. The results are given in the following table, with
+the worst slack over the ports and over the whole level in ps.
+
+========== ========== ====== ======== ======= ============= ======== =======
+Level      Mode       Corner Port     Port    Unconstrained Level    Level
+                             setup    hold    endpoints     setup    hold
+========== ========== ====== ======== ======= ============= ======== =======
+bank_slice func       SS     +30.80   +5.57   4             +30.80   +5.57
+bank_slice func       TT     +74.98   +8.81   4             +74.98   +8.81
+bank_slice func       FF     +94.39   +6.79   4             +94.39   +6.79
+bank_slice slices_off SS     +30.80   +5.57   4             +30.80   +5.57
+bank_slice slices_off TT     +74.98   +8.81   4             +74.98   +8.81
+bank_slice slices_off FF     +94.39   +6.79   4             +94.39   +6.79
+bank_slice shift      SS     +5332.06 +5.57   0             +5332.06 +5.57
+bank_slice shift      TT     +5404.35 +8.81   0             +5404.35 +8.81
+bank_slice shift      FF     +5443.61 +6.79   0             +5443.61 +6.79
+gateway    func       SS     +39.40   +48.24  52            +39.40   +32.67
+gateway    func       TT     +155.89  +35.07  52            +155.89  +18.85
+gateway    func       FF     +214.34  +19.48  52            +214.34  +11.98
+gateway    slices_off SS     +39.40   +55.09  52            +39.40   +32.67
+gateway    slices_off TT     +155.89  +35.35  52            +155.89  +18.85
+gateway    slices_off FF     +214.34  +19.48  52            +214.34  +11.98
+gateway    shift      SS     +725.33  +39.46  1             +198.50  +32.67
+gateway    shift      TT     +819.74  +27.25  1             +458.01  +18.85
+gateway    shift      FF     +869.01  +19.48  1             +597.38  +11.98
+========== ========== ====== ======== ======= ============= ======== =======
 
 4 Corners and Modes
 ===================

@@ -73,4 +73,7 @@ gateway_exceptions_01      eeb618c      top's exception figures renewed in
                                         ``runs/signoff.csv`` (1,186 endpoints)
 release_02                 be136c0      SIGNOFF PASS at both levels, 17 of 17 own
                                         checks; release 1.0
+handoff_sdc_01             e11847f      release 1.0's hand-off with self-contained
+                                        SDCs, every port as sign-off at 18 modes
+                                        and corners, fault case failed
 ========================== ============ ============================================
