@@ -265,6 +265,7 @@ added-cells-bank_slice added-cells-gateway: added-cells-%:
 	  --tables $(ADDED_DIR)/$* --flat $(ADDED_DIR)/gateway --runs $(ADDED_RUNS) > $(ADDED_DIR)/$*/added_cells.txt
 	cat $(ADDED_DIR)/$*/added_cells.txt
 
+# ---------------------------------------------------------------------
 # Hand-off constraints
 # ---------------------------------------------------------------------
 
