@@ -7,18 +7,18 @@ bank_slice,bench_remote_read_latency_cycles,6
 bank_slice,bench_response_beats_per_cycle,1
 bank_slice,bench_single_bank_response_beats_per_cycle,1
 bank_slice,bench_sram_accesses_per_cycle,26.664
-bank_slice,cell_area_um2,2298.04
+bank_slice,cell_area_um2,2113.33
 bank_slice,core_area_um2,7483.04
 bank_slice,die_area_um2,7713.79
 bank_slice,excepted_endpoints,16
 bank_slice,exceptions,9
-bank_slice,hold_slack_ns,0.005572
+bank_slice,hold_slack_ns,0.005284
 bank_slice,period_ns,1
-bank_slice,power_mw,28.3201
-bank_slice,setup_slack_ns,0.030795
+bank_slice,power_mw,28.2729
+bank_slice,setup_slack_ns,0.043268
 bank_slice,synth_cells,8768
 bank_slice,timed_endpoints,22766
-bank_slice,wire_length_um,161209
+bank_slice,wire_length_um,177754
 gateway,bench_core_read_latency_cycles,3
 gateway,bench_duplex_read_beats_per_cycle,1
 gateway,bench_duplex_write_beats_per_cycle,1
