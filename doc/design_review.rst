@@ -334,3 +334,82 @@ covers it exists and has passed, and stays open otherwise.
        the top laid out with the AND form, and finds ``rst_n`` only at its
        synchronizers.
      - passes
+   * - DR-19
+     - The hand-off SDCs of release 1.0 sourced the sign-off command's
+       budget helper at its installed path, which an integrator does not
+       have. Its reference register differs by corner, so one number per
+       mode would have been wrong by about 24 ps at SS and far more at FF.
+     - high
+     - ``make handoff`` writes one SDC for each level, mode and corner with
+       the sourced files inlined and each budget counting from the
+       register clock pin that the sign-off run picked at that corner
+       (Integration Notes, section 3.5).
+     - ``check-handoff-sdc`` and its fault case with one port's budget
+       dropped (run handoff_sdc_01).
+     - passes
+   * - DR-20
+     - The manifest named each level's sign-off by level only, and the
+       build cannot know the number of the record written after it.
+     - low
+     - The manifest names each run by commit, verdict, start time and the
+       SHA-256 of its report.json, and each sign-off record quotes that
+       checksum.
+     - The manifest of release run release_03.
+     - open until release_03 lands
+   * - DR-21
+     - The hand-off held SPEF at three corners that were byte-identical,
+       which suggests three extractions.
+     - low
+     - One SPEF per level, which every corner uses. ``make handoff`` fails
+       where the corners' extractions differ in more than their date.
+     - ``make handoff`` in release run release_03; a corner SPEF with one
+       capacitance changed made it fail.
+     - open until release_03 lands
+   * - DR-22
+     - ``make release`` on a machine without rumur signed off both levels
+       and exited 2 at the own check ``model``, and the GDS and SPEF
+       checksums changed on every rebuild with their write date.
+     - medium
+     - ``make signoff`` installs the own checks' programs first or stops
+       with a message that names the missing one, and the model check
+       names a missing rumur. The hand-off GDS is written without
+       timestamps and the SPEF with an empty date.
+     - With rumur off the path, ``make release`` stopped after 5 s naming
+       it. Two hand-offs of one layout gave equal checksums.
+     - passes
+   * - DR-23
+     - A hold cell may look spare on the top and be needed in flat timing,
+       which counts the top's inputs from another reference register.
+     - high
+     - No hold cell is removed for slack at sign-off. Hold is repaired
+       only where it misses the layout's margin, and flat timing is run on
+       every layout that is signed off.
+     - ``flat-timing`` on layout gateway_route_08 (hold +4.7 ps) and in
+       release run release_03.
+     - passes
+   * - DR-24
+     - Moving the capture clocks of port registers moves the reference of
+       every port budget, at the top and flat.
+     - medium
+     - No capture clock was moved. The setup-critical capture registers
+       lie within -8.7 to +12.5 ps of the reference at every corner, so
+       at most about 9 ps could be gained (run recovery_01).
+     - Run recovery_01; ``flat-timing``.
+     - passes
+   * - DR-25
+     - A target on added cells as a whole lets one kind grow while another
+       shrinks.
+     - medium
+     - Added cells are counted per level and kind by ``make
+       added-cells-LEVEL``, with release 1.0 beside 1.1.
+     - Runs recovery_01 and release_03.
+     - open until release_03 lands
+   * - DR-26
+     - After the relayout, the south clamp of ``u_slice_1/core_rdata[8]``
+       lay 162 um from its isolation register: global placement left it
+       over the slice and legalization put it in the north strip.
+     - medium
+     - Before setup repair, every slice clamp is held as synthesis made
+       it, and a clamp over 20 um from its pin is put back beside it.
+     - ``check-floorplan-gateway`` on layout gateway_route_08.
+     - passes
