@@ -40,6 +40,8 @@ bank_slice_signoff_05  sign-off  +30.8   0     +5.6   -         0     5,143
 gateway_signoff_03     sign-off  +36.7   0     +12.2  -         0     6,816
 bank_slice_signoff_06  sign-off  +30.8   0     +5.6   -         0     5,143
 gateway_signoff_04     sign-off  +39.4   0     +12.0  -         0     6,850
+bank_slice_route_02    routed    +26.8   0     +4.7   0         0     4,959
+gateway_route_08       routed    +49.7   0     +9.7   0         0     6,252
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -73,7 +75,13 @@ gateway_exceptions_01      eeb618c      top's exception figures renewed in
                                         ``runs/signoff.csv`` (1,186 endpoints)
 release_02                 be136c0      SIGNOFF PASS at both levels, 17 of 17 own
                                         checks; release 1.0
-handoff_sdc_01             e11847f      release 1.0's hand-off with self-contained
+handoff_sdc_01             d7bf916      release 1.0's hand-off with self-contained
                                         SDCs, every port as sign-off at 18 modes
                                         and corners, fault case failed
+recovery_01                be136c0      release 1.0's added cells by kind, cause and
+                                        stage, with the hold slack that they keep
+bank_slice_record_01       364109d      slice figures renewed in ``runs/signoff.csv``
+                                        on layout bank_slice_route_02
+gateway_record_01          6ff6e20      top figures renewed in ``runs/signoff.csv``
+                                        on layout gateway_route_08, power kept
 ========================== ============ ============================================
