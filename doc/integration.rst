@@ -156,10 +156,11 @@ makes each and its source in the release run.
      - ``make handoff``, after the sign-off runs
      - bank_slice_signoff_06, gateway_signoff_04
    * - ``sdc/``
-     - the ten constraint files of both levels, one for each mode with
-       the shared clock and port files (Constraints, section 9)
-     - ``make handoff``, from ``constraints/``
-     - commit be136c0
+     - ``LEVEL_MODE_CORNER.sdc``, one self-contained SDC for each level,
+       mode and corner, 18 in all (section 3.5). Release 1.0 held the ten
+       constraint files of ``constraints/`` instead (Constraints, section 9)
+     - ``make handoff``, from ``constraints/`` and the sign-off runs
+     - the sign-off runs of each level
    * - ``upf/``
      - ``gateway.upf``, power domains, supplies, power states and
        isolation (Constraints, section 8)
