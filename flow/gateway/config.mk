@@ -85,6 +85,15 @@ export M6_RESERVE           = 25 75
 # ---------------------------------------------------------------------
 
 export PLACE_DENSITY        = 0.60
+# Global placement without its routability pass. In the top of run
+# gateway_route_08 that pass swelled the cells, read fuller routes than
+# before, took the swelling back and went on for 270 more iterations,
+# which left 12% more wire (421,475 um against 376,343 in release 1.0)
+# and twice the slew repair that follows (736 buffers in 450 nets,
+# against 413 in 236). Without it the top placed with 385,416 um and
+# its global route overflowed on fewer edges (67 against 71, 16.6% of
+# the tracks in use), so the pass served nothing here.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H          = M4 M6
