@@ -42,6 +42,7 @@ bank_slice_signoff_06  sign-off  +30.8   0     +5.6   -         0     5,143
 gateway_signoff_04     sign-off  +39.4   0     +12.0  -         0     6,850
 bank_slice_route_02    routed    +26.8   0     +4.7   0         0     4,959
 gateway_route_08       routed    +49.7   0     +9.7   0         0     6,252
+gateway_route_09       routed    +29.2   0     +10.2  0         0     6,294
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -84,4 +85,6 @@ bank_slice_record_01       364109d      slice figures renewed in ``runs/signoff.
                                         on layout bank_slice_route_02
 gateway_record_01          6ff6e20      top figures renewed in ``runs/signoff.csv``
                                         on layout gateway_route_08, power kept
+gateway_record_02          ddc4a66      top figures renewed in ``runs/signoff.csv``
+                                        on layout gateway_route_09, power kept
 ========================== ============ ============================================
