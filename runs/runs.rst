@@ -87,4 +87,7 @@ gateway_record_01          6ff6e20      top figures renewed in ``runs/signoff.cs
                                         on layout gateway_route_08, power kept
 gateway_record_02          ddc4a66      top figures renewed in ``runs/signoff.csv``
                                         on layout gateway_route_09, power kept
+release_03                 7de6d59      SIGNOFF PASS at both levels on layout
+                                        gateway_route_08; 18 of 19 own checks
+                                        (``check-faults``: 40 of 41 caught)
 ========================== ============ ============================================
