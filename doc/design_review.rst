@@ -354,17 +354,20 @@ covers it exists and has passed, and stays open otherwise.
      - The manifest names each run by commit, verdict, start time and the
        SHA-256 of its report.json, and each sign-off record quotes that
        checksum.
-     - The manifest of release run release_03.
-     - open until release_03 lands
+     - The manifests of release runs release_03 and release_04, and the
+       records bank_slice_signoff_07 and gateway_signoff_05, which quote
+       the checksums that the manifest gives.
+     - passes
    * - DR-21
      - The hand-off held SPEF at three corners that were byte-identical,
        which suggests three extractions.
      - low
      - One SPEF per level, which every corner uses. ``make handoff`` fails
        where the corners' extractions differ in more than their date.
-     - ``make handoff`` in release run release_03; a corner SPEF with one
-       capacitance changed made it fail.
-     - open until release_03 lands
+     - ``make handoff`` in release runs release_03 and release_04 (one
+       SPEF a level); a corner SPEF with one capacitance changed made it
+       fail.
+     - passes
    * - DR-22
      - ``make release`` on a machine without rumur signed off both levels
        and exited 2 at the own check ``model``, and the GDS and SPEF
@@ -385,7 +388,7 @@ covers it exists and has passed, and stays open otherwise.
        only where it misses the layout's margin, and flat timing is run on
        every layout that is signed off.
      - ``flat-timing`` on layout gateway_route_08 (hold +4.7 ps) and in
-       release run release_03.
+       release runs release_03 and release_04 (hold +4.7 ps in both).
      - passes
    * - DR-24
      - Moving the capture clocks of port registers moves the reference of
@@ -402,8 +405,10 @@ covers it exists and has passed, and stays open otherwise.
      - medium
      - Added cells are counted per level and kind by ``make
        added-cells-LEVEL``, with release 1.0 beside 1.1.
-     - Runs recovery_01 and release_03.
-     - open until release_03 lands
+     - Runs recovery_01 and release_04: hold cells 8,566 against 35,294,
+       setup repeaters 10,002 against 10,789 but 1.7% more area, slew and
+       load repair 774 against 754.
+     - passes for hold; repeater area and slew repair open
    * - DR-26
      - After the relayout, the south clamp of ``u_slice_1/core_rdata[8]``
        lay 162 um from its isolation register: global placement left it
@@ -413,3 +418,39 @@ covers it exists and has passed, and stays open otherwise.
        it, and a clamp over 20 um from its pin is put back beside it.
      - ``check-floorplan-gateway`` on layout gateway_route_08.
      - passes
+   * - DR-27
+     - After the relayout of release 1.1 the top carried 888 slew and load
+       repair cells against 746 in release 1.0. The placer's routability
+       pass had swelled the cells, read fuller routes, taken the swelling
+       back and gone on, leaving 12% more wire than in release 1.0.
+     - medium
+     - The top is placed without the routability pass, which its global
+       route, at 16.6% of the tracks, did not need.
+     - Run gateway_route_09: 654 slew and load cells on the top, global
+       route overflow on 67 edges against 71; release run release_04.
+     - passes on the top; the slice's 15 against 1 stay open
+   * - DR-28
+     - A timing view written with several corners loaded gets the slow
+       corner's clock-to-output at the fast corner, which hides hold
+       misses at the top, and a driving cell on the clock port is counted
+       into every arc of the view.
+     - high
+     - Each slice view is written in a session of its own with one corner
+       loaded (``scripts/flow/write_views.tcl`` stops on more than one),
+       from constraints read without their driving cells.
+     - In the committed slice views, the clock-to-output of the 214
+       output pins has a median of 387.1 ps at SS, 269.0 ps at TT and
+       202.7 ps at FF (first entry of each table), read by script.
+     - passes
+   * - DR-29
+     - After release 1.1's recovery the top's placed content fell from
+       53.0% to 51.4% of the core, and the bad input of the top's
+       utilization rule (6,000 added buffers) no longer left the rule's
+       band of 52% within two points.
+     - low
+     - The case stays as it was. A second case, 12,000 added buffers,
+       leaves the band from either release.
+     - ``check-faults`` in the folder of release run release_04 at commit
+       c7c2bad: the new case failed the rule at 55.7%, the old one passed
+       at 53.6%.
+     - open: ``check-faults`` fails on the old case

@@ -3,9 +3,9 @@
 .. Top placed without the placer's routability pass
 .. =====================================================================
 
-==================================================
+===================================================
 Run gateway_route_09: Placement Without Routability
-==================================================
+===================================================
 
 1 Run
 =====

@@ -43,6 +43,8 @@ gateway_signoff_04     sign-off  +39.4   0     +12.0  -         0     6,850
 bank_slice_route_02    routed    +26.8   0     +4.7   0         0     4,959
 gateway_route_08       routed    +49.7   0     +9.7   0         0     6,252
 gateway_route_09       routed    +29.2   0     +10.2  0         0     6,294
+bank_slice_signoff_07  sign-off  +43.3   0     +5.3   -         0     4,959
+gateway_signoff_05     sign-off  +38.7   0     +6.2   -         0     6,294
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -90,4 +92,7 @@ gateway_record_02          ddc4a66      top figures renewed in ``runs/signoff.cs
 release_03                 7de6d59      SIGNOFF PASS at both levels on layout
                                         gateway_route_08; 18 of 19 own checks
                                         (``check-faults``: 40 of 41 caught)
+release_04                 f62ca05      SIGNOFF PASS at both levels on layout
+                                        gateway_route_09, release 1.1; 18 of 19
+                                        own checks (``check-faults``: 40 of 41)
 ========================== ============ ============================================
