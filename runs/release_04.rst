@@ -152,13 +152,15 @@ Setup at SS and hold at the worst corner, in ps, per mode.
 ================ ================== ================== ================== ==================
 Mode             Slice 1.0          Slice 1.1          Top 1.0            Top 1.1
 ================ ================== ================== ================== ==================
-func             see below          +43.3 / +5.3       +39.4 / +12.0      +38.7 / +6.2
-slices_off       see below          +43.3 / +5.3       +39.4 / +12.0      +38.7 / +6.2
-shift            see below          +5,320.1 / +5.3    +198.5 / +12.0     +252.8 / +6.2
+func             +30.8 / +5.6       +43.3 / +5.3       +39.4 / +12.0      +38.7 / +6.2
+slices_off       +30.8 / +5.6       +43.3 / +5.3       +39.4 / +12.0      +38.7 / +6.2
+shift            +5,332.1 / +5.6    +5,320.1 / +5.3    +198.5 / +12.0     +252.8 / +6.2
 ================ ================== ================== ================== ==================
 
-Release 1.0's slice gave +30.8 ps of setup and +5.6 ps of hold at its
-worst (run bank_slice_signoff_06); its figures per mode were not recorded.
+Release 1.0's slice figures per mode come from ``signoff run ... --only
+slack`` on the slice rebuilt from be136c0; its worst setup and hold equal
+those of run bank_slice_signoff_06 (+30.8 and +5.6 ps). The top's come
+from run gateway_signoff_04.
 
 Flat timing of both levels (``make flat-timing``), setup at SS and hold at
 FF, in ps:
