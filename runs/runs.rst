@@ -89,6 +89,8 @@ gateway_record_01          6ff6e20      top figures renewed in ``runs/signoff.cs
                                         on layout gateway_route_08, power kept
 gateway_record_02          ddc4a66      top figures renewed in ``runs/signoff.csv``
                                         on layout gateway_route_09, power kept
+gateway_record_03          c7c2bad      top power renewed in ``runs/signoff.csv``
+                                        (249.485 mW) in release_04's build folder
 release_03                 7de6d59      SIGNOFF PASS at both levels on layout
                                         gateway_route_08; 18 of 19 own checks
                                         (``check-faults``: 40 of 41 caught)

@@ -35,7 +35,7 @@ gateway,exceptions,21
 gateway,hold_slack_ns,0.006238
 gateway,max_delays_ns,1
 gateway,period_ns,1
-gateway,power_mw,251.004
+gateway,power_mw,249.485
 gateway,setup_slack_ns,0.038736
 gateway,synth_cells,29483
 gateway,timed_endpoints,63028
