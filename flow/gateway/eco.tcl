@@ -123,6 +123,44 @@ if { $repair } {
   }
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin
+
+  # Area recovery of the cells that placement and repair added: setup
+  # repeaters, slew and load repair and rebuilt gates are sized down or
+  # given a higher threshold where their paths keep more than the setup
+  # margin and the 24 ps that the layout keeps in hand for routing, and
+  # every other cell is held. The nets of the changed cells are routed
+  # again below, and some come out longer: recovered to the setup margin
+  # alone, a path through load_slew7853 fell from +103 to +28 ps in this
+  # timer and to +24 ps at sign-off, its net grown from 21.7 to 31.4 fF.
+  # On the routed top of release run release_04 the recovery took the
+  # setup repeaters from 285.0 to 233.1 um2 and the slew and load repair
+  # from 66.5 to 51.3 um2, with the worst setup and hold slack as before
+  # (+29.2 and +10.2 ps) and no net over the slew margin. Slew is then
+  # repaired only where a net breaks its limit: a repair to the margin
+  # after the recovery found no such net, but buffered 8 nets into the
+  # slices for sharper edges, which no limit asks for, and one of them
+  # put 56 ps on core_ready[1].
+  set recovery_margin [expr { $setup_margin + $::env(LAYOUT_SETUP_MARGIN) }]
+  set held {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {(rebuffer|split|remap|wire|max_length|load_slew|max_cap)[0-9]} [$inst getName]]
+         && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -recover_power 100 -setup_margin $recovery_margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  unset_case_analysis [get_ports test_mode]
+  set slew_misses [sta::max_slew_violation_count]
+  puts "ECO: $slew_misses pins over their slew limit after the recovery"
+  if { $slew_misses > 0 } {
+    repair_design -slew_margin 10
+  }
+  set_case_analysis 0 [get_ports test_mode]
+
   unset_dont_use [get_lib_cells HB*xp67_*]
   source $::env(HOLD_REPAIR_TCL)
   set_dont_use [get_lib_cells HB*xp67_*]
