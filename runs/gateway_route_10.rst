@@ -143,11 +143,12 @@ renewed from this run.
     spread over up to 70 um, and the rest between leaves.
 
   None of these went into the flow; the count stays open.
-- The layout tool's own estimate of crosstalk (``RSZ-9976``, edges over
-  71.5 ps among the hardened slices) names 17,980 pins after the
-  recovery against 8,748 before it, since smaller drivers give slower
-  edges. The sign-off command has no crosstalk or noise analysis, and
-  no limit was broken; the worst edge it names fell from 124.2 to
-  122.4 ps.
+- The router's timer warns of pins among the hardened slices whose
+  edges, over 71.5 ps, leave their nets open to switching neighbours
+  (crosstalk): 17,980 pins after the recovery against 8,748 before it,
+  since smaller drivers give slower edges. The sign-off command has no
+  crosstalk or noise analysis, and no slew limit was broken; the worst
+  such edge fell from 124.2 to 122.4 ps. The crosstalk that these edges
+  allow was not analysed.
 - Power, drop, DRC, LVS and the other sign-off groups were not run on
   this layout here; they come with the release run.
