@@ -405,10 +405,12 @@ covers it exists and has passed, and stays open otherwise.
      - medium
      - Added cells are counted per level and kind by ``make
        added-cells-LEVEL``, with release 1.0 beside 1.1.
-     - Runs recovery_01 and release_04: hold cells 8,566 against 35,294,
-       setup repeaters 10,002 against 10,789 but 1.7% more area, slew and
-       load repair 774 against 754.
-     - passes for hold; repeater area and slew repair open
+     - Runs recovery_01, release_04 and release_05: hold cells 8,566
+       against 35,294; setup repeaters 10,002 against 10,789 but 1.7% more
+       area in release_04, 10,014 in 985.2 um2 against 1,016.6 um2 in
+       release_05 after the ECO's area recovery (DR-30); slew and load
+       repair 774 against 754 in both.
+     - passes for hold and repeaters; slew repair count open
    * - DR-26
      - After the relayout, the south clamp of ``u_slice_1/core_rdata[8]``
        lay 162 um from its isolation register: global placement left it
@@ -454,3 +456,31 @@ covers it exists and has passed, and stays open otherwise.
        c7c2bad: the new case failed the rule at 55.7%, the old one passed
        at 53.6%.
      - open: ``check-faults`` fails on the old case
+   * - DR-30
+     - Area recovery in the top's ECO sizes cells down to a setup margin
+       on the routed extraction, but the nets of the changed cells are
+       routed again afterwards, and some come out longer: recovered to the
+       ECO's 48 ps margin alone, a path through ``load_slew7853`` fell from
+       +103 to +24.0 ps at sign-off, under the top's +30 ps target, its net
+       grown from 21.7 to 31.4 fF.
+     - high
+     - The recovery keeps 72 ps, the ECO's margin and the 24 ps that the
+       layout keeps in hand for routing, and holds every cell that
+       placement and repair did not add. Slew is repaired after it only
+       where a limit breaks: a repair to the slew margin there buffered
+       nets into the slices for sharper edges and put 56 ps on
+       ``core_ready[1]``.
+     - Run gateway_route_10: setup repeaters 285.0 to 236.4 um2 on the
+       top, sign-off setup +38.4 ps and hold +6.7 ps, flat +18.3 / +4.7
+       ps; release run release_05, sign-off setup +38.4 ps on the top.
+     - passes
+   * - DR-31
+     - The recovery gives slower edges: the router's timer warns of 17,980
+       pins among the slices with edges over 71.5 ps, against 8,748 before
+       it, which leaves those nets more open to crosstalk. The sign-off
+       command analyses no crosstalk or noise.
+     - medium
+     - None in the flow. No slew limit is broken, and the worst such edge
+       fell from 124.2 to 122.4 ps.
+     - Run gateway_route_10, from the ECO stage's log.
+     - open: crosstalk not analysed

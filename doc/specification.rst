@@ -641,16 +641,17 @@ cells. A slice's own drop is expected near 0.3%. Every IR figure that counts
 SRAM current is an estimate.
 
 The following table adds the top's and the slice's drops of the release run
-of release 1.1 (runs gateway_signoff_05 and bank_slice_signoff_07) on each
+of release 1.1 (runs gateway_signoff_06 and bank_slice_signoff_08) on each
 rail and compares the sum with 2.4%; release 1.0 (runs gateway_signoff_04 and
 bank_slice_signoff_06) gave 1.52% on VDD and the same figures on VDD_SW and
-VSS. The slice's rails are VDD_SW and VSS at the top. VDD
+VSS, and the earlier candidate of 1.1 (run gateway_signoff_05) 1.70% on
+VDD. The slice's rails are VDD_SW and VSS at the top. VDD
 reaches only the top's own cells.
 
 ======== ================ ================ ================ ========
 Rail     Top              Slice            Sum              Limit
 ======== ================ ================ ================ ========
-VDD      1.70%            none             1.70%            2.4%
+VDD      1.68%            none             1.68%            2.4%
 VDD_SW   0.93%            0.27%            1.20%            2.4%
 VSS      0.96%            0.27%            1.23%            2.4%
 ======== ================ ================ ================ ========
@@ -1061,23 +1062,23 @@ run has produced is marked as not measured.
    * - Setup slack, slice, sign-off
      - at least 0
      - +43.3 ps
-     - bank_slice_signoff_07
+     - bank_slice_signoff_08
    * - Hold slack, slice, sign-off
      - at least 0
      - +5.3 ps
-     - bank_slice_signoff_07
+     - bank_slice_signoff_08
    * - Setup slack, top, sign-off, every mode
      - at least 0
-     - +38.7 ps
-     - gateway_signoff_05
+     - +38.4 ps
+     - gateway_signoff_06
    * - Hold slack, top, sign-off, every mode
      - at least 0
-     - +6.2 ps
-     - gateway_signoff_05
+     - +6.7 ps
+     - gateway_signoff_06
    * - Setup and hold, flat across both levels, functional mode
      - at least 0
-     - +17.2 ps at SS, +4.7 ps at FF
-     - release_04
+     - +18.3 ps at SS, +4.7 ps at FF
+     - release_05
    * - Slice core utilization
      - none set
      - 69% routed
@@ -1085,7 +1086,7 @@ run has produced is marked as not measured.
    * - SLVT share of cells
      - at most 28%
      - 0% in the routed slice and the routed top
-     - release_04
+     - release_05
    * - Longest scan chain, slice
      - none set
      - 891 flops (four chains)
@@ -1105,24 +1106,24 @@ run has produced is marked as not measured.
      - gateway_route_04
    * - Static IR drop, top, VDD
      - at most 2.0%
-     - 1.70% (estimate)
-     - gateway_signoff_05
+     - 1.68% (estimate)
+     - gateway_signoff_06
    * - Static IR drop, top, VDD_SW
      - at most 2.0%
      - 0.93% (estimate)
-     - gateway_signoff_05
+     - gateway_signoff_06
    * - Static IR drop, top, VSS
      - at most 2.0%
      - 0.96% (estimate)
-     - gateway_signoff_05
+     - gateway_signoff_06
    * - Static IR drop, slice, VDD_SW
      - at most 0.4%
      - 0.27% (estimate)
-     - bank_slice_signoff_07
+     - bank_slice_signoff_08
    * - Peak power, SRAMs and logic
      - section 6.4 (estimate)
-     - 249.5 mW in all, 28.27 mW in each slice (estimate)
-     - gateway_signoff_05
+     - 249.2 mW in all, 28.27 mW in each slice (estimate)
+     - gateway_signoff_06
    * - Top port buffer and wire
      - 80 ps (estimate)
      - not measured

@@ -46,6 +46,8 @@ gateway_route_09       routed    +29.2   0     +10.2  0         0     6,294
 bank_slice_signoff_07  sign-off  +43.3   0     +5.3   -         0     4,959
 gateway_signoff_05     sign-off  +38.7   0     +6.2   -         0     6,294
 gateway_route_10       routed    +29.0   0     +10.2  0         0     6,229
+bank_slice_signoff_08  sign-off  +43.3   0     +5.3   -         0     4,959
+gateway_signoff_06     sign-off  +38.4   0     +6.7   -         0     6,229
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -100,4 +102,9 @@ release_04                 f62ca05      SIGNOFF PASS at both levels on layout
                                         own checks (``check-faults``: 40 of 41)
 gateway_record_04          b177baf      top figures renewed in ``runs/signoff.csv``
                                         on layout gateway_route_10, power kept
+release_05                 43b2b82      SIGNOFF PASS at both levels on layout
+                                        gateway_route_10, release 1.1; 18 of 19
+                                        own checks (``check-faults``: 41 of 42)
+gateway_record_05          43b2b82      top power renewed in ``runs/signoff.csv``
+                                        (249.223 mW) in release_05's build folder
 ========================== ============ ============================================

@@ -35,7 +35,7 @@ gateway,exceptions,21
 gateway,hold_slack_ns,0.006665
 gateway,max_delays_ns,1
 gateway,period_ns,1
-gateway,power_mw,249.485
+gateway,power_mw,249.223
 gateway,setup_slack_ns,0.03843
 gateway,synth_cells,29483
 gateway,timed_endpoints,63028
