@@ -56,6 +56,11 @@ routed run is timed on its extraction, and its DRC count is the router's.
 A run that has not been routed has no DRC count. A sign-off run is timed
 by the sign-off command on its own extraction, and its DRC count is the
 kit deck's, beyond the markers that stock blocks also show.
+The trials that decided run gateway_route_10 have no rows of their own:
+the top's ECO recovery to a 48 ps margin (sign-off setup +24.0 ps, under
+the +30 ps target) and four orders of the slice's scan chains, two of them
+laid out (hold cells 2,223 and repeaters 1,431 a slice), are recorded in
+its record, sections 1 and 3.
 
 Runs of the supply grid alone are recorded apart, since they have no
 timing. The following table lists them, with the worst static drop of each
