@@ -25,51 +25,18 @@ set setup_margin 48
 # Parasitics and misses
 # ---------------------------------------------------------------------
 
-# The routed layout is timed on its extraction, or on the parasitics of
-# an earlier sign-off run where ECO_SPEF_DIR names its folder. The
-# extraction reaches timing only through a SPEF, read for each corner.
-proc read_parasitics { } {
-  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
-    foreach { corner file } { slow SS.spef fast FF.spef } {
-      read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
-    }
-  } else {
-    set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
-    }
-  }
-}
+source $::env(FLOW_COMMON)/eco.tcl
 
-proc report_slack { label } {
-  puts "== $label"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-}
-
-read_parasitics
-report_slack "before the ECO"
+eco_read_parasitics
+eco_report_slack "before the ECO"
 
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 
-# Sign-off judges the slew of every net, also of those that a mode holds
-# constant, which this timer leaves without a slew. The test-mode tree
-# is one: a 170 um net from an INVx1 read 618 ps at SS in sign-off and
-# nothing here. Slew is therefore counted and repaired with test mode
-# free, and its case analysis is put back before the timing repair.
-unset_case_analysis [get_ports test_mode]
-set slew_misses [sta::max_slew_violation_count]
-puts "ECO: $slew_misses pins over their slew limit"
-
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Slew is counted and repaired with test mode free, and its case
+# analysis is put back before the timing repair.
+set slew_misses [eco_count_slew_misses ""]
+set before [eco_cells]
 
 # Timing repair can take out a port's buffer where it gains nothing,
 # which sign-off counts as a port without one, and it sizes most of the
@@ -118,86 +85,29 @@ if { $repair } {
   remove_fillers
   # Slew misses seen on sign-off's parasitics, which the flow's own
   # extraction can miss, are mended first.
-  if { $slew_misses > 0 } {
-    repair_design -slew_margin 10
-  }
+  eco_mend_slew $slew_misses
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin
 
-  # Area recovery of the cells that placement and repair added: setup
-  # repeaters, slew and load repair and rebuilt gates are sized down or
-  # given a higher threshold where their paths keep more than the setup
-  # margin and the 24 ps that the layout keeps in hand for routing, and
-  # every other cell is held. The nets of the changed cells are routed
-  # again below, and some come out longer: recovered to the setup margin
-  # alone, a path through load_slew7853 fell from +103 to +28 ps in this
-  # timer and to +24 ps at sign-off, its net grown from 21.7 to 31.4 fF.
-  # On the routed top of release run release_04 the recovery took the
-  # setup repeaters from 285.0 to 233.1 um2 and the slew and load repair
-  # from 66.5 to 51.3 um2, with the worst setup and hold slack as before
-  # (+29.2 and +10.2 ps) and no net over the slew margin. Slew is then
-  # repaired only where a net breaks its limit: a repair to the margin
-  # after the recovery found no such net, but buffered 8 nets into the
-  # slices for sharper edges, which no limit asks for, and one of them
-  # put 56 ps on core_ready[1].
-  set recovery_margin [expr { $setup_margin + $::env(LAYOUT_SETUP_MARGIN) }]
-  set held {}
-  foreach inst [$block getInsts] {
-    if { ![regexp {(rebuffer|split|remap|wire|max_length|load_slew|max_cap)[0-9]} [$inst getName]]
-         && ![$inst isDoNotTouch] } {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  repair_timing -recover_power 100 -setup_margin $recovery_margin
-  foreach inst $held {
-    $inst setDoNotTouch 0
-  }
-  unset_case_analysis [get_ports test_mode]
-  set slew_misses [sta::max_slew_violation_count]
-  puts "ECO: $slew_misses pins over their slew limit after the recovery"
-  if { $slew_misses > 0 } {
-    repair_design -slew_margin 10
-  }
+  # Area recovery of the added cells, on paths that keep the setup
+  # margin and the 24 ps that the layout keeps in hand for routing. On
+  # the routed top of release run release_04 it took the setup repeaters
+  # from 285.0 to 233.1 um2 and the slew and load repair from 66.5 to
+  # 51.3 um2, with the worst setup and hold slack as before (+29.2 and
+  # +10.2 ps) and no net over the slew margin.
+  eco_recover_added [expr { $setup_margin + $::env(LAYOUT_SETUP_MARGIN) }]
+  set slew_misses [eco_count_slew_misses " after the recovery"]
+  eco_mend_slew $slew_misses
   set_case_analysis 0 [get_ports test_mode]
 
-  unset_dont_use [get_lib_cells HB*xp67_*]
-  source $::env(HOLD_REPAIR_TCL)
-  set_dont_use [get_lib_cells HB*xp67_*]
+  eco_repair_hold
   detailed_placement
   check_placement -verbose
 
-  set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name]
-         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  puts "ECO: [dict size $nets] nets to route again"
-  dict for { name net } $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
+  eco_route_changed $before
 
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  read_parasitics
-  report_slack "after the ECO"
+  eco_read_parasitics
+  eco_report_slack "after the ECO"
 } else {
   set_case_analysis 0 [get_ports test_mode]
   global_route -end_incremental

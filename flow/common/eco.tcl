@@ -1,0 +1,132 @@
+# =====================================================================
+# eco.tcl
+# Steps of the routed layout's ECO stage
+# =====================================================================
+
+# The top's ECO stage (flow/gateway/eco.tcl) calls these in its order.
+# Slew is counted and mended twice there, before the setup repair and
+# after the area recovery, with the same two procedures.
+
+# The routed layout is timed on its extraction, or on the parasitics of
+# an earlier sign-off run where ECO_SPEF_DIR names its folder. The
+# extraction reaches timing only through a SPEF, read for each corner.
+proc eco_read_parasitics { } {
+  if { [env_var_exists_and_non_empty ECO_SPEF_DIR] } {
+    foreach { corner file } { slow SS.spef fast FF.spef } {
+      read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $file]
+    }
+  } else {
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  }
+}
+
+proc eco_report_slack { label } {
+  puts "== $label"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# Every instance with its master and location, to find afterwards the
+# cells that the ECO added, resized or moved.
+proc eco_cells { } {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Sign-off judges the slew of every net, also of those that a mode holds
+# constant, which this timer leaves without a slew. The top's test-mode
+# tree is one: a 170 um net from an INVx1 read 618 ps at SS in sign-off
+# and nothing here. Slew is therefore counted with test mode free; the
+# caller puts back any case analysis that its constraints set.
+proc eco_count_slew_misses { label } {
+  unset_case_analysis [get_ports test_mode]
+  set misses [sta::max_slew_violation_count]
+  puts "ECO: $misses pins over their slew limit$label"
+  return $misses
+}
+
+# Slew is mended only where a net breaks its limit. A repair to the
+# margin where none did buffered 8 nets into the top's slices for
+# sharper edges, which no limit asks for, and one of them put 56 ps on
+# core_ready[1].
+proc eco_mend_slew { misses } {
+  if { $misses > 0 } {
+    repair_design -slew_margin 10
+  }
+}
+
+# Area recovery of the cells that placement and repair added: setup
+# repeaters, slew and load repair and rebuilt gates are sized down or
+# given a higher threshold where their paths keep more than the margin,
+# and every other cell is held for the step. The nets of the changed
+# cells are routed again afterwards, and some come out longer: on the
+# top, recovered to 48 ps, a path through load_slew7853 fell from +103
+# to +28 ps in this timer and to +24 ps at sign-off, its net grown from
+# 21.7 to 31.4 fF. The top therefore recovers to 72 ps.
+proc eco_recover_added { margin } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {(rebuffer|split|remap|wire|max_length|load_slew|max_cap)[0-9]} [$inst getName]]
+         && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "ECO: area recovery to $margin ps, [llength $held] cells held"
+  repair_timing -recover_power 100 -setup_margin $margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Hold cells may be the delay cells, as in the global route's repair.
+proc eco_repair_hold { } {
+  unset_dont_use [get_lib_cells HB*xp67_*]
+  source $::env(HOLD_REPAIR_TCL)
+  set_dont_use [get_lib_cells HB*xp67_*]
+}
+
+# Cells that the ECO added, resized or moved get their nets routed
+# again, and every other wire stays as it is; the fillers go back in
+# after the route.
+proc eco_route_changed { before } {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "ECO: [dict size $nets] nets to route again"
+  dict for { name net } $nets {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
