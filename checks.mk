@@ -266,6 +266,35 @@ added-cells-bank_slice added-cells-gateway: added-cells-%:
 	cat $(ADDED_DIR)/$*/added_cells.txt
 
 # ---------------------------------------------------------------------
+# Crosstalk estimate
+# ---------------------------------------------------------------------
+
+# A finished level timed on its sign-off extraction in the func mode,
+# setup at SS and hold at FF, without and with the delay that switching
+# neighbours add, by the layout tool's coupling model. It reports an
+# estimate and judges nothing: sign-off has no crosstalk analysis.
+# XTALK_FROM names the build that holds the layout and its sign-off run.
+XTALK_FROM ?= $(FLOW_BUILD)
+XTALK_DIR  := $(FLOW_BUILD)/crosstalk
+
+.PHONY: crosstalk-bank_slice crosstalk-gateway
+crosstalk-bank_slice crosstalk-gateway: crosstalk-%:
+	mkdir -p $(XTALK_DIR)/$*/logs
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=SS;; fast) spef=FF;; esac; \
+	  $(call flow_make,$*) $(PNR_TOOL_VARS) LOG_DIR=$(XTALK_DIR)/$*/logs \
+	    SLICE_RESULTS=$(XTALK_FROM)/bank_slice/results/asap7/bank_slice/base \
+	    RUN_SCRIPT=$(CURDIR)/tools/crosstalk.tcl RUN_LOG_NAME_STEM=func.$$corner \
+	    XTALK_MODE=func XTALK_CORNER=$$corner XTALK_SIGNOFF=$(XTALK_FROM)/signoff/$* \
+	    XTALK_ODB=$(XTALK_FROM)/$*/results/asap7/$*/base/6_final.odb \
+	    XTALK_SPEF=$(XTALK_FROM)/signoff/$*/parasitics/$$spef.spef \
+	    XTALK_SDC=$(CURDIR)/constraints/$*_func.sdc XTALK_OUT=$(XTALK_DIR)/$*/func.$$corner.tsv \
+	    run > /dev/null || exit 1; \
+	  grep -q '^end$$' $(XTALK_DIR)/$*/func.$$corner.tsv || exit 1; \
+	done
+	cat $(XTALK_DIR)/$*/func.slow.tsv $(XTALK_DIR)/$*/func.fast.tsv | grep -v '^end$$'
+
+# ---------------------------------------------------------------------
 # Hand-off constraints
 # ---------------------------------------------------------------------
 

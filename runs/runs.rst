@@ -48,6 +48,8 @@ gateway_signoff_05     sign-off  +38.7   0     +6.2   -         0     6,294
 gateway_route_10       routed    +29.0   0     +10.2  0         0     6,229
 bank_slice_signoff_08  sign-off  +43.3   0     +5.3   -         0     4,959
 gateway_signoff_06     sign-off  +38.4   0     +6.7   -         0     6,229
+gateway_route_11       routed    +47.9   0     +10.2  0         0     6,177
+bank_slice_route_03    routed    +21.5   0     +11.9  0         0     4,946
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -60,7 +62,11 @@ The trials that decided run gateway_route_10 have no rows of their own:
 the top's ECO recovery to a 48 ps margin (sign-off setup +24.0 ps, under
 the +30 ps target) and four orders of the slice's scan chains, two of them
 laid out (hold cells 2,223 and repeaters 1,431 a slice), are recorded in
-its record, sections 1 and 3.
+its record, sections 1 and 3. Run gateway_route_11 is the top's placement
+repair at the slew limit itself, on release_05's slice; run
+bank_slice_route_03 is its slice C (slew margin of 20% and an ECO area
+recovery), and its record holds three other slice layouts and the three
+tops laid out on them. Neither went into the flow.
 
 Runs of the supply grid alone are recorded apart, since they have no
 timing. The following table lists them, with the worst static drop of each
@@ -112,4 +118,7 @@ release_05                 43b2b82      SIGNOFF PASS at both levels on layout
                                         own checks (``check-faults``: 41 of 42)
 gateway_record_05          43b2b82      top power renewed in ``runs/signoff.csv``
                                         (249.223 mW) in release_05's build folder
+gateway_crosstalk_01       cf7f5fc      crosstalk estimate of release_05's layouts:
+                                        coupled setup -337.1 ps (top), -142.7 ps
+                                        (slice); hold -22.8 and -46.0 ps
 ========================== ============ ============================================
