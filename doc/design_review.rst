@@ -479,8 +479,25 @@ covers it exists and has passed, and stays open otherwise.
        pins among the slices with edges over 71.5 ps, against 8,748 before
        it, which leaves those nets more open to crosstalk. The sign-off
        command analyses no crosstalk or noise.
+     - high (was medium before the estimate)
+     - An estimate only: ``make crosstalk-LEVEL`` times a finished level on
+       its sign-off extraction without and with the layout tool's coupling
+       model (``tools/crosstalk.tcl``). No layout step repairs for
+       coupling.
+     - Run gateway_crosstalk_01 on release_05: coupling costs the top
+       374 ps of setup and 30 ps of hold (worst -337.1 / -22.8 ps), the
+       slice 165 and 51 ps (-142.7 / -46.0 ps); release_04's top, before
+       the recovery, 190 and 28 ps.
+     - open: both levels miss setup and hold by the estimate
+   * - DR-32
+     - Cell counts per kind at the top follow its layout draw: any change
+       of the slice changes its timing views, and the top's timing-driven
+       placement, tree and repairs come out anew.
      - medium
-     - None in the flow. No slew limit is broken, and the worst such edge
-       fell from 124.2 to 122.4 ps.
-     - Run gateway_route_10, from the ECO stage's log.
-     - open: crosstalk not analysed
+     - None. Trials are judged on both levels together, and a count is not
+       met by choosing among draws.
+     - Run bank_slice_route_03: four tops on slightly different slices held
+       458 to 1,079 slew and load repair cells and 276 to 418 clock
+       buffers, with flat setup from +9.6 to +30.0 ps; run gateway_route_11
+       repeated one top cell for cell.
+     - open: the slew and load repair count is one draw

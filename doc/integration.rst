@@ -926,6 +926,15 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        the earlier candidate release_04, now stand at 985.2 um2 against
        1,016.6 (10,014 cells against 10,789).
      - release_05, release_04, recovery_01
+   * - Crosstalk
+     - Sign-off analyses no crosstalk. By the layout tool's coupling
+       model, an estimate compared with no other analysis, switching
+       neighbours cost the top 374 ps of setup and 30 ps of hold and the
+       slice 165 and 51 ps in the func mode, which leaves both levels
+       failing setup and hold. An integrator with a signal-integrity
+       timer should run it on the hand-off SPEF, which holds the coupling
+       capacitances, before relying on the sign-off slack.
+     - gateway_crosstalk_01
 
 The chip's neighbours must meet the port budgets of the Constraints,
 section 4, without borrowing from the block, because flat timing leaves
