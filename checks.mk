@@ -294,6 +294,32 @@ crosstalk-bank_slice crosstalk-gateway: crosstalk-%:
 	done
 	cat $(XTALK_DIR)/$*/func.slow.tsv $(XTALK_DIR)/$*/func.fast.tsv | grep -v '^end$$'
 
+# The static bound of the same: the open timer reads the sign-off
+# extraction with every coupling capacitance grounded at twice its value
+# for setup at SS, and at none for hold at FF, as if every neighbour
+# switched against or with each victim at the worst moment.
+BOUND_DIR := $(FLOW_BUILD)/coupling-bound
+
+.PHONY: coupling-bound-bank_slice coupling-bound-gateway
+coupling-bound-bank_slice coupling-bound-gateway: coupling-bound-%:
+	mkdir -p $(BOUND_DIR)/$*/logs
+	awk '/^\*CAP/ { c = 1; print; next } /^\*(RES|CONN|END)/ { c = 0 } \
+	     { if (c && NF == 4) printf "%s %s %s %.6g\n", $$1, $$2, $$3, 2 * $$4; else print }' \
+	  $(XTALK_FROM)/signoff/$*/parasitics/SS.spef > $(BOUND_DIR)/$*/SS_coupling_x2.spef
+	for run in slow:1:SS_coupling_x2 slow:1:SS fast:0:FF fast:1:FF; do \
+	  IFS=: read corner factor spef <<< "$$run"; \
+	  case $$spef in SS_coupling_x2) file=$(BOUND_DIR)/$*/$$spef.spef;; *) file=$(XTALK_FROM)/signoff/$*/parasitics/$$spef.spef;; esac; \
+	  $(call flow_make,$*) OPENROAD_EXE=$(shell command -v openroad) LOG_DIR=$(BOUND_DIR)/$*/logs \
+	    SLICE_RESULTS=$(XTALK_FROM)/bank_slice/results/asap7/bank_slice/base \
+	    RUN_SCRIPT=$(CURDIR)/scripts/timing/coupling_bound.tcl RUN_LOG_NAME_STEM=$$corner.$$spef.$$factor \
+	    BOUND_CORNER=$$corner BOUND_FACTOR=$$factor BOUND_SIGNOFF=$(XTALK_FROM)/signoff/$* \
+	    BOUND_ODB=$(XTALK_FROM)/signoff/$*/layout/final.odb BOUND_SPEF=$$file \
+	    BOUND_SDC=$(CURDIR)/constraints/$*_func.sdc BOUND_OUT=$(BOUND_DIR)/$*/$$corner.$$spef.$$factor.tsv \
+	    run > /dev/null || exit 1; \
+	  grep -q '^end$$' $(BOUND_DIR)/$*/$$corner.$$spef.$$factor.tsv || exit 1; \
+	  echo "$$spef $$(head -1 $(BOUND_DIR)/$*/$$corner.$$spef.$$factor.tsv)"; \
+	done
+
 # ---------------------------------------------------------------------
 # Hand-off constraints
 # ---------------------------------------------------------------------

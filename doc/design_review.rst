@@ -480,15 +480,17 @@ covers it exists and has passed, and stays open otherwise.
        it, which leaves those nets more open to crosstalk. The sign-off
        command analyses no crosstalk or noise.
      - high (was medium before the estimate)
-     - An estimate only: ``make crosstalk-LEVEL`` times a finished level on
+     - Estimates only: ``make crosstalk-LEVEL`` times a finished level on
        its sign-off extraction without and with the layout tool's coupling
-       model (``tools/crosstalk.tcl``). No layout step repairs for
-       coupling.
-     - Run gateway_crosstalk_01 on release_05: coupling costs the top
-       374 ps of setup and 30 ps of hold (worst -337.1 / -22.8 ps), the
-       slice 165 and 51 ps (-142.7 / -46.0 ps); release_04's top, before
-       the recovery, 190 and 28 ps.
-     - open: both levels miss setup and hold by the estimate
+       model (``tools/crosstalk.tcl``), and ``make coupling-bound-LEVEL``
+       with every coupling capacitance grounded at twice its value (setup)
+       and at none (hold). No layout step repairs for coupling; a trial
+       layout with the coupling model on did not close under it.
+     - Run gateway_crosstalk_01 on release_05: static bound -128.0 / -14.4
+       ps at the top, -28.1 / -9.8 ps in the slice; the layout tool's
+       model -337.1 / -22.8 and -142.7 / -46.0 ps; release_04's top, before
+       the recovery, lost 190 ps of setup by the model against 374.
+     - open: both levels miss setup and hold by both estimates
    * - DR-32
      - Cell counts per kind at the top follow its layout draw: any change
        of the slice changes its timing views, and the top's timing-driven

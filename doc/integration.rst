@@ -927,11 +927,11 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        1,016.6 (10,014 cells against 10,789).
      - release_05, release_04, recovery_01
    * - Crosstalk
-     - Sign-off analyses no crosstalk. By the layout tool's coupling
-       model, an estimate compared with no other analysis, switching
-       neighbours cost the top 374 ps of setup and 30 ps of hold and the
-       slice 165 and 51 ps in the func mode, which leaves both levels
-       failing setup and hold. An integrator with a signal-integrity
+     - Sign-off analyses no crosstalk. By the static bound (coupling
+       grounded at twice its value for setup, at none for hold, no timing
+       windows) the top reads -128.0 ps setup and -14.4 ps hold and the
+       slice -28.1 and -9.8 ps in the func mode; the layout tool's
+       coupling model reads more. An integrator with a signal-integrity
        timer should run it on the hand-off SPEF, which holds the coupling
        capacitances, before relying on the sign-off slack.
      - gateway_crosstalk_01

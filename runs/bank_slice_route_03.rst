@@ -89,8 +89,9 @@ Setup repeaters                10,014 / 985.2 10,251 / 1,032 10,194 / 855   9,89
 Hold cells                     8,566 / 637.4  8,416 / 633.3  8,899 / 664.6  8,142 / 593.2  17,647 / 1,388.8
 ============================== ============== ============== ============== ============== ================
 
-The electrical group passed at both levels in every trial (19 of 19 items
-at each). Setup and hold slack stayed positive everywhere.
+The electrical group passed in each of the seven sign-off runs of these
+trials (19 of 19 items; four slices and three tops), and so did the slack
+group: setup and hold slack stayed positive everywhere.
 
 3 What Was Found
 ================

@@ -15,9 +15,10 @@ delay that switching neighbours add, and review finding DR-31 left that
 delay unanalysed after the top's ECO area recovery slowed many edges
 (the router's timer warned of 17,980 pins among the slices with edges
 over 71.5 ps, against 8,748 before the recovery). This run estimates it
-with the layout tool's own coupling model, on the layouts and sign-off
-extractions of release run release_05 (commit 43b2b82), in that run's
-build folder::
+with the layout tool's own coupling model and with the static bound of
+the open timer, on the layouts and sign-off extractions of release run
+release_05 (commit 43b2b82), in that run's build folder, and tries one
+layout with the coupling model on::
 
    make crosstalk-gateway    XTALK_FROM=/var/cache/release_05-build
    make crosstalk-bank_slice XTALK_FROM=/var/cache/release_05-build
@@ -61,18 +62,72 @@ stages on nets of about 32 fF grow most, ``remap8260`` (AND2x4) from 60.2
 to 213.1 ps, ``rebuffer8860`` (BUFx3) from 53.8 to 144.7 ps, with the edge
 at ``remap8260`` from 103.0 to 137.9 ps.
 
-3 What It Means
+3 Static Bound
+==============
+
+The layout tool's figures were set against the classic static bound, by
+the open timer that the sign-off command uses, on the same databases and
+extractions (``scripts/timing/coupling_bound.tcl``)::
+
+   make coupling-bound-gateway    XTALK_FROM=/var/cache/release_05-build
+   make coupling-bound-bank_slice XTALK_FROM=/var/cache/release_05-build
+
+Each coupling capacitance is grounded at twice its value for setup (at
+SS; the SPEF's coupling values are doubled by the target, since the
+timer's reduction factor takes no value over 1) and at none for hold (at
+FF): every neighbour switches against or with each victim at its worst
+moment, with no timing windows.
+
+=================================== ========== ========== ==========
+Layout                              As given   Bound      Coupling
+=================================== ========== ========== ==========
+Top, release_05, setup              +38.4      -128.0     -166.4
+Top, release_05, hold               +6.7       -14.4      -21.1
+Slice, release_05, setup            +43.3      -28.1      -71.4
+Slice, release_05, hold             +5.3       -9.8       -15.1
+=================================== ========== ========== ==========
+
+The first column equals sign-off's slack exactly at both levels. The
+layout tool's model costs more than this bound, at the top over twice as
+much setup, so it is taken as an over-estimate; a timer with timing
+windows would cost less than the bound. Both agree that setup and hold
+at both levels have too little margin for coupling at its worst.
+
+4 Layout With the Coupling Model
+================================
+
+One trial layout was built with the layout tool's coupling model on from
+the floorplan (``set_signoff_aim`` with neutral factors and ``-coupling
+2`` in each level's floorplan hook; the aim stays in the database for
+the later stages), in a build folder of its own from commit c4ea029:
+
+============================== ================== ==================
+Figure                         Slice              Top
+============================== ================== ==================
+Placed cells (release_05)      12,863 (11,138)    47,800 (40,659)
+Hold cells                     1,861 (683)        9,741 (3,102)
+Setup repeaters                1,271 (907)        3,260 (2,758)
+Slew and load repair           250 (15)           507 (654)
+Coupled setup / hold, routed   -116.1 / -4.1      -124.1 / +0.9
+============================== ================== ==================
+
+The repairs could not close timing under the model, at 12% and 18% more
+cells, and the trial did not go into the flow.
+
+5 What It Means
 ===============
 
-- By this model, neither level meets setup or hold once neighbours
-  switch: the top loses 374 ps of setup and 30 ps of hold, the slice 165
-  and 51 ps. The estimate is one tool's model, with no noise analysis to
-  compare it with, and it was not checked against any other.
-- The top's area recovery doubled the setup loss (release_04: 190 ps;
-  release_05: 374 ps), as DR-31 feared; the hold loss hardly moved.
+- By the layout tool's model, neither level meets setup or hold once
+  neighbours switch: the top loses 374 ps of setup and 30 ps of hold, the
+  slice 165 and 51 ps. By the static bound the losses are 166 and 21 ps
+  at the top and 71 and 15 ps in the slice. No analysis with timing
+  windows was run; the true figure lies below the bound.
+- The top's area recovery doubled the setup loss by the layout tool's
+  model (release_04: 190 ps; release_05: 374 ps), as DR-31 feared; the
+  hold loss hardly moved.
 - Release 1.0's layout was not timed here, since its build folder is not
   kept; neither was any mode but func.
-- No change to the layout was made. Closing timing with coupling would
-  mean repairing with the coupling model on from placement onwards, which
-  the layout tool offers, at the cost of the cells and area that release
-  1.1 recovered; that is open.
+- Repairing with the coupling model on did not close it and cost 12 to
+  18% more cells. To meet the bound, hold would need 15 ps more slack
+  in the slice and 21 ps more at the top than sign-off reads now (+5.3
+  and +6.7 ps), and setup 72 and 167 ps more.
