@@ -13,15 +13,13 @@ Run bank_slice_route_03: Slice Slew Margin and ECO Recovery
 Release 1.1 (run release_05) misses one of its cell targets: slew and
 load repair holds 774 cells over both levels against release 1.0's 754.
 Each slice holds 15 (1 in 1.0), and 8 x 15 = 120 of the 774. The global
-route's repair buffered 13 of them, and its log gives the cause::
-
-   repair_design -verbose
-   [INFO RSZ-9914] 19 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-0038] Inserted 13 buffers in 13 nets.
-
-The slice repairs slew with no margin of its own, and with none the
-layout tool keeps one for the routing to come, which buffered six scan
-links of 35 to 114 um, two nets after input ports and five logic nets.
+route's repair buffered 13 of them, and its log gives the cause: 19 nets
+met their limits too narrowly for what routing may add, and 13 got a
+buffer (excerpts of the logs of this record are in
+``tools/logs/bank_slice_route_03.txt``). The slice repairs slew with no
+margin of its own, and with none the layout tool keeps one for the
+routing to come, which buffered six scan links of 35 to 114 um, two nets
+after input ports and five logic nets.
 The top repairs slew 20% under the limit (``SLEW_MARGIN``, from the
 routed top's correlation with sign-off), and at that margin the tool's
 own guard did not act on the top.
@@ -36,8 +34,8 @@ Counts come from the names that each repair gives, in the final DEF.
 - Slice B: ``SLEW_MARGIN = 20`` in the slice's settings, as on the top.
 - Slice C: B, and an ECO stage on the routed slice that recovers the area
   of the cells that placement and repair added, on paths that keep 72 ps,
-  as the top's ECO does (procedures shared with the top's stage, as in
-  commit c4ea029, and ``flow/bank_slice/eco.tcl``).
+  as the top's ECO does (the procedures of commit c4ea029, called from
+  an ECO script of the slice's own that was not kept).
 - Slice D: C, with a setup repair to 30 ps in the slice's ECO ahead of
   the recovery.
 - Slice E: the ECO stage of C on release_05's slice, without the margin.
@@ -112,7 +110,7 @@ group: setup and hold slack stayed positive everywhere.
   ``gw_rd_valid`` to ``u_gateway_port.command_addr_q[27]``, whose clock
   comes 55 ps before the budgets' reference register and which passes a
   hold cell. The routed repair could not bring it to the layout's 24 ps
-  (``RCX-0992``: more hold margin there would cost setup; the tool kept
+  (its log: more hold margin there would cost setup, so the repair kept
   9.2 ps of hold there), and the layout timer read +23.8 ps where sign-off
   read +28.5. Sign-off reads +31.5 ps of hold at FF at that end. A setup
   repair to 30 ps in the slice's ECO was taken back by the tool (D). The

@@ -28,8 +28,9 @@ sign-off command's extraction of SS or FF, which holds the coupling
 capacitances (1,296,168 of them at the top at SS), and the func mode's
 constraints, and reads the worst slack three times: as given, under the
 tool's sign-off aim with every factor neutral and no coupling, and with
-its coupling model on (``-coupling 2``, which the tool describes as the
-coupling that its own sign-off finds). The top of release run release_04,
+its coupling model on at the strength that the tool describes as the
+coupling its own sign-off finds. Excerpts of the logs are in
+``tools/logs/gateway_crosstalk_01.txt``. The top of release run release_04,
 before the ECO's area recovery, was timed the same way by the same script
 from its own build folder.
 
@@ -76,7 +77,9 @@ Each coupling capacitance is grounded at twice its value for setup (at
 SS; the SPEF's coupling values are doubled by the target, since the
 timer's reduction factor takes no value over 1) and at none for hold (at
 FF): every neighbour switches against or with each victim at its worst
-moment, with no timing windows.
+moment, with no timing windows. The factor applies to every net, the
+clock nets too, so launch and capture clocks move together and the skew
+that coupling can give a clock pair is not bounded by it.
 
 =================================== ========== ========== ==========
 Layout                              As given   Bound      Coupling
@@ -88,6 +91,10 @@ Slice, release_05, hold             +5.3       -9.8       -15.1
 =================================== ========== ========== ==========
 
 The first column equals sign-off's slack exactly at both levels. The
+worst ends under the bound are those under the layout tool's model for
+setup (``u_ordering.slot_need_q[50]`` on the top), and input port paths for
+hold (``u_axi_ingress.u_aw.stage_data_q[7]`` on the top, core port 0's
+``g_entry[1].data_q[18]`` in the slice). The
 layout tool's model costs more than this bound, at the top over twice as
 much setup, so it is taken as an over-estimate; a timer with timing
 windows would cost less than the bound. Both agree that setup and hold
@@ -97,9 +104,9 @@ at both levels have too little margin for coupling at its worst.
 ================================
 
 One trial layout was built with the layout tool's coupling model on from
-the floorplan (``set_signoff_aim`` with neutral factors and ``-coupling
-2`` in each level's floorplan hook; the aim stays in the database for
-the later stages), in a build folder of its own from commit c4ea029:
+the floorplan (the sign-off aim of ``tools/crosstalk.tcl``, coupling on,
+set in each level's floorplan hook; the aim stays in the database for the
+later stages), in a build folder of its own from commit c4ea029:
 
 ============================== ================== ==================
 Figure                         Slice              Top

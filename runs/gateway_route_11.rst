@@ -49,13 +49,10 @@ Flat hold, worst (FF)          +4.7               +4.7
 ============================== ================== ==================
 
 At the limit itself the placement's repair buffered more, not less. Its
-log reads, against release_05's 212 slew violations and 47 long wires at
-20%::
-
-   [INFO RSZ-9914] 131 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-0034] Found 168 slew violations.
-   [INFO RSZ-0037] Found 227 long wires.
-   [INFO RSZ-0038] Inserted 500 buffers in 283 nets.
+log counts 131 nets that meet their limits too narrowly for what routing
+may add, 168 slew violations and 227 long wires, against release_05's 212
+slew violations and 47 long wires at 20%, and 500 buffers in 283 nets
+(excerpts in ``tools/logs/gateway_route_11.txt``).
 
 Without a margin of its own the layout tool keeps one for the wires to
 come, and on the top's long nets that guard asks more than the 20%
@@ -81,7 +78,7 @@ box of their merged net lies off every slice. Of these:
 
 Why each was put in was not traced. At the global route the repair
 counted 114 nets over its 20% margin, 15 long wires and 549 nets into or
-over the slices whose edges it sharpens (``RSZ-9972``), which no limit
+over the slices whose edges it sharpens, which no limit
 asks for; at the placement 212, 47 and 32. A merged net within its slew
 limit may still be one whose edges the repair sharpened against
 crosstalk, which run gateway_crosstalk_01 estimates to be the binding
