@@ -5,7 +5,9 @@
 
 # The top's ECO stage (flow/gateway/eco.tcl) calls these in its order.
 # Slew is counted and mended twice there, before the setup repair and
-# after the area recovery, with the same two procedures.
+# after the area recovery, with the same two procedures, and hold is
+# mended a second time, with switching neighbours, on the routed result
+# of the first round.
 
 # The routed layout is timed on its extraction, or on the parasitics of
 # an earlier sign-off run where ECO_SPEF_DIR names its folder. The
@@ -129,4 +131,37 @@ proc eco_route_changed { before } {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+}
+
+# Hold with switching neighbours. The routed layout is extracted again
+# with every net priced exactly, and the fast corner reads it with the
+# coupling capacitances taken off, as if every neighbour switched along
+# with each victim; hold is then mended where it misses the layout's
+# margin there, with setup timed as usual at the slow corner. On
+# release_05's layout this bound left the top's hold at -14.4 ps in
+# sign-off's timer, on input port paths with 150 ps of setup to spare;
+# with the round, 244 cells were added or resized and the bound read
+# +0.8 ps, the top's sign-off setup unchanged at +38.4 ps (run
+# gateway_route_12). Returns the count of cells added or changed.
+proc eco_repair_hold_coupled { } {
+  set spef $::env(RESULTS_DIR)/5_4_eco_coupled.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -exact
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast -coupling_reduction_factor 0 $spef
+  eco_report_slack "neighbours switching along, before the repair"
+  set before [eco_cells]
+  remove_fillers
+  eco_repair_hold
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      incr changed
+    }
+  }
+  eco_report_slack "neighbours switching along, after the repair"
+  puts "ECO: $changed cells added or changed for hold with switching neighbours"
+  return $changed
 }
