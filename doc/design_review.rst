@@ -484,13 +484,18 @@ covers it exists and has passed, and stays open otherwise.
        its sign-off extraction without and with the layout tool's coupling
        model (``tools/crosstalk.tcl``), and ``make coupling-bound-LEVEL``
        with every coupling capacitance grounded at twice its value (setup)
-       and at none (hold). No layout step repairs for coupling; a trial
-       layout with the coupling model on did not close under it.
+       and at none (hold). The top's ECO mends hold with the coupling
+       taken off in a second round (commit e79e6c8). No step repairs
+       setup for coupling; a trial layout with the coupling model on did
+       not close under it.
      - Run gateway_crosstalk_01 on release_05: static bound -128.0 / -14.4
        ps at the top, -28.1 / -9.8 ps in the slice; the layout tool's
        model -337.1 / -22.8 and -142.7 / -46.0 ps; release_04's top, before
-       the recovery, lost 190 ps of setup by the model against 374.
-     - open: both levels miss setup and hold by both estimates
+       the recovery, lost 190 ps of setup by the model against 374. Run
+       gateway_route_12: the top's hold bound +0.8 ps with the second
+       round; the tool's model still -23.0 ps, through the clock nets.
+     - open: setup at both levels, the slice's hold, and the top's hold
+       by the tool's model
    * - DR-32
      - Cell counts per kind at the top follow its layout draw: any change
        of the slice changes its timing views, and the top's timing-driven
