@@ -51,6 +51,8 @@ gateway_signoff_06     sign-off  +38.4   0     +6.7   -         0     6,229
 gateway_route_11       routed    +47.9   0     +10.2  0         0     6,177
 bank_slice_route_03    routed    +21.5   0     +11.9  0         0     4,946
 gateway_route_12       routed    +29.0   0     +10.2  0         0     6,243
+bank_slice_signoff_09  sign-off  +43.3   0     +5.3   -         0     4,959
+gateway_signoff_07     sign-off  +38.4   0     +10.0  -         0     6,243
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -124,4 +126,9 @@ gateway_crosstalk_01       cf7f5fc      crosstalk estimate of release_05's layou
                                         (slice); hold -22.8 and -46.0 ps
 gateway_record_06          e79e6c8      top figures renewed in ``runs/signoff.csv``
                                         on layout gateway_route_12, power kept
+release_06                 661ffc4      slice SIGNOFF PASS; stopped during the top's
+                                        sign-off when the ECO's second round came
+release_07                 38d12bf      SIGNOFF PASS at both levels on layout
+                                        gateway_route_12, release 1.1; 18 of 19
+                                        own checks (``check-faults``: 41 of 42)
 ========================== ============ ============================================
