@@ -405,11 +405,13 @@ covers it exists and has passed, and stays open otherwise.
      - medium
      - Added cells are counted per level and kind by ``make
        added-cells-LEVEL``, with release 1.0 beside 1.1.
-     - Runs recovery_01, release_04 and release_05: hold cells 8,566
-       against 35,294; setup repeaters 10,002 against 10,789 but 1.7% more
-       area in release_04, 10,014 in 985.2 um2 against 1,016.6 um2 in
-       release_05 after the ECO's area recovery (DR-30); slew and load
-       repair 774 against 754 in both.
+     - Runs recovery_01, release_04, release_05 and release_07: hold
+       cells 8,566 against 35,294 (8,806 in release_07, after the ECO's
+       round for hold with coupling); setup repeaters 10,002 against
+       10,789 but 1.7% more area in release_04, 10,014 in 985.2 um2
+       against 1,016.6 um2 in release_05 and release_07 after the ECO's
+       area recovery (DR-30); slew and load repair 774 against 754 in
+       each.
      - passes for hold and repeaters; slew repair count open
    * - DR-26
      - After the relayout, the south clamp of ``u_slice_1/core_rdata[8]``
