@@ -236,7 +236,9 @@ ps (func at SS and FF)::
   ports to registers); none is removed.
 - Crosstalk: by the static bound, setup misses at both levels (-128.0 ps
   on the top, -28.1 ps in the slice) and the slice's hold by -9.8 ps; the
-  top's hold bound is met (+0.8 ps, run gateway_route_12); the layout
-  tool's coupling model reads worse (run gateway_crosstalk_01). The bound
-  and the model were not run on this run's folder; its top layout is
-  that of run gateway_route_12, on which they were.
+  top's hold bound is met (+0.8 ps); the layout tool's coupling model
+  reads worse (-337.3 / -23.0 ps at the top). The top's figures were read
+  in this run's folder after it ended (``make coupling-bound-gateway`` and
+  ``make crosstalk-gateway`` with ``XTALK_FROM`` set to it), and equal
+  those of run gateway_route_12, whose DEF this run's top reproduces
+  byte for byte; the slice's come from run gateway_crosstalk_01.
