@@ -7,7 +7,7 @@
 # Slew is counted and mended twice there, before the setup repair and
 # after the area recovery, with the same two procedures, and hold is
 # mended a second time, with switching neighbours, on the routed result
-# of the first round.
+# of the first round, whether or not that round repaired anything.
 
 # The routed layout is timed on its extraction, or on the parasitics of
 # an earlier sign-off run where ECO_SPEF_DIR names its folder. The
@@ -98,18 +98,26 @@ proc eco_repair_hold { } {
   set_dont_use [get_lib_cells HB*xp67_*]
 }
 
+# The instances that are new since eco_cells gave before, or have
+# another master or location.
+proc eco_changed_insts { before } {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
 # Cells that the ECO added, resized or moved get their nets routed
 # again, and every other wire stays as it is; the fillers go back in
 # after the route.
 proc eco_route_changed { before } {
-  set block [ord::get_db_block]
   set nets {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $before $name]
-         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      continue
-    }
+  foreach inst [eco_changed_insts $before] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && [$net getSigType] ni { POWER GROUND } } {
@@ -153,14 +161,7 @@ proc eco_repair_hold_coupled { } {
   set before [eco_cells]
   remove_fillers
   eco_repair_hold
-  set changed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name]
-         || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-      incr changed
-    }
-  }
+  set changed [llength [eco_changed_insts $before]]
   eco_report_slack "neighbours switching along, after the repair"
   puts "ECO: $changed cells added or changed for hold with switching neighbours"
   return $changed

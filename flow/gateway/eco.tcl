@@ -108,22 +108,22 @@ if { $repair } {
 
   eco_read_parasitics
   eco_report_slack "after the ECO"
-
-  # A second round mends hold with switching neighbours, on the routed
-  # layout of the first.
-  set before [eco_cells]
-  global_route -start_incremental
-  eco_repair_hold_coupled
-  detailed_placement
-  check_placement -verbose
-  eco_route_changed $before
-  eco_read_parasitics
-  eco_report_slack "after the second round"
 } else {
   set_case_analysis 0 [get_ports test_mode]
   global_route -end_incremental
   puts "ECO: setup and hold met on the routed layout, nothing to repair"
 }
+
+# A second round mends hold with switching neighbours, on the routed
+# layout of the first, also where the first round found nothing to do.
+set before [eco_cells]
+global_route -start_incremental
+eco_repair_hold_coupled
+detailed_placement
+check_placement -verbose
+eco_route_changed $before
+eco_read_parasitics
+eco_report_slack "after the second round"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
