@@ -242,3 +242,14 @@ ps (func at SS and FF)::
   ``make crosstalk-gateway`` with ``XTALK_FROM`` set to it), and equal
   those of run gateway_route_12, whose DEF this run's top reproduces
   byte for byte; the slice's come from run gateway_crosstalk_01.
+
+5 Later Change
+==============
+
+Commit d31e24b, after this run, shares the changed-cell test of the top
+ECO's rerouting and of its hold round with coupling in one procedure, and
+runs that round also where the ECO's first round repairs nothing. The
+ECO stage was run again with it on this run's routed top and slice
+(``5_3_fillcell.odb``), on four threads, and wrote a ``5_4_eco.odb``
+(sha256 4e5a98f8...) and ``5_4_eco.sdc`` byte-identical to this run's, so
+the released layout stands for that commit too.
