@@ -9,35 +9,13 @@ set corner $::env(ADDED_CORNER)
 set out    [open $::env(ADDED_OUT) w]
 
 # ---------------------------------------------------------------------
-# Libraries and design
+# Design, libraries and constraints
 # ---------------------------------------------------------------------
 
-# Sign-off keeps its own copies of the libraries whose clock gate arcs
-# it mends. Where it has one, the copy is read, so that the clock
-# arrivals and the reference register are the ones sign-off found.
-set mended $::env(ADDED_SIGNOFF)/liberty
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  if { [file exists $mended$library] } {
-    set library $mended$library
-  }
-  read_liberty $library
-}
-read_db $::env(ADDED_ODB)
-read_spef $::env(ADDED_SPEF)
-
-# ---------------------------------------------------------------------
-# Constraints
-# ---------------------------------------------------------------------
-
-# As at sign-off: the tree is built, so the budgets count from the
-# register at the mean clock arrival of this corner. The extraction is
-# read again behind the constraints, since the loads they set do not
-# reach nets that the reference search has already reduced.
-set ::clock_tree_built 1
-read_sdc $::env(ADDED_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(ADDED_SPEF)
+# As at sign-off, with its mended libraries, constraints and extraction.
+source [file join [file dirname [info script]] .. timing signoff_session.tcl]
+load_signoff_session $::env(ADDED_SIGNOFF) $corner $::env(ADDED_ODB) \
+  $::env(ADDED_SPEF) $::env(ADDED_SDC)
 
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]

@@ -14,29 +14,12 @@ set corner $::env(BOUND_CORNER)
 set factor $::env(BOUND_FACTOR)
 set out    [open $::env(BOUND_OUT) w]
 
-# Sign-off's mended copies of libraries are read where it has them.
-set mended $::env(BOUND_SIGNOFF)/liberty
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  if { [file exists $mended$library] } {
-    set library $mended$library
-  }
-  read_liberty $library
-}
-read_db $::env(BOUND_ODB)
-read_spef -coupling_reduction_factor $factor $::env(BOUND_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(BOUND_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-read_spef -coupling_reduction_factor $factor $::env(BOUND_SPEF)
+source [file join [file dirname [info script]] signoff_session.tcl]
+load_signoff_session $::env(BOUND_SIGNOFF) $corner $::env(BOUND_ODB) \
+  $::env(BOUND_SPEF) $::env(BOUND_SDC) -coupling_reduction_factor $factor
 
 set side [expr { $corner eq "fast" ? "min" : "max" }]
-set slack [sta::worst_slack_cmd $side]
-if { $slack eq "" || abs($slack) > 1 } {
-  error "no worst $side slack to read"
-}
-set ps [format %.1f [expr { $slack * 1e12 }]]
+set ps [worst_slack_ps $side]
 puts $out [join [list $corner $factor $side $ps] \t]
 puts $out end
 close $out
