@@ -18,37 +18,16 @@ set mode   $::env(XTALK_MODE)
 set corner $::env(XTALK_CORNER)
 set out    [open $::env(XTALK_OUT) w]
 
-# Sign-off's mended copies of libraries are read where it has them, so
-# that clock arrivals and the budgets' reference are the ones it found.
-set mended $::env(XTALK_SIGNOFF)/liberty
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  if { [file exists $mended$library] } {
-    set library $mended$library
-  }
-  read_liberty $library
-}
-read_db $::env(XTALK_ODB)
-read_spef $::env(XTALK_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(XTALK_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-read_spef $::env(XTALK_SPEF)
+source [file join [file dirname [info script]] .. scripts timing signoff_session.tcl]
+load_signoff_session $::env(XTALK_SIGNOFF) $corner $::env(XTALK_ODB) \
+  $::env(XTALK_SPEF) $::env(XTALK_SDC)
 
 # Setup is read at the slow corner and hold at the fast one, in ps.
 set side [expr { $corner eq "fast" ? "min" : "max" }]
-proc worst_ps { side } {
-  set slack [sta::worst_slack_cmd $side]
-  if { $slack eq "" || abs($slack) > 1 } {
-    error "no worst $side slack to read"
-  }
-  format %.1f [expr { $slack * 1e12 }]
-}
 
 proc record { out label side } {
   with_output_to_variable paths { report_checks -path_delay $side -group_path_count 5 -format end }
-  set worst [worst_ps $side]
+  set worst [worst_slack_ps $side]
   puts $out [join [list $label $side $worst] \t]
   puts "crosstalk: $label $side $worst ps"
   puts $paths
