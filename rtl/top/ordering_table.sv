@@ -241,8 +241,11 @@ module ordering_table
       end
 
       // The retirement lands every burst whose beats have all been taken
+      // and answers every open burst with SLVERR. It comes before the
+      // allocation, which must win for a slot taken in the same cycle.
       if (retire) begin
         slot_landed_q <= slot_popped_q & slot_valid_q;
+        slot_error_q  <= slot_error_q | slot_valid_q;
       end
 
       // Allocation
@@ -266,11 +269,6 @@ module ordering_table
         w_descriptor_valid <= 1'b0;
       end else if (retire) begin
         w_error <= 1'b1;
-      end
-
-      // Retirement answers every open burst with SLVERR
-      if (retire) begin
-        slot_error_q <= slot_error_q | slot_valid_q;
       end
 
       // The pop taken back in the first cycle of a loss
@@ -544,6 +542,7 @@ module ordering_table
   localparam int READY_BITS = 6;
 
   logic [TAGS-1:0]                   tag_error_q;
+  logic [TAGS-1:0]                   tag_waiting_q;
   logic [PENDING-1:0][TAG_BITS-1:0]  pending_tag_q;
   logic [PENDING-1:0][SEQ_BITS-1:0]  pending_need_q;
   logic [PENDING-1:0]                pending_error_q;
@@ -571,6 +570,7 @@ module ordering_table
   logic                event_last_q;
   logic [TAG_BITS-1:0] event_tag_q;
   logic                event_open_q;
+  logic                event_waiting_q;
   logic                event_taken;
 
   always_ff @(posedge clk) begin
@@ -581,13 +581,15 @@ module ordering_table
     end
   end
 
-  // event_open_q holds the head tag's open flag as it would stand without
-  // this cycle's pop, for a pop that the loss takes back.
+  // event_open_q and event_waiting_q hold the head tag's flags as they
+  // would stand without this cycle's pop, for a pop that the loss takes
+  // back.
   always_ff @(posedge clk) begin
-    event_issue_q <= r_issue;
-    event_last_q  <= r_last;
-    event_tag_q   <= r_tag;
-    event_open_q  <= tag_open[r_tag] & ~(done_accept && rsp_done_tag == r_tag);
+    event_issue_q   <= r_issue;
+    event_last_q    <= r_last;
+    event_tag_q     <= r_tag;
+    event_open_q    <= tag_open[r_tag] & ~(done_accept && rsp_done_tag == r_tag);
+    event_waiting_q <= tag_waiting_q[r_tag];
   end
 
   // A pop that the loss takes back leaves no event
@@ -600,6 +602,7 @@ module ordering_table
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_open        <= '0;
+      tag_waiting_q     <= '0;
       tag_error_q     <= '0;
       pending_write_q <= '0;
       pending_read_q  <= '0;
@@ -612,26 +615,29 @@ module ordering_table
       rsp_done_tag    <= '0;
       rsp_done_err    <= 1'b0;
     end else begin
+      // Retirement marks every open tag with an error. A tag still waiting
+      // for its last beat completes when that beat arrives. A tag whose
+      // completion is taken in the same cycle closes without one.
+      if (retire) begin
+        tag_error_q     <= tag_error_q | tag_open;
+        pending_error_q <= '1;
+        ready_error_q   <= '1;
+      end
+
       if (loss_seen) begin
-        tag_open[event_tag_q] <= event_open_q;
+        tag_open[event_tag_q]    <= event_open_q;
+        tag_waiting_q[event_tag_q] <= event_waiting_q;
       end
       if (done_accept) begin
         tag_open[rsp_done_tag]    <= 1'b0;
         tag_error_q[rsp_done_tag] <= 1'b0;
       end
       if (r_pop) begin
-        tag_open[r_tag] <= 1'b1;
+        tag_open[r_tag]    <= 1'b1;
+        tag_waiting_q[r_tag] <= ~r_last;
       end
       if (event_taken && !event_issue_q) begin
         tag_error_q[event_tag_q] <= 1'b1;
-      end
-
-      // Retirement marks every open tag with an error. A tag still waiting
-      // for its last beat completes when that beat arrives.
-      if (retire) begin
-        tag_error_q     <= tag_error_q | tag_open;
-        pending_error_q <= '1;
-        ready_error_q   <= '1;
       end
 
       if (pending_push) begin
@@ -661,10 +667,13 @@ module ordering_table
         ready_count_q <= ready_count_q - 1'b1;
       end
 
+      // The ready queue's errors are set by the retirement, a cycle after
+      // the loss is seen, so a completion loaded before then takes the
+      // error from slices_lost.
       if (done_load) begin
         done_out_q   <= 1'b1;
         rsp_done_tag <= ready_tag_q[ready_read_q];
-        rsp_done_err <= ready_error_q[ready_read_q];
+        rsp_done_err <= ready_error_q[ready_read_q] | slices_lost;
       end else if (rsp_done_ready) begin
         done_out_q <= 1'b0;
       end
@@ -1061,6 +1070,7 @@ module ordering_table
   logic [SLICES-1:0] idle_q;
   logic              slices_idle_q;
   logic              bursts_closed;
+  logic              tags_closed;
   logic              write_quiet;
   logic              read_quiet;
 
@@ -1075,7 +1085,11 @@ module ordering_table
   end
 
   assign bursts_closed = &(~slot_valid_q | slot_error_q | slot_popped_q);
-  assign write_quiet   = bursts_closed & (axi_issued_q == axi_landed_q) & (rsp_issued_q == rsp_landed_q);
+  // A tag still owed its last beat holds the drain and BIST, as an open
+  // burst does.
+  assign tags_closed   = ~|tag_waiting_q;
+  assign write_quiet   = bursts_closed & tags_closed & (axi_issued_q == axi_landed_q) &
+                         (rsp_issued_q == rsp_landed_q);
   assign read_quiet    = ~active_q & ~gw_rd_valid;
   // Registered, since both are only trusted after eight quiet cycles in a
   // row.

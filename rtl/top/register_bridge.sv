@@ -93,24 +93,41 @@ module register_bridge (
   // ---------------------------------------------------------------------
   // Handshake
   // ---------------------------------------------------------------------
-  // After a reset the bridge waits to see the request low before it
-  // serves one, so a request raised before the reset is never executed.
+  // After a reset the bridge becomes ready only once the request has been
+  // low for QUIET_CYCLES in a row. The APB side sees the bridge through a
+  // two-flop synchronizer, so it can raise a request on a stale ready up to
+  // three apb_clk cycles after the reset began. Such a request reaches the
+  // bridge before it is ready, keeps it not ready, and ends with PSLVERR
+  // once the APB side sees the low ready, so both sides refuse it.
   // Nothing is executed while the APB reset pin is low either, because
   // the APB domain's flops hold no known value until its reset has acted,
   // which can be after the core reset has been released. The bridge stays
   // ready meanwhile, so the first transfer after an APB reset is served.
+  localparam int QUIET_CYCLES = 48;
+
+  logic [5:0] quiet_q;
+
   assign execute = bridge_ready & request_sync & ~acknowledge & apb_active;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       bridge_ready <= 1'b0;
       acknowledge  <= 1'b0;
+      quiet_q      <= '0;
     end else begin
       if (!request_sync) begin
-        bridge_ready <= 1'b1;
-        acknowledge  <= 1'b0;
+        acknowledge <= 1'b0;
       end else if (execute) begin
         acknowledge <= 1'b1;
+      end
+
+      if (request_sync) begin
+        quiet_q <= '0;
+      end else if (!bridge_ready) begin
+        quiet_q <= quiet_q + 6'd1;
+      end
+      if (!request_sync && quiet_q == 6'(QUIET_CYCLES - 1)) begin
+        bridge_ready <= 1'b1;
       end
     end
   end
