@@ -240,10 +240,13 @@ bursts and RD_BURSTS read bursts can be in flight; ``s_axi_awready`` and
 --------------------------
 
 Reads and writes each run at one beat per cycle at once, for bursts that
-rotate through the banks. A remote read's first R beat is valid at most 8
-cycles after the AR is accepted, without conflict (6 in the design). The
-latency is counted as follows: if a request is accepted at rising edge 0, a
-latency of L means the response is first seen high at edge L + 1.
+rotate through the banks. A burst holds its table entry until its B or its
+last R beat, so this rate holds for bursts of four beats or more. Single-beat
+write bursts run at about 0.48 beats a cycle and single-beat read bursts at
+about 0.89. A remote read's first R beat is valid at most 8 cycles after the
+AR is accepted, without conflict (6 in the design). The latency is counted as
+follows: if a request is accepted at rising edge 0, a latency of L means the
+response is first seen high at edge L + 1.
 
 6 Response Stream Behaviour
 ===========================
@@ -252,9 +255,10 @@ Each beat is written into the line ``rsp_addr`` under its byte strobes. A beat
 with all strobes low writes nothing but is otherwise handled as any other. A
 tag is open from its first accepted beat until its completion is accepted on
 ``rsp_done_*``. The completion is offered once the beat with ``rsp_last`` has
-been accepted and every beat of the tag has landed. Completions of different
-tags come in the order of their last beats. Up to 64 completions are held, so
-the stream never waits for ``rsp_done_ready``. The requester must not
+been accepted and every beat of the tag has landed. Beats of different tags
+can interleave on the stream, and completions of different tags still come
+in the order of their last beats. Up to 64 completions are held, so the
+stream never waits for ``rsp_done_ready``. The requester must not
 reuse a tag until its completion has been accepted. ``rsp_done_err`` is set if
 any beat of the tag was dropped (section 9).
 
@@ -343,7 +347,9 @@ all the same.
 
 A power-up command is accepted only in OFF. It lowers ``pwr_sw_off_req`` and
 enters UP_WAIT, which waits for the synchronized ``pwr_sw_good``. UP_SETTLE
-counts PWR_SETTLE cycles and restarts from zero whenever power-good falls.
+counts PWR_SETTLE cycles and restarts from zero whenever power-good falls. If
+power-good then stays low for PWR_TIMEOUT cycles, TIMEOUT is set, the request
+is raised and the state returns to OFF, as from UP_WAIT.
 UP_RESET starts the slice clocks with reset held for 16 cycles and reloads
 every credit counter. UP_RELEASE releases slice reset and, one cycle later,
 isolation, and the state becomes ON. If power-good does not come within
@@ -374,11 +380,12 @@ cycle after its words are taken from the slices, so every beat offered before
 that edge holds words taken before the fall, unless the synchronizer needed
 the third edge. From that edge until the state leaves FAULT,
 ``s_axi_wready`` and ``rsp_ready`` are low, no new B is offered and no fence
-starts. A fence still open at that edge is acknowledged at the next edge. A
-fence requested later in that span is acknowledged at the edge after the one
-at which OFF is entered. A BIST run that has not ended by that edge ends as failed in
-every bank (section 12). A core read accepted before the loss may or may not
-return a response.
+starts. For a fence still open at that edge, ``fence_ack`` is high at the
+second edge after it, or at the first if the fence completes there anyway.
+For a fence requested later in that span, ``fence_ack`` is high at the second
+edge after the one at which OFF is entered. A BIST run that has not ended by
+that edge ends as failed in every bank (section 12). A core read accepted
+before the loss may or may not return a response.
 
 9.4 Behaviour while isolated
 ----------------------------
@@ -483,12 +490,18 @@ written in any state and take effect in the next cycle. A wait that has
 already counted to a new PWR_TIMEOUT or beyond ends as a timeout, and a settle
 count that has reached a new PWR_SETTLE ends UP_SETTLE.
 
+Each bit of AXI_ERR is set by the time the B or the first R beat of the burst
+that sets it is offered.
+
 12 Memory BIST
 ==============
 
 BIST_CMD START is accepted only in ON, else it ends with PSLVERR. From the
-command on, new AXI bursts, response beats of new tags and core requests are
-held off with their ready low, while open bursts and tags complete. When the
+command on, new AXI bursts and core requests are held off with their ready
+low, while open bursts and tags complete. Response beats of new tags are held
+as well, but the response stream takes up to three beats of a new tag into
+its ingress before ``rsp_ready`` falls. They wait there and land after the
+BIST's zeros. When the
 gateway is quiet, as for DRAIN, every slice runs March C- over its four banks
 at once: a write of zeros, ascending (read 0, write 1), ascending (read 1,
 write 0), descending (read 0, write 1), descending (read 1, write 0), and a

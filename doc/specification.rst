@@ -413,7 +413,9 @@ The top's logic takes its reset from one synchronizer at the north centre.
 Each slice's ``slice_control_north`` has its own two-flop synchronizer of
 ``rst_n``, which drives that slice's reset and both of its clamp groups,
 because one synchronizer cannot reach slice 7's south clamps within the
-budget. The copies can differ by one cycle only through metastability.
+budget. The copies can differ by one cycle, through metastability or through
+the skew of ``rst_n``, which the constraints bound only to one clock period.
+The design allows for that difference.
 
 A reset of one domain alone leaves the other domain running. During the core
 reset every ready and valid output of the ``clk`` domain is low, the slices
@@ -437,8 +439,11 @@ valid in the previous cycle.
 ----------------
 
 A transfer that needs the ``clk`` domain (a command, a W1C write or a read of
-a ``clk``-domain register) takes 4 ``apb_clk`` cycles alone and 6 back to
-back. Any such transfer during a core reset ends with PSLVERR. After its own
+a ``clk``-domain register) keeps ``apb_psel`` high for 5 ``apb_clk`` cycles
+alone, including the setup phase, for 6 back to back, and for up to 6 as the
+first transfer after an APB reset, within the limit of 8 (Interface
+Reference, section 11.1).
+Any such transfer during a core reset ends with PSLVERR. After its own
 reset the ``clk`` side serves a request only once it has seen the request
 low, so a request raised before the reset is not served twice. A write to a
 read-only register completes with OKAY and has no effect. PWR_TIMEOUT and
@@ -514,10 +519,11 @@ request.
 
 A power-up lowers the request and waits in UP_WAIT for power-good. The
 UP_WAIT timeout counts consecutive cycles without power-good. UP_SETTLE then
-counts the settle cycles, and a fall of power-good restarts that count
-without leaving the state. The sequencer then runs the slice clocks with reset
-held for 16 cycles, reloads every credit counter, releases reset and then
-isolation.
+counts the settle cycles, and a fall of power-good restarts that count. If
+power-good then stays low for PWR_TIMEOUT cycles, UP_SETTLE returns to OFF
+with TIMEOUT, as UP_WAIT does. The sequencer then runs the slice clocks with
+reset held for 16 cycles, reloads every credit counter, releases reset and
+then isolation.
 
 If power-good is lost while the slices are up, isolation is applied at once,
 the sticky error LOSS is set and FAULT retires everything in flight with
