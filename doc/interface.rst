@@ -419,7 +419,10 @@ while VDD_SW stays on, but gateway writes still in the write buffers are lost.
 Every register of section 11 other than ID returns to its reset value,
 PWR_TIMEOUT and PWR_SETTLE included. The APB domain keeps running, and an APB
 transfer that crosses into the ``clk`` domain (section 11.1) ends with PSLVERR
-while that domain is in reset.
+while that domain is in reset and until it is ready again. It becomes ready
+once it has seen no request for 48 ``clk`` cycles after the release, so a
+request that the APB side raised before it saw the reset is refused and has
+no effect.
 
 10.2 APB reset
 --------------

@@ -442,10 +442,13 @@ A transfer that needs the ``clk`` domain (a command, a W1C write or a read of
 a ``clk``-domain register) keeps ``apb_psel`` high for 5 ``apb_clk`` cycles
 alone, including the setup phase, for 6 back to back, and for up to 6 as the
 first transfer after an APB reset, within the limit of 8 (Interface
-Reference, section 11.1).
-Any such transfer during a core reset ends with PSLVERR. After its own
-reset the ``clk`` side serves a request only once it has seen the request
-low, so a request raised before the reset is not served twice. A write to a
+Reference, section 11.1). Any such transfer during a core reset ends with
+PSLVERR. After its own reset the ``clk`` side serves a request only once it
+has seen the request low for 48 cycles in a row. The APB side sees the
+``clk`` side's ready through two flops, so it can raise a request on a stale
+ready up to three ``apb_clk`` cycles after that reset began. Such a request
+reaches the ``clk`` side before it is ready and is refused on both sides, so
+a transfer that ends with PSLVERR has changed nothing. A write to a
 read-only register completes with OKAY and has no effect. PWR_TIMEOUT and
 PWR_SETTLE live in the ``clk`` domain, so a write takes effect in the next
 cycle in any state.
