@@ -504,17 +504,17 @@ command on, new AXI bursts and core requests are held off with their ready
 low, while open bursts and tags complete. Response beats of new tags are held
 as well, but the response stream takes up to three beats of a new tag into
 its ingress before ``rsp_ready`` falls. They wait there and land after the
-BIST's zeros. When the
-gateway is quiet, as for DRAIN, every slice runs March C- over its four banks
-at once: a write of zeros, ascending (read 0, write 1), ascending (read 1,
+BIST's zeros. When the gateway is quiet, as for DRAIN, every slice runs
+March C- over its four banks at once: a write of zeros, ascending (read 0, write 1), ascending (read 1,
 write 0), descending (read 0, write 1), descending (read 1, write 0), and a
 read of zeros, with all-zero and all-one words, 2,560 operations a bank, so
 DONE comes at least 2,560 cycles after START. BUSY
 is set from the command until the results are in; DONE and FAIL then hold
 until the next START. Each failing bank sets its bit in BIST_FAIL. BIST leaves
-the banks holding zeros. Start BIST with the response stream idle, because a
-beat of a new tag at the head of the stream waits behind the BIST and can hold
-back an open tag behind it. A power-down command or a second START while BIST
+the banks holding zeros. Start BIST with the response stream idle. A beat of
+a new tag at the head of the stream waits behind the BIST, so the BIST stops
+waiting for an open tag once such a beat is held. The open tag's later beats
+then land after the BIST's zeros, which overwrite its earlier ones. A power-down command or a second START while BIST
 is busy ends with PSLVERR. If power-good is lost during BIST, the run ends
 with DONE and FAIL set and every bit of BIST_FAIL set.
 

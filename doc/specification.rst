@@ -510,10 +510,12 @@ In normal operation the sequencer stays in ON. A power-down stops new AXI
 bursts and new response tags, holds the core ports off and lets the open
 bursts and tags finish. A tag whose first beat was dropped in DRAIN still has
 its later beats written, and completes with an error. The drain condition is
-that no burst or tag is open, the ingress registers are empty, every credit
-has returned, every epoch count is zero and every slice reports idle. DRAIN
-moves to DOWN only after 8
-consecutive cycles with the condition met, which covers the latency of the
+that every open write burst and tag has had its last beat accepted and
+every beat landed, every read burst has been read from the slices, the
+ingress registers are empty, every credit has returned, every
+epoch count is zero and every slice reports idle. A B or completion still
+waiting for its ready does not hold the drain. DRAIN moves to DOWN only
+after 8 consecutive cycles with the condition met, which covers the latency of the
 idle reports and a core request accepted just before the ports closed. DOWN
 runs in steps: it isolates the slices, then asserts slice reset and stops the
 slice clocks, then raises ``pwr_sw_off_req``. OFF is entered when the

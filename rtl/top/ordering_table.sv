@@ -1085,23 +1085,23 @@ module ordering_table
   end
 
   assign bursts_closed = &(~slot_valid_q | slot_error_q | slot_popped_q);
-  // A tag still owed its last beat holds the drain and BIST, as an open
-  // burst does.
   assign tags_closed   = ~|tag_waiting_q;
-  assign write_quiet   = bursts_closed & tags_closed & (axi_issued_q == axi_landed_q) &
-                         (rsp_issued_q == rsp_landed_q);
+  assign write_quiet   = bursts_closed & (axi_issued_q == axi_landed_q) & (rsp_issued_q == rsp_landed_q);
   assign read_quiet    = ~active_q & ~gw_rd_valid;
   // Registered, since both are only trusted after eight quiet cycles in a
-  // row.
+  // row. A tag still owed its last beat holds the drain and BIST, as an
+  // open burst does, but BIST stops waiting for it once a beat of a new tag
+  // is held at the head of the stream, since the tag's last beat can only
+  // come behind that beat.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       drain_ready <= 1'b0;
       bist_ready  <= 1'b0;
     end else begin
-      drain_ready <= axi_empty & response_empty & write_quiet & read_quiet & slices_idle_q &
-                     (waiting_q == '0) & (flying_q == '0);
-      bist_ready  <= axi_empty & (response_empty | response_held) & write_quiet & read_quiet &
-                     slices_idle_q;
+      drain_ready <= axi_empty & response_empty & write_quiet & tags_closed & read_quiet &
+                     slices_idle_q & (waiting_q == '0) & (flying_q == '0);
+      bist_ready  <= axi_empty & (response_empty | response_held) & write_quiet &
+                     (tags_closed | response_held) & read_quiet & slices_idle_q;
     end
   end
 
