@@ -616,7 +616,9 @@ running, and the block refuses transfers on the ports of the domain in reset
 slices up by itself. It reaches ON between PWR_SETTLE + 16 and
 PWR_SETTLE + 40 cycles after the release when VDD_SW is already good, and
 until then the core ports are held off and AXI bursts are answered with
-SLVERR. SRAM contents survive a core reset while VDD_SW stays on, but
+SLVERR. APB transfers into the ``clk`` domain end with PSLVERR for up to
+90 ns after the later release (Interface Reference, section 10.1).
+SRAM contents survive a core reset while VDD_SW stays on, but
 gateway writes still in the write buffers are lost. The power state, its
 errors and the BIST results survive an APB reset.
 

@@ -420,9 +420,9 @@ Every register of section 11 other than ID returns to its reset value,
 PWR_TIMEOUT and PWR_SETTLE included. The APB domain keeps running, and an APB
 transfer that crosses into the ``clk`` domain (section 11.1) ends with PSLVERR
 while that domain is in reset and until it is ready again. It becomes ready
-once it has seen no request for 48 ``clk`` cycles after the release, so a
-request that the APB side raised before it saw the reset is refused and has
-no effect.
+once it has seen no request for 48 ``clk`` cycles after the release, or after
+the release of ``apb_rst_n`` where that comes later, so a request that the
+APB side raised before it saw the reset is refused and has no effect.
 
 10.2 APB reset
 --------------

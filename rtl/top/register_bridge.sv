@@ -101,8 +101,10 @@ module register_bridge (
   // once the APB side sees the low ready, so both sides refuse it.
   // Nothing is executed while the APB reset pin is low either, because
   // the APB domain's flops hold no known value until its reset has acted,
-  // which can be after the core reset has been released. The bridge stays
-  // ready meanwhile, so the first transfer after an APB reset is served.
+  // which can be after the core reset has been released. The count waits
+  // for the same reason, so that it never starts from an unknown request.
+  // A bridge already ready stays ready meanwhile, so the first transfer
+  // after an APB reset alone is served.
   localparam int QUIET_CYCLES = 48;
 
   logic [5:0] quiet_q;
@@ -121,7 +123,7 @@ module register_bridge (
         acknowledge <= 1'b1;
       end
 
-      if (request_sync) begin
+      if (request_sync || !apb_active) begin
         quiet_q <= '0;
       end else if (!bridge_ready) begin
         quiet_q <= quiet_q + 6'd1;

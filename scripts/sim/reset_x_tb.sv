@@ -135,6 +135,9 @@ module reset_x_tb;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
 
+    // The clk side refuses APB transfers for 48 cycles after both resets
+    repeat (10) @(negedge apb_clk);
+
     // The sequencer powers the slices up by itself after the reset
     wait_power_state(STATE_ON);
     note($sformatf("power state ON at %0.1f ns", $realtime));

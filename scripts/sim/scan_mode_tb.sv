@@ -80,6 +80,9 @@ module scan_mode_tb;
     @(negedge apb_clk);
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
+
+    // The clk side refuses APB transfers for 48 cycles after both resets
+    repeat (10) @(negedge apb_clk);
     wait_power_state(STATE_ON);
 
     // The rail request must be high before test mode, or the check proves
