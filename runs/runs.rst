@@ -58,6 +58,7 @@ bank_slice_route_04    routed    +19.6   0     +9.1   0         0     4,965
 bank_slice_signoff_10  sign-off  +43.3   0     +5.3   -         0     4,959
 gateway_signoff_08     sign-off  +38.2   0     +11.6  -         0     6,229
 gateway_route_14       routed    +19.0   0     +10.0  0         0     -
+gateway_route_15       routed    +42.5   0     +11.3  0         0     6,246
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -80,7 +81,9 @@ no row of its own. Run bank_slice_route_04, a hold round with switching
 neighbours in a slice ECO, was not adopted (sign-off setup +33.4 ps
 against +43.3). Run gateway_route_14, double spacing on the top's long
 nets, was stopped in its ECO, whose reroute did not converge; its row
-gives the routed layout before the ECO.
+gives the routed layout before the ECO. Run gateway_route_15 is the top
+laid out again, with the flow unchanged, on three commits of mended RTL;
+its row gives layout C, on the RTL of commit 4a33007.
 
 Runs of the supply grid alone are recorded apart, since they have no
 timing. The following table lists them, with the worst static drop of each
