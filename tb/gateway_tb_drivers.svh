@@ -495,6 +495,10 @@
   logic        apb_reply_slverr;
   bit          apb_reply_aborted;
 
+  // Setup phase driven just after a rising edge of apb_clk, not at the
+  // falling edge, for the cases that time an event against it
+  bit          apb_setup_early = 1'b0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output logic slverr,
                               output bit aborted);
@@ -525,7 +529,12 @@
                                   output bit aborted);
     int cycles;
     aborted = 1'b0;
-    @(negedge apb_clk);
+    if (apb_setup_early) begin
+      @(posedge apb_clk);
+      #(0.2);
+    end else begin
+      @(negedge apb_clk);
+    end
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;

@@ -569,6 +569,69 @@
   end
 
   // ===================================================================
+  // Responses judged when first offered
+  // ===================================================================
+
+  // A case names a B or completions to judge, with its rule. Each is
+  // judged at the falling edge of the cycle in which it is first offered,
+  // ahead of the model, which takes it at the transfer. Its load edge is
+  // the rising edge before, numbered as the monitor numbers edges.
+  int    watch_b_id         = -1;
+  string watch_b_what;
+  string watch_b_rule;
+  bit    watch_b_seen;
+  bit    watch_done_lost    = 1'b0;
+  string watch_done_lost_what;
+  string watch_done_lost_rule;
+  bit    watch_done_clean[TAGS];
+  string watch_done_clean_what;
+  string watch_done_clean_rule;
+  bit    b_offer_new        = 1'b1;
+  bit    done_offer_new     = 1'b1;
+
+  initial begin
+    foreach (watch_done_clean[t]) begin
+      watch_done_clean[t] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    b_offer_new    = !(s_axi_bvalid === 1'b1 && s_axi_bready !== 1'b1);
+    done_offer_new = !(rsp_done_valid === 1'b1 && rsp_done_ready !== 1'b1);
+  end
+
+  always @(negedge clk) begin : offer_checks
+    int load_edge;
+    load_edge = cycle - 1;
+    if (monitor_on && !finished) begin
+
+      // SLVERR expected
+      if (s_axi_bvalid === 1'b1 && b_offer_new && watch_b_id >= 0 && int'(s_axi_bid) == watch_b_id) begin
+        watch_b_seen = 1'b1;
+        if (s_axi_bresp !== RESP_SLVERR) begin
+          model.fail($sformatf("%s: B (ID %0d, loaded at edge %0d) has bresp %0d, %s", watch_b_what, s_axi_bid,
+                               load_edge, s_axi_bresp, watch_b_rule));
+        end
+      end
+
+      // Error expected after a loss, or none for a clean tag
+      if (rsp_done_valid === 1'b1 && done_offer_new) begin
+        if (watch_done_lost && load_edge > loss_edge && rsp_done_err !== 1'b1) begin
+          model.fail($sformatf("%s: completion of tag %0d loaded at edge %0d, loss at edge %0d, has rsp_done_err %b, %s",
+                               watch_done_lost_what, rsp_done_tag, load_edge, loss_edge, rsp_done_err,
+                               watch_done_lost_rule));
+        end
+        if (watch_done_clean[rsp_done_tag] && rsp_done_err !== 1'b0) begin
+          model.fail($sformatf("%s: completion of tag %0d loaded at edge %0d has rsp_done_err %b, %s",
+                               watch_done_clean_what, rsp_done_tag, load_edge, rsp_done_err,
+                               watch_done_clean_rule));
+        end
+        watch_done_clean[rsp_done_tag] = 1'b0;
+      end
+    end
+  end
+
+  // ===================================================================
   // End of run
   // ===================================================================
 

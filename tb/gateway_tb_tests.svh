@@ -18,12 +18,20 @@
   int on_edge;
   int good_rise_edge;
   logic good_prev;
+  int aw_accept_edge;
+  int done_accept_edge[TAGS];
 
   always @(posedge clk) begin
     for (int p = 0; p < CORE_PORTS; p++) begin
       if (core_valid[p] && core_ready[p] === 1'b1) begin
         core_port_accepts[p]++;
       end
+    end
+    if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      aw_accept_edge = cycle;
+    end
+    if (rsp_done_valid === 1'b1 && rsp_done_ready) begin
+      done_accept_edge[rsp_done_tag] = cycle;
     end
     if (pwr_sw_good === 1'b1 && good_prev !== 1'b1) begin
       good_rise_edge = cycle;
@@ -2070,6 +2078,524 @@
   endtask
 
   // ===================================================================
+  // Loss of power-good at a chosen edge
+  // ===================================================================
+
+  // The rail is cut 0.2 cycles after a rising edge P0, so power-good falls
+  // before P1 and its synchronized copy at P2, the loss edge L. A step
+  // that must meet edge L + k waits k + 1 edges and acts 0.2 cycles later,
+  // which is ahead of the drivers' falling edge.
+  task automatic start_loss_timing();
+    @(posedge clk);
+    #(period_ns * 0.2);
+  endtask
+
+  function automatic string loss_offset(int offset);
+    return $sformatf("L%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  task automatic recover_from_loss(string what);
+    wait_idle(800, {what, " retire"}, 1'b0);
+    wait_power_state(PWR_OFF, 20, what);
+    check_register(REG_PWR_ERR, PWR_ERR_LOSS, {what, " PWR_ERR"});
+    apb_write(REG_PWR_ERR, PWR_ERR_LOSS);
+    model.power_off();
+    fence_next_cycle = 1'b1;
+    power_up(what);
+  endtask
+
+  // ===================================================================
+  // Run: loss_late_aw
+  // ===================================================================
+
+  localparam int LATE_AW_ID = 45;
+
+  task automatic late_aw_point(int offset, logic [1:0] burst);
+    address_item_t address_item;
+    string         what;
+    string         kind;
+
+    kind = burst == BURST_FIXED ? "FIXED" : "INCR";
+    what = $sformatf("loss_late_aw/%s accepted at %s", kind, loss_offset(offset));
+
+    // Every write slot last held a burst answered with OKAY
+    for (int i = 0; i < WR_BURSTS; i++) begin
+      axi_write(AXI_BASE + 8 * i, 1);
+    end
+    wait_idle(400, {what, " slots"});
+
+    address_item.id      = 6'(LATE_AW_ID);
+    address_item.address = line_address(AXI_BASE + 100);
+    address_item.length  = 8'd3;
+    address_item.size    = 3'd6;
+    address_item.burst   = burst;
+    address_item.gap     = 0;
+    watch_b_id   = LATE_AW_ID;
+    watch_b_seen = 1'b0;
+    watch_b_what = what;
+    if (burst == BURST_FIXED) begin
+      watch_b_rule = "expected SLVERR for a FIXED burst and for every burst open at the loss or accepted after it (Interface Reference, sections 5.1 and 9.3)";
+    end else begin
+      watch_b_rule = "expected SLVERR for a burst open at the loss or accepted after it (Interface Reference, sections 9.3 and 9.4; Specification, section 6.3)";
+    end
+
+    start_loss_timing();
+    fork
+      power_loss(what);
+      begin
+        repeat (offset + 1) @(posedge clk);
+        #(period_ns * 0.2);
+        aw_queue.push_back(address_item);
+        for (int beat = 0; beat < 4; beat++) begin
+          push_beat(beat == 3);
+        end
+      end
+    join
+
+    wait_idle(800, {what, " retire"}, 1'b0);
+    if (aw_accept_edge != loss_edge + offset) begin
+      model.fail($sformatf("%s: the case did not run, AW accepted at edge %0d with the loss at edge %0d", what,
+                           aw_accept_edge, loss_edge));
+    end
+    if (!watch_b_seen) begin
+      model.fail($sformatf("%s: no B for the burst", what));
+    end
+    watch_b_id = -1;
+    recover_from_loss(what);
+  endtask
+
+  task automatic test_loss_late_aw();
+    $display("case loss_late_aw/aw_around_loss");
+    for (int offset = -1; offset <= 4; offset++) begin
+      late_aw_point(offset, BURST_INCR);
+    end
+    $display("case loss_late_aw/fixed_around_loss");
+    for (int offset = -1; offset <= 4; offset++) begin
+      late_aw_point(offset, BURST_FIXED);
+    end
+    axi_random_writes(6, AXI_BASE, 80);
+    wait_idle(800, "loss_late_aw traffic");
+    axi_sweep(AXI_BASE, 32, "loss_late_aw read");
+  endtask
+
+  // ===================================================================
+  // Completions held across a loss
+  // ===================================================================
+
+  // Six tags of one or two beats land with rsp_done_ready low, so one
+  // completion is on offer and five wait. rsp_done_ready is then high from
+  // edge L + offset on, and the first completion is taken at that edge.
+  int held_tags[6];
+
+  task automatic held_completions_loss(int offset, bit judge_errors, string what);
+    int accepted;
+    int beats;
+    int first_accept;
+
+    done_ready_percent = 0;
+    accepted = rsp_count;
+    beats    = 0;
+    for (int i = 0; i < 6; i++) begin
+      take_tag(held_tags[i]);
+      for (int beat = 0; beat <= i % 2; beat++) begin
+        rsp_beat(STREAM_BASE + 8 * i + beat, held_tags[i], beat == i % 2);
+        beats++;
+      end
+    end
+    while (rsp_count < accepted + beats) @(posedge clk);
+    wait_cycles(40);
+    if (rsp_done_valid !== 1'b1) begin
+      model.fail($sformatf("%s: the case did not run, no completion on offer before the loss", what));
+    end
+
+    start_loss_timing();
+    fork
+      power_loss(what);
+      begin
+        repeat (offset + 1) @(posedge clk);
+        #(period_ns * 0.2);
+        done_ready_percent = 100;
+      end
+      begin
+        wait (loss_active);
+        watch_done_lost = judge_errors;
+      end
+    join
+    wait_idle(800, {what, " retire"}, 1'b0);
+    watch_done_lost = 1'b0;
+
+    first_accept = done_accept_edge[held_tags[0]];
+    foreach (held_tags[i]) begin
+      if (done_accept_edge[held_tags[i]] < first_accept) begin
+        first_accept = done_accept_edge[held_tags[i]];
+      end
+    end
+    if (first_accept != loss_edge + offset) begin
+      model.fail($sformatf("%s: the case did not run, first completion taken at edge %0d with the loss at edge %0d",
+                           what, first_accept, loss_edge));
+    end
+    $write("%s: completions taken at", what);
+    foreach (held_tags[i]) begin
+      $write(" %s", loss_offset(done_accept_edge[held_tags[i]] - loss_edge));
+    end
+    $display("");
+  endtask
+
+  // Single-beat tags back to back with rsp_done_ready high, so that a
+  // completion is loaded in nearly every cycle around the loss
+  task automatic streamed_completions_loss(int lead, string what);
+    int tag;
+    int accepted;
+
+    done_ready_percent = 100;
+    accepted = rsp_count;
+    for (int i = 0; i < 24; i++) begin
+      take_tag(tag);
+      rsp_beat(STREAM_BASE + 64 + i, tag, 1'b1);
+    end
+    while (rsp_count < accepted + lead) @(posedge clk);
+
+    #(period_ns * 0.2);
+    fork
+      power_loss(what);
+      begin
+        wait (loss_active);
+        watch_done_lost = 1'b1;
+      end
+    join
+    wait_idle(800, {what, " retire"}, 1'b0);
+    watch_done_lost = 1'b0;
+  endtask
+
+  // ===================================================================
+  // Run: loss_tag_reuse
+  // ===================================================================
+
+  task automatic test_loss_tag_reuse();
+    string what;
+
+    $display("case loss_tag_reuse/taken_in_fault");
+    for (int offset = -1; offset <= 3; offset++) begin
+      what = $sformatf("loss_tag_reuse/ready from %s", loss_offset(offset));
+      held_completions_loss(offset, 1'b0, what);
+      recover_from_loss(what);
+
+      // Each tag once more, one full-strobe beat
+      watch_done_clean_what = {what, ", tag reused"};
+      watch_done_clean_rule = "expected 0 with no beat of the tag dropped (Interface Reference, section 4.3)";
+      foreach (held_tags[i]) begin
+        tag_busy[held_tags[i]]         = 1'b1;
+        watch_done_clean[held_tags[i]] = 1'b1;
+        rsp_beat(STREAM_BASE + 100 + i, held_tags[i], 1'b1);
+      end
+      wait_idle(400, {what, " reuse"});
+    end
+    axi_read(STREAM_BASE + 100, 6);
+    wait_idle(200, "loss_tag_reuse read");
+  endtask
+
+  // ===================================================================
+  // Run: loss_done_err
+  // ===================================================================
+
+  task automatic test_loss_done_err();
+    string what;
+
+    watch_done_lost_rule = "expected 1 for a tag still open at the loss (Interface Reference, sections 6 and 9.3; Specification, section 6.3)";
+    $display("case loss_done_err/held_completions");
+    for (int offset = -1; offset <= 3; offset++) begin
+      what = $sformatf("loss_done_err/held, ready from %s", loss_offset(offset));
+      watch_done_lost_what = what;
+      held_completions_loss(offset, 1'b1, what);
+      recover_from_loss(what);
+    end
+
+    $display("case loss_done_err/streamed_completions");
+    for (int lead = 10; lead <= 12; lead++) begin
+      what = $sformatf("loss_done_err/streamed, loss after %0d beats", lead);
+      watch_done_lost_what = what;
+      streamed_completions_loss(lead, what);
+      recover_from_loss(what);
+    end
+    rsp_random_fetches(6, STREAM_BASE, 80);
+    wait_idle(800, "loss_done_err traffic");
+    axi_sweep(STREAM_BASE, 32, "loss_done_err read");
+  endtask
+
+  // ===================================================================
+  // Run: drain_open_tag
+  // ===================================================================
+
+  // A tag's first beats land, its last ones come 400 cycles after
+  // PWR_CMD DOWN
+  task automatic drain_open_tag_case(int beats, int first_beats);
+    power_state_e state;
+    logic [31:0]  status;
+    string        what;
+    int           tag;
+    int           accepted;
+    int           command;
+    int           start;
+    bit           rail_reported;
+
+    what = $sformatf("drain_open_tag/%0d of %0d beats", first_beats, beats);
+    take_tag(tag);
+    accepted = rsp_count;
+    for (int beat = 0; beat < first_beats; beat++) begin
+      rsp_beat(STREAM_BASE + 32 + beat, tag, 1'b0);
+    end
+    while (rsp_count < accepted + first_beats) @(posedge clk);
+    wait_cycles(5);
+
+    command = cycle;
+    phase_expect = EXPECT_EITHER;
+    apb_write(REG_PWR_CMD, PWR_CMD_DOWN);
+    phase_expect = EXPECT_ERROR;
+    start = cycle;
+    watch_done_clean[tag] = 1'b1;
+    watch_done_clean_what = what;
+    watch_done_clean_rule = "expected 0 for a tag whose beats are written in DRAIN (Interface Reference, section 9.2)";
+
+    // DRAIN holds while the tag owes its last beat
+    rail_reported = 1'b0;
+    fork
+      begin
+        while (cycle - start < 400 && !rail_reported) begin
+          @(posedge clk);
+          if (pwr_sw_off_req === 1'b1) begin
+            rail_reported = 1'b1;
+            model.fail($sformatf("%s: pwr_sw_off_req high %0d cycles after the PWR_CMD DOWN write began, with tag %0d owing its last beat, DRAIN must hold while a tag is open whose data has not landed (Interface Reference, section 9.2; Specification, section 6.3)",
+                                 what, cycle - command, tag));
+          end
+        end
+      end
+      begin
+        while (cycle - start < 340 && !rail_reported) begin
+          read_power_state(state, status);
+          if (state != PWR_DRAIN && !rail_reported) begin
+            rail_reported = 1'b1;
+            model.fail($sformatf("%s: state %0d while tag %0d owes its last beat, expected DRAIN (Interface Reference, section 9.2)",
+                                 what, state, tag));
+          end
+        end
+      end
+    join
+
+    // The rest, taken and landed before DOWN
+    for (int beat = first_beats; beat < beats; beat++) begin
+      rsp_beat(STREAM_BASE + 32 + beat, tag, beat == beats - 1);
+    end
+    start = cycle;
+    while (tag_busy[tag] && cycle - start < 400) begin
+      @(posedge clk);
+      if (pwr_sw_off_req === 1'b1 && tag_busy[tag] && !rail_reported) begin
+        rail_reported = 1'b1;
+        model.fail($sformatf("%s: pwr_sw_off_req rose before the completion of tag %0d was taken (Specification, section 6.3)",
+                             what, tag));
+      end
+    end
+    if (tag_busy[tag]) begin
+      model.fail($sformatf("%s: tag %0d not completed within 400 cycles of its last beat", what, tag));
+    end
+    watch_done_clean[tag] = 1'b0;
+
+    wait_power_state(PWR_OFF, 40, what);
+    wait_idle(400, what, 1'b0);
+    model.power_off();
+    expect_core_ready_low = 1'b1;
+    fence_confirms        = 1'b0;
+    fence_next_cycle      = 1'b1;
+    power_up(what);
+  endtask
+
+  task automatic test_drain_open_tag();
+    $display("case drain_open_tag/last_beats_late");
+    drain_open_tag_case(3, 2);
+    drain_open_tag_case(5, 1);
+    drain_open_tag_case(8, 6);
+    rsp_random_fetches(6, STREAM_BASE, 80);
+    wait_idle(800, "drain_open_tag traffic");
+    axi_sweep(STREAM_BASE, 32, "drain_open_tag read");
+  endtask
+
+  // ===================================================================
+  // Run: bist_open_tag
+  // ===================================================================
+
+  // A tag's first beats land, BIST_CMD START follows, and the last beats
+  // come later. March C- may start only once the tag has landed.
+  task automatic bist_open_tag_case(int delay);
+    logic [31:0] status;
+    logic [31:0] fails;
+    string       what;
+    int          tag;
+    int          accepted;
+    int          start;
+    int          poll_start;
+
+    what = $sformatf("bist_open_tag/last beats %0d cycles after START", delay);
+    take_tag(tag);
+    accepted = rsp_count;
+    for (int beat = 0; beat < 3; beat++) begin
+      rsp_beat(STREAM_BASE + 40 + beat, tag, 1'b0);
+    end
+    while (rsp_count < accepted + 3) @(posedge clk);
+    wait_cycles(5);
+
+    apb_write(REG_BIST_CMD, BIST_START);
+    start = cycle;
+    expect_accept_low = 1'b1;
+    watch_done_clean[tag] = 1'b1;
+    watch_done_clean_what = what;
+    watch_done_clean_rule = "expected 0 for an open tag, which completes before March C- (Interface Reference, section 12)";
+    wait_cycles(delay);
+    for (int beat = 3; beat < 6; beat++) begin
+      rsp_beat(STREAM_BASE + 40 + beat, tag, beat == 5);
+    end
+
+    forever begin
+      if (cycle - start > BIST_OPERATIONS_PER_BANK - 200) begin
+        expect_accept_low = 1'b0;
+      end
+      poll_start = cycle;
+      apb_read(REG_BIST_STATUS, status);
+      if (status[1]) begin
+        break;
+      end
+      if (cycle - start > 2 * BIST_OPERATIONS_PER_BANK + delay) begin
+        model.fail($sformatf("%s: BIST not done after %0d cycles", what, cycle - start));
+        break;
+      end
+    end
+    expect_accept_low = 1'b0;
+
+    // A read takes its snapshot within 30 cycles of its start, so with
+    // March C- after the tag the read that shows DONE starts at least
+    // 2,530 cycles after the completion. The bound leaves 70 cycles more.
+    if (tag_busy[tag]) begin
+      model.fail($sformatf("%s: BIST_STATUS reads DONE before tag %0d completed, open tags must complete before March C- runs (Interface Reference, section 12)",
+                           what, tag));
+    end else if (poll_start - done_accept_edge[tag] < BIST_OPERATIONS_PER_BANK - 100) begin
+      model.fail($sformatf("%s: BIST_STATUS reads DONE %0d cycles after tag %0d completed, so March C- (%0d operations a bank) ran before the open tag had landed (Interface Reference, section 12)",
+                           what, cycle - done_accept_edge[tag], tag, BIST_OPERATIONS_PER_BANK));
+    end
+    if (status[2:0] !== 3'b010) begin
+      model.fail($sformatf("%s: BIST_STATUS %08h", what, status));
+    end
+    apb_read(REG_BIST_FAIL, fails);
+    if (fails !== 32'h0) begin
+      model.fail($sformatf("%s: BIST_FAIL %08h", what, fails));
+    end
+    wait_idle(800, what);
+    watch_done_clean[tag] = 1'b0;
+
+    // BIST leaves zeros, the tag's lines included
+    model.memory.all_zero();
+    axi_read(STREAM_BASE + 40, 6);
+    wait_idle(200, {what, " zeros"});
+  endtask
+
+  task automatic test_bist_open_tag();
+    $display("case bist_open_tag/last_beats_late");
+    bist_open_tag_case(40);
+    bist_open_tag_case(400);
+    axi_sweep(STREAM_BASE, 64, "bist_open_tag zeros");
+  endtask
+
+  // ===================================================================
+  // Run: apb_core_reset
+  // ===================================================================
+
+  int apb_reset_okay;
+  int apb_reset_refused;
+
+  // rst_n falls the given time after PSEL of a write rises and is low for
+  // five cycles. The write either acts and ends with OKAY, or ends with
+  // PSLVERR and leaves the reset value.
+  task automatic apb_core_reset_point(logic [11:0] address, logic [31:0] data, logic [31:0] reset_value,
+                                      real delay_ns);
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic        slverr;
+    bit          aborted;
+    string       what;
+
+    what = $sformatf("apb_core_reset/write of %08h to %03h, rst_n %0.1f ns after PSEL", data, address, delay_ns);
+    stability_on    = 1'b0;
+    apb_setup_early = 1'b1;
+    fork
+      apb_transfer(1'b1, address, data, 4'hF, unused, slverr, aborted);
+      begin
+        @(posedge apb_psel);
+        #(delay_ns);
+        rst_n = 1'b0;
+        fork
+          begin
+            #(5.0 * period_ns);
+            rst_n = 1'b1;
+          end
+          begin
+            @(posedge clk);
+            @(posedge clk);
+            @(negedge clk);
+            expect_outputs_low = 1'b1;
+            model.core_reset();
+          end
+        join
+
+        @(posedge clk);
+        @(posedge clk);
+        reset_release_edge = cycle;
+        phase_expect       = EXPECT_ERROR;
+        fence_confirms     = 1'b0;
+        fence_next_cycle   = 1'b1;
+        @(negedge clk);
+        expect_outputs_low = 1'b0;
+        stability_on       = 1'b1;
+      end
+    join
+    apb_setup_early = 1'b0;
+    wait_for_on(600, what);
+
+    apb_read(address, value);
+    mask = reg_field_mask(address);
+    if (aborted) begin
+      model.fail($sformatf("%s: the case did not run, the transfer was abandoned", what));
+    end else if (slverr === 1'b0) begin
+      apb_reset_okay++;
+      if ((value & mask) !== (data & mask)) begin
+        model.fail($sformatf("%s: ended with OKAY but the register reads %08h; a command across the handshake is never lost (Specification, section 5.2)",
+                             what, value));
+      end
+    end else begin
+      apb_reset_refused++;
+      if ((value & mask) !== (reset_value & mask)) begin
+        model.fail($sformatf("%s: ended with PSLVERR but the register reads %08h, not its reset value %08h; a write that ends with PSLVERR has changed nothing (Integration Notes, section 8; Interface Reference, section 11.1)",
+                             what, value, reset_value));
+      end
+    end
+  endtask
+
+  task automatic test_apb_core_reset();
+    apb_reset_okay    = 0;
+    apb_reset_refused = 0;
+    $display("case apb_core_reset/settle_write");
+    for (int step = 0; step <= 20; step++) begin
+      apb_core_reset_point(REG_PWR_SETTLE, 32'h4E, PWR_SETTLE_RESET, 2.0 + 0.1 * step);
+    end
+    $display("case apb_core_reset/timeout_write");
+    for (int step = 0; step <= 20; step++) begin
+      apb_core_reset_point(REG_PWR_TIMEOUT, 32'h2345, PWR_TIMEOUT_RESET, 2.0 + 0.1 * step);
+    end
+    $display("writes across a core reset: %0d ended with OKAY and acted, %0d with PSLVERR", apb_reset_okay,
+             apb_reset_refused);
+    if (apb_reset_refused == 0) begin
+      model.fail("apb_core_reset: no write ended with PSLVERR, the reset did not meet the transfer");
+    end
+  endtask
+
+  // ===================================================================
   // Main sequence
   // ===================================================================
 
@@ -2081,7 +2607,8 @@
     wait (run_started);
     case (test_name)
       "ports", "registers", "fence", "stalls", "power_cycle", "power_loss", "resets", "bist", "latency",
-      "throughput", "workload", "model_cases": ;
+      "throughput", "workload", "model_cases", "loss_late_aw", "loss_tag_reuse", "loss_done_err", "drain_open_tag",
+      "bist_open_tag", "apb_core_reset": ;
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         run_done = 1'b1;
@@ -2089,18 +2616,24 @@
     endcase
   end
 
-  initial begin wait (run_started); if (test_name == "ports")       begin test_ports();       run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "registers")   begin test_registers();   run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "fence")       begin test_fence();       run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "stalls")      begin test_stalls();      run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "power_cycle") begin test_power_cycle(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "power_loss")  begin test_power_loss();  run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "resets")      begin test_resets();      run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "bist")        begin test_bist();        run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "latency")     begin test_latency();     run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "throughput")  begin test_throughput();  run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "workload")    begin test_workload();    run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "model_cases") begin test_model_cases(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "ports")          begin test_ports();          run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "registers")      begin test_registers();      run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "fence")          begin test_fence();          run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "stalls")         begin test_stalls();         run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "power_cycle")    begin test_power_cycle();    run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "power_loss")     begin test_power_loss();     run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "resets")         begin test_resets();         run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "bist")           begin test_bist();           run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "latency")        begin test_latency();        run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "throughput")     begin test_throughput();     run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "workload")       begin test_workload();       run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "model_cases")    begin test_model_cases();    run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "loss_late_aw")   begin test_loss_late_aw();   run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "loss_tag_reuse") begin test_loss_tag_reuse(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "loss_done_err")  begin test_loss_done_err();  run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "drain_open_tag") begin test_drain_open_tag(); run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "bist_open_tag")  begin test_bist_open_tag();  run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "apb_core_reset") begin test_apb_core_reset(); run_done = 1'b1; end end
 
   initial begin : main
     rst_n       = 1'b0;
