@@ -57,13 +57,7 @@
       "+test=latency",
       "+test=throughput",
       "+test=workload",
-      "+test=model_cases",
-      "+test=loss_late_aw",
-      "+test=loss_tag_reuse",
-      "+test=loss_done_err",
-      "+test=drain_open_tag",
-      "+test=bist_open_tag",
-      "+test=apb_core_reset"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

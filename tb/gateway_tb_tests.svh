@@ -941,6 +941,8 @@
     axi_random_writes(4, AXI_BASE, 100);
     wait_idle(400, "power_cycle/timeouts traffic");
     axi_sweep(AXI_BASE, 32, "power_cycle/timeouts read");
+
+    drain_open_tag_case();
   endtask
 
   // AR stream and core reads run across the command; the open write
@@ -1245,6 +1247,9 @@
 
     loss_window_case();
     loss_in_bist_case();
+    loss_late_aw_case();
+    loss_tag_reuse_case();
+    loss_done_err_case();
   endtask
 
   // W beats, response beats and B responses flow when power-good falls.
@@ -1499,6 +1504,8 @@
     power_up("resets/apb_reset_command");
     axi_random_writes(4, AXI_BASE, 100);
     wait_idle(400, "resets/apb_reset_command traffic");
+
+    apb_core_reset_case();
   endtask
 
   // ===================================================================
@@ -1673,6 +1680,9 @@
     axi_random_writes(6, AXI_BASE, 100);
     wait_idle(600, "bist/test_mode_rail traffic");
     axi_sweep(AXI_BASE, 32, "bist/test_mode_rail read");
+
+    bist_open_tag_case();
+    bist_new_tag_ahead_case();
   endtask
 
   // ===================================================================
@@ -2105,7 +2115,7 @@
   endtask
 
   // ===================================================================
-  // Run: loss_late_aw
+  // Case power_loss/loss_late_aw
   // ===================================================================
 
   localparam int LATE_AW_ID = 45;
@@ -2116,7 +2126,7 @@
     string         kind;
 
     kind = burst == BURST_FIXED ? "FIXED" : "INCR";
-    what = $sformatf("loss_late_aw/%s accepted at %s", kind, loss_offset(offset));
+    what = $sformatf("power_loss/loss_late_aw, %s accepted at %s", kind, loss_offset(offset));
 
     // Every write slot last held a burst answered with OKAY
     for (int i = 0; i < WR_BURSTS; i++) begin
@@ -2164,18 +2174,17 @@
     recover_from_loss(what);
   endtask
 
-  task automatic test_loss_late_aw();
-    $display("case loss_late_aw/aw_around_loss");
+  task automatic loss_late_aw_case();
+    $display("case power_loss/loss_late_aw");
     for (int offset = -1; offset <= 4; offset++) begin
       late_aw_point(offset, BURST_INCR);
     end
-    $display("case loss_late_aw/fixed_around_loss");
     for (int offset = -1; offset <= 4; offset++) begin
       late_aw_point(offset, BURST_FIXED);
     end
     axi_random_writes(6, AXI_BASE, 80);
-    wait_idle(800, "loss_late_aw traffic");
-    axi_sweep(AXI_BASE, 32, "loss_late_aw read");
+    wait_idle(800, "power_loss/loss_late_aw traffic");
+    axi_sweep(AXI_BASE, 32, "power_loss/loss_late_aw read");
   endtask
 
   // ===================================================================
@@ -2268,15 +2277,15 @@
   endtask
 
   // ===================================================================
-  // Run: loss_tag_reuse
+  // Case power_loss/loss_tag_reuse
   // ===================================================================
 
-  task automatic test_loss_tag_reuse();
+  task automatic loss_tag_reuse_case();
     string what;
 
-    $display("case loss_tag_reuse/taken_in_fault");
+    $display("case power_loss/loss_tag_reuse");
     for (int offset = -1; offset <= 3; offset++) begin
-      what = $sformatf("loss_tag_reuse/ready from %s", loss_offset(offset));
+      what = $sformatf("power_loss/loss_tag_reuse, ready from %s", loss_offset(offset));
       held_completions_loss(offset, 1'b0, what);
       recover_from_loss(what);
 
@@ -2291,44 +2300,43 @@
       wait_idle(400, {what, " reuse"});
     end
     axi_read(STREAM_BASE + 100, 6);
-    wait_idle(200, "loss_tag_reuse read");
+    wait_idle(200, "power_loss/loss_tag_reuse read");
   endtask
 
   // ===================================================================
-  // Run: loss_done_err
+  // Case power_loss/loss_done_err
   // ===================================================================
 
-  task automatic test_loss_done_err();
+  task automatic loss_done_err_case();
     string what;
 
     watch_done_lost_rule = "expected 1 for a tag still open at the loss (Interface Reference, sections 6 and 9.3; Specification, section 6.3)";
-    $display("case loss_done_err/held_completions");
+    $display("case power_loss/loss_done_err");
     for (int offset = -1; offset <= 3; offset++) begin
-      what = $sformatf("loss_done_err/held, ready from %s", loss_offset(offset));
+      what = $sformatf("power_loss/loss_done_err, held, ready from %s", loss_offset(offset));
       watch_done_lost_what = what;
       held_completions_loss(offset, 1'b1, what);
       recover_from_loss(what);
     end
 
-    $display("case loss_done_err/streamed_completions");
     for (int lead = 10; lead <= 12; lead++) begin
-      what = $sformatf("loss_done_err/streamed, loss after %0d beats", lead);
+      what = $sformatf("power_loss/loss_done_err, streamed, loss after %0d beats", lead);
       watch_done_lost_what = what;
       streamed_completions_loss(lead, what);
       recover_from_loss(what);
     end
     rsp_random_fetches(6, STREAM_BASE, 80);
-    wait_idle(800, "loss_done_err traffic");
-    axi_sweep(STREAM_BASE, 32, "loss_done_err read");
+    wait_idle(800, "power_loss/loss_done_err traffic");
+    axi_sweep(STREAM_BASE, 32, "power_loss/loss_done_err read");
   endtask
 
   // ===================================================================
-  // Run: drain_open_tag
+  // Case power_cycle/drain_open_tag
   // ===================================================================
 
   // A tag's first beats land, its last ones come 400 cycles after
   // PWR_CMD DOWN
-  task automatic drain_open_tag_case(int beats, int first_beats);
+  task automatic drain_open_tag_point(int beats, int first_beats);
     power_state_e state;
     logic [31:0]  status;
     string        what;
@@ -2338,7 +2346,7 @@
     int           start;
     bit           rail_reported;
 
-    what = $sformatf("drain_open_tag/%0d of %0d beats", first_beats, beats);
+    what = $sformatf("power_cycle/drain_open_tag, %0d of %0d beats", first_beats, beats);
     take_tag(tag);
     accepted = rsp_count;
     for (int beat = 0; beat < first_beats; beat++) begin
@@ -2408,23 +2416,23 @@
     power_up(what);
   endtask
 
-  task automatic test_drain_open_tag();
-    $display("case drain_open_tag/last_beats_late");
-    drain_open_tag_case(3, 2);
-    drain_open_tag_case(5, 1);
-    drain_open_tag_case(8, 6);
+  task automatic drain_open_tag_case();
+    $display("case power_cycle/drain_open_tag");
+    drain_open_tag_point(3, 2);
+    drain_open_tag_point(5, 1);
+    drain_open_tag_point(8, 6);
     rsp_random_fetches(6, STREAM_BASE, 80);
-    wait_idle(800, "drain_open_tag traffic");
-    axi_sweep(STREAM_BASE, 32, "drain_open_tag read");
+    wait_idle(800, "power_cycle/drain_open_tag traffic");
+    axi_sweep(STREAM_BASE, 32, "power_cycle/drain_open_tag read");
   endtask
 
   // ===================================================================
-  // Run: bist_open_tag
+  // Case bist/bist_open_tag
   // ===================================================================
 
   // A tag's first beats land, BIST_CMD START follows, and the last beats
   // come later. March C- may start only once the tag has landed.
-  task automatic bist_open_tag_case(int delay);
+  task automatic bist_open_tag_point(int delay);
     logic [31:0] status;
     logic [31:0] fails;
     string       what;
@@ -2433,7 +2441,7 @@
     int          start;
     int          poll_start;
 
-    what = $sformatf("bist_open_tag/last beats %0d cycles after START", delay);
+    what = $sformatf("bist/bist_open_tag, last beats %0d cycles after START", delay);
     take_tag(tag);
     accepted = rsp_count;
     for (int beat = 0; beat < 3; beat++) begin
@@ -2495,15 +2503,183 @@
     wait_idle(200, {what, " zeros"});
   endtask
 
-  task automatic test_bist_open_tag();
-    $display("case bist_open_tag/last_beats_late");
-    bist_open_tag_case(40);
-    bist_open_tag_case(400);
-    axi_sweep(STREAM_BASE, 64, "bist_open_tag zeros");
+  task automatic bist_open_tag_case();
+    $display("case bist/bist_open_tag");
+    bist_open_tag_point(40);
+    bist_open_tag_point(400);
+    axi_sweep(STREAM_BASE, 64, "bist/bist_open_tag zeros");
   endtask
 
   // ===================================================================
-  // Run: apb_core_reset
+  // Case bist/bist_new_tag_ahead
+  // ===================================================================
+
+  // The DONE bound counts from the new tag's first accepted beat. It
+  // allows about 2,600 cycles to DONE, as from START on a quiet gateway,
+  // and two reads of BIST_STATUS of up to 80 cycles each, because the read
+  // under way when DONE rises can still show BUSY.
+  localparam int NEW_TAG_DONE_CYCLES = 2600 + 2 * 80;
+
+  int held_tag = -1;
+  int held_tag_edge;
+
+  always @(posedge clk) begin
+    if (rsp_valid && rsp_ready === 1'b1 && int'(rsp_tag) == held_tag && held_tag_edge < 0) begin
+      held_tag_edge = cycle;
+    end
+  end
+
+  // A whole line that landed after the BIST's zeros
+  function automatic void model_line_after_bist(int line, logic [511:0] data);
+    int id;
+    id = model.memory.new_id();
+    for (int s = 0; s < SLICES; s++) begin
+      model.memory.add_write(id, SOURCE_STREAM, cycle, word_of_lane(line, s), data[64*s +: 64], 8'hFF);
+    end
+    model.memory.confirm(id);
+  endfunction
+
+  // An open tag's first three beats land and BIST_CMD START follows. A new
+  // tag's beats are then offered ahead of the open tag's last three, so
+  // the open tag's last beat can only come once the BIST is over.
+  task automatic bist_new_tag_ahead_point(int new_beats, output bit bist_ended);
+    logic [511:0] open_data[6];
+    logic [511:0] new_data[4];
+    logic [31:0]  status;
+    logic [31:0]  fails;
+    string        what;
+    int           open_tag;
+    int           new_tag;
+    int           accepted;
+    int           command;
+    int           start;
+    int           done_edge;
+
+    if (new_beats == 1) begin
+      what = "bist/bist_new_tag_ahead, new tag of 1 beat";
+    end else begin
+      what = $sformatf("bist/bist_new_tag_ahead, new tag of %0d beats", new_beats);
+    end
+    foreach (open_data[beat]) begin
+      open_data[beat] = random_line();
+    end
+    foreach (new_data[beat]) begin
+      new_data[beat] = random_line();
+    end
+
+    // Open tag, last three beats held back
+    take_tag(open_tag);
+    accepted = rsp_count;
+    for (int beat = 0; beat < 3; beat++) begin
+      rsp_beat_data(STREAM_BASE + 48 + beat, open_tag, 1'b0, open_data[beat], '1);
+    end
+    while (rsp_count < accepted + 3) @(posedge clk);
+    wait_cycles(5);
+
+    // START takes effect within the write, so no sooner than its start
+    command = cycle;
+    apb_write(REG_BIST_CMD, BIST_START);
+    start = cycle;
+    expect_accept_low = 1'b1;
+    check_register(REG_BIST_STATUS, BIST_BUSY, {what, ", open tag waited for"});
+
+    // New tag ahead of the open tag's last beats
+    take_tag(new_tag);
+    done_accept_edge[open_tag] = -1;
+    done_accept_edge[new_tag]  = -1;
+    watch_done_clean[open_tag] = 1'b1;
+    watch_done_clean[new_tag]  = 1'b1;
+    watch_done_clean_what = what;
+    watch_done_clean_rule = "expected 0 with no beat of the tag dropped (Interface Reference, sections 4.3 and 12)";
+    held_tag_edge = -1;
+    held_tag      = new_tag;
+    for (int beat = 0; beat < new_beats; beat++) begin
+      rsp_beat_data(STREAM_BASE + 56 + beat, new_tag, beat == new_beats - 1, new_data[beat], '1);
+    end
+    for (int beat = 3; beat < 6; beat++) begin
+      rsp_beat_data(STREAM_BASE + 48 + beat, open_tag, beat == 5, open_data[beat], '1);
+    end
+    while (held_tag_edge < 0 && cycle - start < 400) @(posedge clk);
+    held_tag = -1;
+    if (held_tag_edge < 0) begin
+      model.fail($sformatf("%s: the case did not run, no beat of new tag %0d taken within 400 cycles of START", what,
+                           new_tag));
+      held_tag_edge = cycle;
+    end
+
+    // DONE with the open tag still owing its last beat
+    done_edge = -1;
+    while (done_edge < 0 && cycle - held_tag_edge <= NEW_TAG_DONE_CYCLES) begin
+      if (cycle - start > BIST_OPERATIONS_PER_BANK - 200) begin
+        expect_accept_low = 1'b0;
+      end
+      apb_read(REG_BIST_STATUS, status);
+      if (status[1]) begin
+        done_edge = cycle;
+      end
+    end
+    expect_accept_low = 1'b0;
+    bist_ended = done_edge >= 0;
+    if (done_edge < 0 || done_edge - held_tag_edge > NEW_TAG_DONE_CYCLES) begin
+      model.fail($sformatf("%s: BIST_STATUS %08h %0d cycles after the first beat of new tag %0d was taken at edge %0d, with tag %0d owing its last beat behind it, expected DONE within %0d cycles, as BIST stops waiting for an open tag once a beat of a new tag is held (Interface Reference, section 12)",
+                           what, status, cycle - held_tag_edge, new_tag, held_tag_edge, open_tag, NEW_TAG_DONE_CYCLES));
+    end
+    if (!bist_ended) begin
+      watch_done_clean[open_tag] = 1'b0;
+      watch_done_clean[new_tag]  = 1'b0;
+      return;
+    end
+    if (status[2:0] !== 3'b010) begin
+      model.fail($sformatf("%s: BIST_STATUS %08h", what, status));
+    end
+    apb_read(REG_BIST_FAIL, fails);
+    if (fails !== 32'h0) begin
+      model.fail($sformatf("%s: BIST_FAIL %08h", what, fails));
+    end
+
+    // Both tags complete after the BIST, in the order of their last beats
+    wait_idle(800, what);
+    watch_done_clean[open_tag] = 1'b0;
+    watch_done_clean[new_tag]  = 1'b0;
+    if (done_accept_edge[new_tag] < command + BIST_OPERATIONS_PER_BANK
+        || done_accept_edge[open_tag] < command + BIST_OPERATIONS_PER_BANK) begin
+      model.fail($sformatf("%s: completions of new tag %0d and open tag %0d taken at edges %0d and %0d, START written from edge %0d, expected both after the BIST, which takes at least %0d cycles from START (Interface Reference, section 12)",
+                           what, new_tag, open_tag, done_accept_edge[new_tag], done_accept_edge[open_tag], command,
+                           BIST_OPERATIONS_PER_BANK));
+    end else if (done_accept_edge[open_tag] <= done_accept_edge[new_tag]) begin
+      model.fail($sformatf("%s: open tag %0d completed at edge %0d, new tag %0d at edge %0d, expected the order of their last beats (Interface Reference, section 6)",
+                           what, open_tag, done_accept_edge[open_tag], new_tag, done_accept_edge[new_tag]));
+    end
+    $display("%s: new tag's first beat taken %0d cycles after the START write began, DONE read %0d cycles after that beat, completions %0d and %0d cycles after the write began",
+             what, held_tag_edge - command, done_edge - held_tag_edge, done_accept_edge[new_tag] - command,
+             done_accept_edge[open_tag] - command);
+
+    // The BIST's zeros, then the beats that landed after it
+    model.memory.all_zero();
+    for (int beat = 3; beat < 6; beat++) begin
+      model_line_after_bist(STREAM_BASE + 48 + beat, open_data[beat]);
+    end
+    for (int beat = 0; beat < new_beats; beat++) begin
+      model_line_after_bist(STREAM_BASE + 56 + beat, new_data[beat]);
+    end
+    axi_read(STREAM_BASE + 48, 16);
+    wait_idle(200, {what, " lines"});
+  endtask
+
+  task automatic bist_new_tag_ahead_case();
+    bit bist_ended;
+    $display("case bist/bist_new_tag_ahead");
+    bist_new_tag_ahead_point(1, bist_ended);
+    if (bist_ended) begin
+      bist_new_tag_ahead_point(4, bist_ended);
+    end
+    if (bist_ended) begin
+      axi_sweep(STREAM_BASE, 64, "bist/bist_new_tag_ahead lines");
+    end
+  endtask
+
+  // ===================================================================
+  // Case resets/apb_core_reset
   // ===================================================================
 
   int apb_reset_okay;
@@ -2521,7 +2697,8 @@
     bit          aborted;
     string       what;
 
-    what = $sformatf("apb_core_reset/write of %08h to %03h, rst_n %0.1f ns after PSEL", data, address, delay_ns);
+    what = $sformatf("resets/apb_core_reset, write of %08h to %03h, rst_n %0.1f ns after PSEL", data, address,
+                     delay_ns);
     stability_on    = 1'b0;
     apb_setup_early = 1'b1;
     fork
@@ -2577,21 +2754,20 @@
     end
   endtask
 
-  task automatic test_apb_core_reset();
+  task automatic apb_core_reset_case();
     apb_reset_okay    = 0;
     apb_reset_refused = 0;
-    $display("case apb_core_reset/settle_write");
+    $display("case resets/apb_core_reset");
     for (int step = 0; step <= 20; step++) begin
       apb_core_reset_point(REG_PWR_SETTLE, 32'h4E, PWR_SETTLE_RESET, 2.0 + 0.1 * step);
     end
-    $display("case apb_core_reset/timeout_write");
     for (int step = 0; step <= 20; step++) begin
       apb_core_reset_point(REG_PWR_TIMEOUT, 32'h2345, PWR_TIMEOUT_RESET, 2.0 + 0.1 * step);
     end
     $display("writes across a core reset: %0d ended with OKAY and acted, %0d with PSLVERR", apb_reset_okay,
              apb_reset_refused);
     if (apb_reset_refused == 0) begin
-      model.fail("apb_core_reset: no write ended with PSLVERR, the reset did not meet the transfer");
+      model.fail("resets/apb_core_reset: no write ended with PSLVERR, the reset did not meet the transfer");
     end
   endtask
 
@@ -2607,8 +2783,9 @@
     wait (run_started);
     case (test_name)
       "ports", "registers", "fence", "stalls", "power_cycle", "power_loss", "resets", "bist", "latency",
-      "throughput", "workload", "model_cases", "loss_late_aw", "loss_tag_reuse", "loss_done_err", "drain_open_tag",
-      "bist_open_tag", "apb_core_reset": ;
+      "throughput", "workload", "model_cases": ;
+      "loss_late_aw", "loss_tag_reuse", "loss_done_err", "drain_open_tag", "bist_open_tag", "bist_new_tag_ahead",
+      "apb_core_reset": ;
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         run_done = 1'b1;
@@ -2628,12 +2805,17 @@
   initial begin wait (run_started); if (test_name == "throughput")     begin test_throughput();     run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "workload")       begin test_workload();       run_done = 1'b1; end end
   initial begin wait (run_started); if (test_name == "model_cases")    begin test_model_cases();    run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "loss_late_aw")   begin test_loss_late_aw();   run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "loss_tag_reuse") begin test_loss_tag_reuse(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "loss_done_err")  begin test_loss_done_err();  run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "drain_open_tag") begin test_drain_open_tag(); run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "bist_open_tag")  begin test_bist_open_tag();  run_done = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "apb_core_reset") begin test_apb_core_reset(); run_done = 1'b1; end end
+
+  // Cases of the power_loss, power_cycle, resets and bist runs, alone.
+  // A run reports only its first error, so a later case is run by itself
+  // to see whether it fails too.
+  initial begin wait (run_started); if (test_name == "loss_late_aw")       begin loss_late_aw_case();       run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "loss_tag_reuse")     begin loss_tag_reuse_case();     run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "loss_done_err")      begin loss_done_err_case();      run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "drain_open_tag")     begin drain_open_tag_case();     run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "apb_core_reset")     begin apb_core_reset_case();     run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "bist_open_tag")      begin bist_open_tag_case();      run_done = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "bist_new_tag_ahead") begin bist_new_tag_ahead_case(); run_done = 1'b1; end end
 
   initial begin : main
     rst_n       = 1'b0;
