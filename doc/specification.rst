@@ -941,14 +941,16 @@ M7     0.288 um, 4.8 um pitch in the strips  VDD and VSS
 M8     0.48 um, 1.04 um pitch over the row   VDD_SW and VSS
 M8     0.48 um, 1.04 um pitch in the strips  VDD and VSS
 M9     1.0 um, 2.5 um apart, 25 um period    VDD, VDD_SW, VSS, VDD_SW, VSS,
-                                             VSS, VDD_SW, VSS, VDD_SW, VSS
+                                             VDD, VDD_SW, VSS, VDD_SW, VSS
 ====== ===================================== ==================================
 
 Bumps lie on a 50 um grid on M9, at x = 11.0 + 50 i (i = 0 to 8) and
 y = 25.62 + 50 j (j = 0 to 3), 36 sites. Each is modelled as power sources on
 the M9 straps of its net under a 16 um pad centred on its site, every 2 um
 along each strap, and the M9 period puts three VDD_SW and three VSS straps
-under every pad. The north row (j = 3) lies over the north strip and
+under every pad. The strap midway between two columns lies under no pad and
+is VDD, so that two VDD straps a period carry the north row's current across
+the slice row to the top's cells in the south strip. The north row (j = 3) lies over the north strip and
 alternates VSS and VDD, with VSS at both ends. Every slice lies under a
 column of its own (section 9.2), and the column at x = 11.0 lies over the
 west margin. Over the slices a type A column takes VDD_SW in the outer two

@@ -27,16 +27,16 @@ gateway,bench_remote_read_latency_cycles,6
 gateway,bench_response_beats_per_cycle,1
 gateway,bench_single_bank_response_beats_per_cycle,1
 gateway,bench_sram_accesses_per_cycle,26.664
-gateway,cell_area_um2,6139.67
+gateway,cell_area_um2,6086.25
 gateway,core_area_um2,88548.7
 gateway,die_area_um2,89261.7
 gateway,excepted_endpoints,1186
 gateway,exceptions,21
-gateway,hold_slack_ns,0.005822
+gateway,hold_slack_ns,0.005578
 gateway,max_delays_ns,1
 gateway,period_ns,1
 gateway,power_mw,249.223
-gateway,setup_slack_ns,0.037065
+gateway,setup_slack_ns,0.053895
 gateway,synth_cells,30402
 gateway,timed_endpoints,63028
-gateway,wire_length_um,374997
+gateway,wire_length_um,373957

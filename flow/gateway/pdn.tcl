@@ -72,16 +72,20 @@ add_pdn_stripe -grid top -layer M8 -width $strip_width -spacing [expr { $strip_p
 # apart (bumps.tcl). A bump's current must enter as many straps of its
 # net as its 16 um pad covers, so the straps stand every 2.5 um and
 # repeat every 25 um from the bump column as
-#   VDD, VDD_SW, VSS, VDD_SW, VSS, VSS, VDD_SW, VSS, VDD_SW, VSS.
-# A pad then covers three VDD_SW, three VSS and one VDD strap, and VSS,
-# which returns the whole current, gets the most straps between the
-# columns. The straps are 1.0 um wide: the grid generator drops every
+#   VDD, VDD_SW, VSS, VDD_SW, VSS, VDD, VDD_SW, VSS, VDD_SW, VSS.
+# A pad then covers three VDD_SW, three VSS and one VDD strap. The strap
+# midway between two columns lies under no pad and is VDD: the VDD
+# straps alone carry the north bumps' current across the slice row to
+# the top's cells in the south strip, whose only VDD bump stands at the
+# west end, and with one a period a cluster of registers and clock
+# buffers in the south strip 290 um from that bump dropped 2.38% (run
+# release_09). The straps are 1.0 um wide: the grid generator drops every
 # other strap, without a message, at 1.2 um and more.
 source [file join $::env(DESIGN_DIR) bumps.tcl]
 set m9_width 1.0
 set bump_x0 [lindex [bump_columns] 0]
 set m9_first [expr { $bump_x0 - 25.0 * int($bump_x0 / 25.0) }]
-foreach { step net } { 0 VDD 2.5 VDD_SW 5 VSS 7.5 VDD_SW 10 VSS 12.5 VSS 15 VDD_SW 17.5 VSS 20 VDD_SW 22.5 VSS } {
+foreach { step net } { 0 VDD 2.5 VDD_SW 5 VSS 7.5 VDD_SW 10 VSS 12.5 VDD 15 VDD_SW 17.5 VSS 20 VDD_SW 22.5 VSS } {
   add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch 25.0 \
     -offset [expr { $m9_first + $step - $core_x }] -nets $net
 }
