@@ -30,7 +30,7 @@ gateway,bench_sram_accesses_per_cycle,26.664
 gateway,cell_area_um2,6086.25
 gateway,core_area_um2,88548.7
 gateway,die_area_um2,89261.7
-gateway,excepted_endpoints,1186
+gateway,excepted_endpoints,1180
 gateway,exceptions,21
 gateway,hold_slack_ns,0.005578
 gateway,max_delays_ns,1
