@@ -59,6 +59,7 @@ bank_slice_signoff_10  sign-off  +43.3   0     +5.3   -         0     4,959
 gateway_signoff_08     sign-off  +38.2   0     +11.6  -         0     6,229
 gateway_route_14       routed    +19.0   0     +10.0  0         0     -
 gateway_route_15       routed    +42.5   0     +11.3  0         0     6,246
+gateway_route_16       routed    +47.4   0     +11.2  0         0     6,193
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -83,7 +84,8 @@ against +43.3). Run gateway_route_14, double spacing on the top's long
 nets, was stopped in its ECO, whose reroute did not converge; its row
 gives the routed layout before the ECO. Run gateway_route_15 is the top
 laid out again, with the flow unchanged, on three commits of mended RTL;
-its row gives layout C, on the RTL of commit 4a33007.
+its row gives layout C, on the RTL of commit 4a33007. Run gateway_route_16
+is the top on the same RTL with a second VDD strap on M9 in each period.
 
 Runs of the supply grid alone are recorded apart, since they have no
 timing. The following table lists them, with the worst static drop of each
@@ -152,4 +154,9 @@ release_08                 3196ad6      SIGNOFF PASS at both levels on layout
                                         own checks (``check-faults``: 41 of 42);
                                         a first start at d5f0f70 was stopped
                                         with its machine
+release_09                 dfc9319      slice SIGNOFF PASS; top SIGNOFF FAIL on
+                                        ``ir`` (VDD 2.38%), ``record`` (excepted
+                                        endpoints 1,180 against 1,186) and
+                                        ``faults`` (a planted run ended by the
+                                        run's stop); own checks not finished
 ========================== ============ ============================================
