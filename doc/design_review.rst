@@ -31,7 +31,9 @@ runs on the top's synthesized and final netlists. The testbench drives the
 whole gateway with the slices inside it, so these results cover the slice's
 RTL as well, which also passed its own whole run, bank_slice_signoff_03. The
 top's layout results are those of run gateway_route_04 and its whole sign-off
-run gateway_signoff_02.
+run gateway_signoff_02. Rows DR-34 to DR-36 take their results from release
+run release_10 at commit f6ca46a, whose bench check passed all 16 items
+with the cases that those rows name.
 
 The project's own simulation checks were run on the RTL and on the routed
 netlists of runs bank_slice_signoff_03 and gateway_route_04. Their results
@@ -552,4 +554,63 @@ covers it exists and has passed, and stays open otherwise.
        -337.3. Release run release_08 rebuilt layout B byte for byte and
        signed it off at both levels: both levels 495 slew and load repair
        cells against release 1.0's 754.
+     - passes
+   * - DR-34
+     - At a loss of power-good, an AW taken into the write table in the
+       last retirement cycle kept the slot's stale error bit and was
+       answered OKAY, and a tag whose completion was taken in a retirement
+       cycle kept its error bit for its next use: the retirement's
+       whole-vector updates came after the same cycle's update of one slot
+       or tag. A completion loaded before the retirement had set the ready
+       queue's errors came without ``rsp_done_err``. A power-down and BIST
+       did not wait for a tag still owed its last beat.
+     - high
+     - The retirement's updates come first (commit 3cf85f5), so the
+       allocation and the completion win. A completion loaded while the
+       slices are lost takes its error from ``slices_lost``. A flag per
+       tag, set by a beat without ``rsp_last`` and cleared by the last
+       beat, holds the drain and BIST. BIST stops waiting for it once a
+       beat of a new tag is held at the head of the stream, which the
+       open tag's last beat can only follow (commit 43c4e6b). The RTL of
+       both levels was searched for registers updated both whole and by
+       element. The read queue's error bits are set whole by the
+       retirement after an entry's write, but to all ones, so no stale bit
+       comes back; no other register holds the pattern.
+     - ``power_loss/loss_late_aw``, ``power_loss/loss_tag_reuse``,
+       ``power_loss/loss_done_err``, ``power_cycle/drain_open_tag``,
+       ``bist/bist_open_tag``, ``bist/bist_new_tag_ahead``. Each fails
+       alone on the RTL before the fix, and the last fails on that of
+       commit 3cf85f5. Run gateway_route_15 laid the top out again.
+     - passes
+   * - DR-35
+     - An APB write that crossed into the ``clk`` domain across a short
+       core reset could be executed by the ``clk`` side and still end with
+       PSLVERR: the APB side raised the request on its delayed view of the
+       bridge's ready, and the bridge, out of reset, became ready before
+       that request had reached it.
+     - high
+     - After a reset the bridge becomes ready only once the request has
+       been low for 48 cycles, counted while the APB reset pin is high
+       (commits 3cf85f5 and 4a33007). A request raised on the stale ready
+       reaches it first and is refused on both sides. Transfers into the
+       ``clk`` domain end with PSLVERR for up to 90 ns after the resets'
+       release, and the own checks' harnesses wait for that.
+     - ``resets/apb_core_reset`` (42 points of the reset's timing, each
+       ending with PSLVERR and the register at its reset value),
+       ``reset-x-rtl``, ``reset-x-netlist-gateway``, ``power-x-rtl``,
+       ``power-x-netlist``, ``scan-mode-rtl``.
+     - passes
+   * - DR-36
+     - The top's VDD reaches its south strip through one bump at the west
+       end and one M9 strap a period over the slice row. A cluster of
+       about 760 of the ordering table's registers, which the placer put
+       in the south strip 290 um from that bump, dropped VDD by 2.38%
+       against the 2.0% limit (run release_09).
+     - high
+     - The M9 strap midway between two bump columns, under no pad, is VDD
+       rather than VSS (commit f9aa419), so two VDD straps a period cross
+       the row; the bump map is unchanged. No step keeps the cluster in
+       the north strip.
+     - Run gateway_route_16 (VDD 1.64% with the top's own power) and the
+       release run release_10.
      - passes

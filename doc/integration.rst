@@ -19,18 +19,16 @@ given in the Interface Reference, and its design, floorplan and budgets in the
 Specification. This document gives what the chip needs to place, connect,
 time, operate and test the block, and the limits of the delivered views.
 
-Release 1.1 is commit 3196ad6. Its views come from run release_08, which
+Release 1.2 is commit f6ca46a. Its views come from run release_10, which
 rebuilt both levels from a fresh clone of that commit, and both levels ended
 SIGNOFF PASS in it with the sign-off command's release bars (section 2). The
-slice's release layout is that of run bank_slice_route_02 and the top's
-that of run gateway_route_13. Three earlier candidates, commits 38d12bf
-(run release_07, top layout gateway_route_12), 43b2b82 (run release_05,
-top layout gateway_route_10) and f62ca05 (run release_04, top layout
-gateway_route_09), differ in the top's ECO stage alone and are
-superseded. Release 1.1 changes the layouts alone: the
-RTL, the constraints and the testbench are those of release 1.0, commit
-be136c0, whose views came from run release_02 on the top layout of run
-gateway_route_07.
+slice's release layout is that of run bank_slice_route_02, unchanged since
+release 1.1, and the top's that of run gateway_route_16. Release 1.2 mends
+faults at the ports in the top's RTL and gives VDD a second M9 strap in
+each 25 um period; it adds no feature. Release 1.1, commit 3196ad6 (run
+release_08, top layout gateway_route_13), and release 1.0, commit be136c0
+(run release_02, top layout gateway_route_07), are superseded. A candidate
+of 1.2 at commit dfc9319 failed the top's VDD drop in run release_09.
 
 2 Release Run
 =============
@@ -38,13 +36,12 @@ gateway_route_07.
 2.1 Release run
 ---------------
 
-Run release_08 is ``make release`` from a fresh clone of commit 3196ad6
+Run release_10 is ``make release`` from a fresh clone of commit f6ca46a
 into an empty build folder. It rebuilt the slice and the top from RTL to
 GDS, ran ``signoff run ... --release -j 8`` on ``bank_slice`` and then on
 ``gateway``, wrote the hand-off views with ``make handoff`` and then ran
 the project's own checks, 18 of which passed; ``check-faults`` caught 41
-of its 42 bad inputs (section 11). It took 2 hours 38 minutes, with
-other work on the machine for part of it. The two
+of its 42 bad inputs (section 11). It took 1 hour 22 minutes. The two
 sign-off runs ended with the following verdicts.
 
 ::
@@ -58,23 +55,22 @@ beside them. Setup is at the slow corner and hold at the worst corner.
 Power and drop are estimates (section 5.3).
 
 =================================== ===================== ===================== ===================
-Figure                              bank_slice_signoff_10 gateway_signoff_08    1.0, slice / top
+Figure                              bank_slice_signoff_11 gateway_signoff_09    1.0, slice / top
 =================================== ===================== ===================== ===================
 Verdict                             SIGNOFF PASS          SIGNOFF PASS          both SIGNOFF PASS
-Setup slack                         +43.3 ps              +38.2 ps              +30.8 / +39.4 ps
-Hold slack                          +5.3 ps               +11.6 ps              +5.6 / +12.0 ps
-Power at the peak workload          28.27 mW              249.24 mW             28.3 / 250.8 mW
-Static drop, VDD                    none on this level    1.68%                 none / 1.52%
+Setup slack                         +43.3 ps              +53.9 ps              +30.8 / +39.4 ps
+Hold slack                          +5.3 ps               +5.6 ps               +5.6 / +12.0 ps
+Power at the peak workload          28.27 mW              248.60 mW             28.3 / 250.8 mW
+Static drop, VDD                    none on this level    1.64%                 none / 1.52%
 Static drop, VDD_SW                 0.27%                 0.93%                 0.27 / 0.93%
-Static drop, VSS                    0.27%                 0.96%                 0.27 / 0.96%
-Placed cells                        11,138                40,736                13,638 / 48,219
+Static drop, VSS                    0.27%                 1.00%                 0.27 / 0.96%
+Placed cells                        11,138                40,413                13,638 / 48,219
 Mutants caught                      30 of 30              30 of 30              30 / 30 of 30
 Control mutants caught              19 of 20              19 of 20              19 / 19 of 20
 =================================== ===================== ===================== ===================
 
-Run release_08 compares the two releases cell kind by cell kind, with the
-clock tree, the power breakdown and the timing per mode, and with the
-earlier candidate release_07 beside them.
+Run release_10 compares releases 1.0, 1.1 and 1.2 cell kind by cell kind,
+with the clock, power, drop and flat timing.
 
 The slice names its supply VDD, which is VDD_SW at the top. The slice's
 uncaught control mutant is mutant 94 (section 11).
@@ -82,9 +78,9 @@ uncaught control mutant is mutant 94 (section 11).
 2.2 Layout of the release
 -------------------------
 
-The layouts of release 1.1 differ from those of 1.0 in where hold is
+The layouts of releases 1.1 and 1.2 differ from those of 1.0 in where hold is
 repaired and how the scan chains are ordered, so that both levels carry
-8,922 hold cells where 1.0 carried 35,294. The chains are stitched again
+7,684 hold cells in release 1.2 where 1.0 carried 35,294. The chains are stitched again
 after the clock tree, leaf by leaf. Hold is repaired on the global route
 with the kit's delay cells, only where an end misses the layout's margin,
 while 24 ps of setup is kept in hand. The slices' clamps are held as
@@ -104,9 +100,11 @@ the joined net loses its 20% slew margin, 72 ps of setup or 20 ps of
 hold, and cells on nets that touch a slice pin or a port, or reach over
 a slice, are not tried. That took the top's slew and load repair from
 654 to 375 cells, and the second round now mends hold to 12 ps, which
-gave a static hold bound of +2.4 ps (run gateway_route_13). In release
-1.1 flat timing gave +18.7 ps of setup and +4.7 ps of hold (``make
-flat-timing``).
+gave a static hold bound of +2.4 ps (run gateway_route_13). Release 1.2
+lays the top out again with the same flow on the mended RTL, with the M9
+strap midway between two bump columns on VDD rather than VSS (run
+gateway_route_16), and its flat timing gave +26.5 ps of setup and +4.7 ps
+of hold (``make flat-timing``, run release_10).
 
 Release 1.0's top layout was that of run gateway_route_07. Its ECO stage puts the placement's port buffer
 (BUFx3) back on the outputs that repair had sized down to a delay cell.
@@ -123,7 +121,7 @@ setup and +10.3 ps of hold (``make flat-timing``).
 
 The top's sign-off configuration plants the faults in the following table,
 one at a time, and requires the named check to fail on each. The slice's
-configuration plants none. In runs gateway_signoff_04 to gateway_signoff_08
+configuration plants none. In runs gateway_signoff_04 to gateway_signoff_09
 each of the five was caught.
 
 =========================== ============================================== ========================
@@ -159,7 +157,7 @@ makes each and its source in the release run.
    * - Folder
      - Content
      - Made by
-     - Source in release_08
+     - Source in release_10
    * - ``gds/``
      - layout of the slice, and of the top merged with the eight slices.
        The SRAM cells are empty, because the SRAM has no layout. Each
@@ -167,7 +165,7 @@ makes each and its source in the release run.
        timestamps set to zero, and is read back and compared with the
        flow's GDS as it is written.
      - ``make gds-bank_slice``, ``make gds-gateway``, ``make handoff``
-     - rebuild, layouts of bank_slice_route_02 and gateway_route_13
+     - rebuild, layouts of bank_slice_route_02 and gateway_route_16
    * - ``def/``
      - routed DEF of both levels
      - ``make gds-LEVEL``
@@ -194,7 +192,7 @@ makes each and its source in the release run.
        level, with its ``*DATE`` line left empty. Every corner uses this
        one file (section 3.4).
      - ``make handoff``, after the sign-off runs
-     - bank_slice_signoff_10, gateway_signoff_08
+     - bank_slice_signoff_11, gateway_signoff_09
    * - ``sdc/``
      - ``LEVEL_MODE_CORNER.sdc``, one self-contained SDC for each level,
        mode and corner, 18 in all (section 3.5). Release 1.0 held the ten
@@ -205,7 +203,7 @@ makes each and its source in the release run.
      - ``gateway.upf``, power domains, supplies, power states and
        isolation (Constraints, section 8)
      - ``make handoff``, from ``upf/``
-     - commit 3196ad6, the same as in be136c0
+     - commit f6ca46a, the same as in be136c0
    * - ``reports/``
      - pin order of each level, with the scan ports and the supply straps
        listed apart from the functional pins. Grid straps and grid vias
@@ -213,13 +211,13 @@ makes each and its source in the release run.
        ``gateway_bumps.toml``, the bump feed points that sign-off used.
        The drop reports of the sign-off runs, marked as estimates.
      - ``make pins-LEVEL``, ``make sources-gateway``, ``make handoff``
-     - bank_slice_signoff_10 and gateway_signoff_08 for the drop reports,
+     - bank_slice_signoff_11 and gateway_signoff_09 for the drop reports,
        the rebuild for the rest
    * - ``MANIFEST.txt``
      - each file of the hand-off with its size and SHA-256, the commit,
        and the sign-off run of each level (section 3.4)
      - ``make handoff``
-     - release_08
+     - release_10
 
 The MANIFEST of the release run is authoritative. Where this document and
 the MANIFEST differ on a file, its commit or its run, the MANIFEST holds.
@@ -253,10 +251,11 @@ slice's Liberty. The top's Liberty, about 14 MB a corner, is not committed
 and goes by its checksum in the MANIFEST. Both sign-off configurations hold
 the committed views to the ones that the rebuild wrote (``[[rebuilt]]``), so
 a layout change that is not committed fails sign-off. That check passed in
-runs bank_slice_signoff_06 and gateway_signoff_04 of release 1.0 and in runs
+runs bank_slice_signoff_06 and gateway_signoff_04 of release 1.0, in runs
 bank_slice_signoff_10 and gateway_signoff_08 of release 1.1 (and in
 bank_slice_signoff_07 to bank_slice_signoff_09 and gateway_signoff_05 to
-gateway_signoff_07 of its earlier candidates).
+gateway_signoff_07 of its earlier candidates) and in runs
+bank_slice_signoff_11 and gateway_signoff_09 of release 1.2.
 The manifest and the drop reports are also committed but are not compared,
 because the manifest names the commit and the drop reports come from the
 sign-off run itself. GDS, DEF, netlists and SPEF are rebuilt from the
@@ -296,10 +295,10 @@ compares the SPEF of every corner that the run timed, apart from its
 Every checksum is of the file as handed over. The flow's GDS carries the
 time it was written, and so does the SPEF in its ``*DATE`` line, so the
 hand-off copies are written without them, and a rebuild of the same layout
-gives the same checksums. Release 1.1 (run release_08) is handed over
-this way; its slice's GDS, DEF and SPEF carry the same checksums as in runs
-release_03, release_04, release_05 and release_07, which rebuilt the same
-slice.
+gives the same checksums. Releases 1.1 (run release_08) and 1.2 (run
+release_10) are handed over this way; the slice's GDS, DEF and SPEF carry
+the same checksums in both, and in runs release_03 to release_07, which
+rebuilt the same slice.
 Release 1.0 (run release_02) was
 handed over before this and holds the flow's GDS with its timestamps and the three
 identical files ``LEVEL_SS.spef``, ``LEVEL_TT.spef`` and ``LEVEL_FF.spef``,
@@ -322,23 +321,23 @@ writes the files.
 Sign-off times each mode and corner in a session of its own, and the helper
 takes the register nearest the mean clock arrival of that session. The
 reference pin therefore differs between corners, though not between modes,
-and each corner has its own file. The pins of release 1.1 (runs
-bank_slice_signoff_10 and gateway_signoff_08; every change of the top's
-ECO has moved them, and in release_07 they were ``u_ordering.lq_q[23]``,
-``u_axi_ingress.u_aw.entry_q[55]`` and ``u_ordering.pending_tag_q[5]``)
-and of release 1.0 (runs
+and each corner has its own file. The pins of release 1.2 (runs
+bank_slice_signoff_11 and gateway_signoff_09; every new layout of the top
+has moved the top's, and in release 1.1 they were
+``u_read_gather.entry_q[716]``, ``u_read_gather.entry_q[1359]`` and
+``u_response_ingress.entry_q[1691]``) and of release 1.0 (runs
 bank_slice_signoff_06 and gateway_signoff_04) for ``clk`` are given in the
 following tables; the files name every pin, ``apb_clk``'s as well.
 
 ========== ====== ==================================================
-Level      Corner Reference pin on ``clk``, release 1.1
+Level      Corner Reference pin on ``clk``, release 1.2
 ========== ====== ==================================================
 bank_slice SS     ``g_bank[0].u_bank.g_entry[5].row_q[0]$_DFF_P_/CLK``
 bank_slice TT     ``g_bank[0].u_bank.g_entry[1].data_q[0]$_DFF_P_/CLK``
 bank_slice FF     ``g_bank[3].u_bank.g_entry[2].data_q[58]$_DFF_P_/CLK``
-gateway    SS     ``u_read_gather.entry_q[716]$_DFFE_PP_/CLK``
-gateway    TT     ``u_read_gather.entry_q[1359]$_DFFE_PP_/CLK``
-gateway    FF     ``u_response_ingress.entry_q[1691]$_DFFE_PP_/CLK``
+gateway    SS     ``u_read_gather.entry_q[706]$_DFFE_PP_/CLK``
+gateway    TT     ``u_axi_ingress.u_ar.entry_q[20]$_DFFE_PP_/CLK``
+gateway    FF     ``u_axi_ingress.u_w.entry_q[1721]$_DFFE_PP_/CLK``
 ========== ====== ==================================================
 
 Release 1.0:
@@ -406,10 +405,9 @@ gateway    shift      TT     +819.74  +27.25  1             +458.01  +18.85
 gateway    shift      FF     +869.01  +19.48  1             +597.38  +11.98
 ========== ========== ====== ======== ======= ============= ======== =======
 
-In release run release_08 the check passed on release 1.1's views, every
+In release run release_10 the check passed on release 1.2's views, every
 port within 0.001 ps at every mode and corner, with the results in the
-following table. The top's worst hold lies inside it, at +11.59 ps at FF;
-its ports keep +11.86 ps.
+following table. The top's worst hold, +5.58 ps at FF, lies at its ports.
 
 ========== ========== ====== ======== ======= ============= ======== =======
 Level      Mode       Corner Port     Port    Unconstrained Level    Level
@@ -424,15 +422,15 @@ bank_slice slices_off FF     +103.77  +11.40  4             +103.77  +5.28
 bank_slice shift      SS     +5320.06 +17.23  0             +5320.06 +17.13
 bank_slice shift      TT     +5395.25 +14.23  0             +5395.25 +10.73
 bank_slice shift      FF     +5437.76 +11.40  0             +5437.76 +5.28
-gateway    func       SS     +38.24   +35.71  52            +38.24   +25.60
-gateway    func       TT     +155.16  +24.65  52            +155.16  +17.10
-gateway    func       FF     +212.98  +11.86  52            +212.98  +11.59
-gateway    slices_off SS     +38.24   +40.41  52            +38.24   +25.60
-gateway    slices_off TT     +155.16  +24.65  52            +155.16  +17.10
-gateway    slices_off FF     +212.98  +11.86  52            +212.98  +11.59
-gateway    shift      SS     +777.19  +35.71  1             +235.68  +25.60
-gateway    shift      TT     +850.83  +24.65  1             +477.65  +17.10
-gateway    shift      FF     +889.85  +11.86  1             +607.54  +11.59
+gateway    func       SS     +53.90   +21.84  52            +53.90   +21.84
+gateway    func       TT     +162.03  +14.78  52            +162.03  +14.78
+gateway    func       FF     +216.58  +5.58   52            +216.58  +5.58
+gateway    slices_off SS     +53.90   +21.84  52            +53.90   +21.84
+gateway    slices_off TT     +162.03  +18.10  52            +162.03  +18.10
+gateway    slices_off FF     +216.58  +5.58   52            +216.58  +5.58
+gateway    shift      SS     +757.14  +21.84  1             +182.75  +21.84
+gateway    shift      TT     +837.70  +14.78  1             +445.51  +14.78
+gateway    shift      FF     +881.71  +5.58   1             +587.77  +5.58
 ========== ========== ====== ======== ======= ============= ======== =======
 
 4 Corners and Modes
@@ -558,17 +556,24 @@ bank_slice_signoff_09       slice  28.27 mW       none         0.27%        0.27
 gateway_signoff_07          top    28.27 mW       1.68%        0.93%        0.96%
 bank_slice_signoff_10       slice  28.27 mW       none         0.27%        0.27%
 gateway_signoff_08          top    28.27 mW       1.68%        0.93%        0.96%
+release_09, top             top    28.27 mW       2.38%        0.93%        0.96%
+bank_slice_signoff_11       slice  28.27 mW       none         0.27%        0.27%
+gateway_signoff_09          top    28.27 mW       1.64%        0.93%        1.00%
 grid run, gateway_route_06  top    28.3 mW        1.32%        1.01%        1.13%
 grid run, gateway_route_06  top    26.3 mW        1.32%        0.94%        1.06%
 =========================== ====== ============== ============ ============ ============
 
 The slice's drop adds to the top's. At sign-off's slice power the grid run
 and run bank_slice_signoff_06 give 1.28% on VDD_SW and 1.40% on VSS at the
-slice's cells, against the 2.4% that the two levels share. In release 1.1
-the sign-off figures add to 1.20% on VDD_SW and 1.23% on VSS, and VDD rose
-to 1.68% (1.70% in the earlier candidate) at the leaf clock buffers of the
-top's north-east corner; the grid run was not repeated on release 1.1's
-layout.
+slice's cells, against the 2.4% that the two levels share. In release 1.2
+the sign-off figures add to 1.20% on VDD_SW and 1.27% on VSS, and VDD is
+1.64% at the leaf clock buffers of a cluster of registers in the south
+strip, about 320 um east of the strip's one VDD bump. On the grid of
+release 1.1, with one VDD strap on M9 a period, the same kind of cluster
+dropped 2.38% in release run release_09, and release 1.2 carries a second
+VDD strap in each period (Specification, section 9.6). In release 1.1 VDD
+was 1.68% at the leaf clock buffers of the top's north-east corner. The
+grid run was not repeated on either layout.
 
 5.4 Regulator handshake
 -----------------------
@@ -706,10 +711,14 @@ The four-state power-cycle check (``make power-x-netlist``) simulates the
 routed top's final netlist with the slice outputs driven unknown while their
 rail is off, and watches the 8,940 top flops and the top's outputs. It was run
 on the release layouts in runs release_02, release_04, release_05,
-release_07 and release_08 and passed in each. The following table gives
+release_07, release_08 and release_10 and passed in each, on release 1.2's
+top with its new registers. The following table gives
 its two cases as release_04 ran them; release_05, release_07 and
 release_08 checked the same cycles, with 658 and 457 isolated cycles
-(release_05 and release_08) and 659 and 458 (release_07).
+(release_05 and release_08) and 659 and 458 (release_07). In release_10
+the harness first waits out the ``clk`` side's refusal of APB transfers
+after the resets, so the cases ran 1,271 and 1,061 cycles, with 659 and
+458 isolated.
 
 ===================== ======= ======== =================================================
 Case                  Cycles  Isolated Result
@@ -888,27 +897,27 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        Liberty of both levels rest on it.
      - all runs
    * - Power, estimated
-     - 28.27 mW in one slice and 249.24 mW in the block at the peak
+     - 28.27 mW in one slice and 248.60 mW in the block at the peak
        workload, with every SRAM at 3.0 mW (release 1.0: 28.3 and
        250.8 mW)
-     - bank_slice_signoff_10, gateway_signoff_08
+     - bank_slice_signoff_11, gateway_signoff_09
    * - Static drop, estimated
      - Sign-off's drop is the bound with all 32 SRAMs accessed in every
        cycle, against the 26.7 of 32 that the bench's peak workload
        reached (section 5.3).
-     - bank_slice_signoff_10, gateway_signoff_08, grid run on
+     - bank_slice_signoff_11, gateway_signoff_09, grid run on
        gateway_route_06
    * - DRC sampled
      - The sign-off command runs the kit's deck on a sample of the die's
        10 um windows, 36 of them or a fifth, whichever is more. It read
        183 of the top's 912 windows and 36 of the slice's 96, with no
        marker beyond those of a stock block. DRC passed at both levels in
-       the release runs of 1.0 and 1.1. The router reported no marker on
-       the top's release layouts.
+       the release runs of 1.0, 1.1 and 1.2. The router reported no marker
+       on the top's release layouts.
      - gateway_signoff_02, bank_slice_signoff_02, gateway_signoff_04,
-       gateway_signoff_05 to gateway_signoff_08, gateway_route_07,
+       gateway_signoff_05 to gateway_signoff_09, gateway_route_07,
        gateway_route_09, gateway_route_10, gateway_route_12,
-       gateway_route_13
+       gateway_route_13, gateway_route_16
    * - Mutant survivors
      - Two mutants change nothing that the Interface Reference defines at
        the ports, and stay listed with their causes in
@@ -922,55 +931,56 @@ on the typical-only SRAM view at 3.0 mW a bank and are estimates.
        check of each SRAM's enables against the accepted traffic. The
        release runs caught 30 of 30 slice mutants and 19 of 20 in control
        logic, and 30 of 30 and 19 of 20 at the top.
-     - ``signoff/pending``, bank_slice_signoff_10, gateway_signoff_08
+     - ``signoff/pending``, bank_slice_signoff_11, gateway_signoff_09
    * - Port timing
      - The ECO stage repairs the routed top's setup towards a 48 ps
-       margin, and reached +30.3 ps in the layout's own timer on release
-       1.1's top. Sign-off gave +38.2 ps of setup (1.0: +39.4). Flat
-       timing of both levels gave +18.7 ps in ``func`` at the slow corner
-       (1.0: +21.2 on ``s_axi_rdata``): its budgets count from a
-       reference register inside a slice, which moves with the top's tree
-       by 20 ps or more from one layout to the next (section 2.2).
-     - gateway_signoff_08, release_08, release_02, gateway_route_13
+       margin, and reached +47.4 ps in the layout's own timer on release
+       1.2's top. Sign-off gave +53.9 ps of setup (1.1: +38.2, 1.0:
+       +39.4). Flat timing of both levels gave +26.5 ps in ``func`` at the
+       slow corner (1.1: +18.7, 1.0: +21.2 on ``s_axi_rdata``): its
+       budgets count from a reference register inside a slice, which
+       moves with the top's tree by 20 ps or more from one layout to the
+       next (section 2.2).
+     - gateway_signoff_09, release_10, release_08, release_02,
+       gateway_route_16
    * - FAULT after a loss
      - The AXI write and response ports stay held until the sequencer
        leaves FAULT, which lasts up to PWR_TIMEOUT cycles if power-good
        comes back high during it (section 9.3).
      - design behaviour, not a run
    * - Size against the first estimate
-     - 129,840 placed standard cells against about 195,000, about 67%.
-       They are eight slices of 11,138 cells and the top's 40,736,
-       27,483 fewer than release 1.0's 157,323, since release 1.1
-       recovers cells that placement and repair had added (31,242 added
-       cells against 58,188, run release_08). The write buffers are
-       at their largest accepted depth of six, and no logic was added to
-       reach a size.
-     - bank_slice_signoff_10, gateway_signoff_08
+     - 129,517 placed standard cells against about 195,000, about 66%.
+       They are eight slices of 11,138 cells and the top's 40,413,
+       27,806 fewer than release 1.0's 157,323, since releases 1.1 and
+       1.2 recover cells that placement and repair had added (run
+       release_10). The write buffers are at their largest accepted
+       depth of six, and no logic was added to reach a size.
+     - bank_slice_signoff_11, gateway_signoff_09
    * - Own check of faults
      - ``check-faults`` catches 41 of its 42 bad inputs: the top's
        utilization rule (52% of the core within two points) passes on
-       6,000 added buffers, since release 1.1's top sits at 51.4%. A case
-       of 12,000 buffers fails it at 55.7%.
-     - release_08, release_07, release_05, release_04, release_03
+       6,000 added buffers, since the release top sits at 51.4%. A case
+       of 12,000 buffers fails it at 55.8%.
+     - release_10, release_08, release_07, release_05, release_04,
+       release_03
    * - Added cells against release 1.0
-     - No kind with a target stands above release 1.0. Slew and load
-       repair holds 495 cells against 754 (43.6 against 71.9 um2), both
-       levels together, since the top's ECO takes out the surplus ones;
-       the earlier candidates held 774. Setup repeaters, which rose in
-       area in the earlier candidate release_04, stand at 985.2 um2
-       against 1,016.6 (10,014 cells against 10,789). Setup remaps, which
-       have no target, rose from 463 to 1,008.
-     - release_08, release_07, release_05, release_04, recovery_01
+     - No kind with a target stands above release 1.0. Hold cells stand
+       at 7,684 against 35,294, slew and load repair at 479 cells against
+       754 (41.5 against 71.9 um2), both levels together, since the top's
+       ECO takes out the surplus ones, and setup repeaters at 964.3 um2
+       against 1,016.6 (9,781 cells against 10,789). Setup remaps, which
+       have no target, rose from 463 to 1,060.
+     - release_10, gateway_route_16, recovery_01
    * - Crosstalk
      - Sign-off analyses no crosstalk. By the static bound (coupling
        grounded at twice its value for setup, at none for hold, no timing
-       windows) the top reads -133.0 ps setup and +2.4 ps hold, after its
+       windows) the top reads -61.0 ps setup and -0.5 ps hold, after its
        ECO's round for hold with coupling, and the slice -28.1 and -9.8
        ps in the func mode; the layout tool's coupling model reads more
-       (-321.4 / -22.3 ps at the top). An integrator with a signal-integrity
+       (-233.9 / -22.8 ps at the top). An integrator with a signal-integrity
        timer should run it on the hand-off SPEF, which holds the coupling
        capacitances, before relying on the sign-off slack.
-     - gateway_crosstalk_01, gateway_route_13, bank_slice_route_04
+     - gateway_crosstalk_01, gateway_route_16, bank_slice_route_04
 
 The chip's neighbours must meet the port budgets of the Constraints,
 section 4, without borrowing from the block, because flat timing leaves

@@ -1028,8 +1028,8 @@ inside the top with the whole 970 ps.
 The following table compares each figure with its limit or estimate and names
 the run that measured it. Cells, areas and the outline are compared in
 section 9.1. Bench figures come from the testbench runs of the sign-off
-command's bench check on commit 731d13c (seed 1), in which all 11 runs
-passed. Layout figures come from the run records in runs/. A figure that no
+command's bench check on commit f6ca46a (seed 1, run release_10), in which
+all 12 runs passed. Layout figures come from the run records in runs/. A figure that no
 run has produced is marked as not measured.
 
 .. list-table::
@@ -1075,23 +1075,23 @@ run has produced is marked as not measured.
    * - Setup slack, slice, sign-off
      - at least 0
      - +43.3 ps
-     - bank_slice_signoff_10
+     - bank_slice_signoff_11
    * - Hold slack, slice, sign-off
      - at least 0
      - +5.3 ps
-     - bank_slice_signoff_10
+     - bank_slice_signoff_11
    * - Setup slack, top, sign-off, every mode
      - at least 0
-     - +38.2 ps
-     - gateway_signoff_08
+     - +53.9 ps
+     - gateway_signoff_09
    * - Hold slack, top, sign-off, every mode
      - at least 0
-     - +11.6 ps
-     - gateway_signoff_08
+     - +5.6 ps
+     - gateway_signoff_09
    * - Setup and hold, flat across both levels, functional mode
      - at least 0
-     - +18.7 ps at SS, +4.7 ps at FF
-     - release_08
+     - +26.5 ps at SS, +4.7 ps at FF
+     - release_10
    * - Slice core utilization
      - none set
      - 69% routed
@@ -1099,44 +1099,44 @@ run has produced is marked as not measured.
    * - SLVT share of cells
      - at most 28%
      - 0% in the routed slice and the routed top
-     - release_08
+     - release_10
    * - Longest scan chain, slice
      - none set
      - 891 flops (four chains)
      - bank_slice_signoff_03
    * - Longest scan chain, top
      - none set
-     - 1,268 flops on ``clk``, 65 on ``apb_clk``
-     - gateway_route_04
+     - 1,278 flops on ``clk``, 65 on ``apb_clk``
+     - release_10
    * - Clock insertion delay, slice
      - none set
      - 275 ps slow, 150 ps fast
      - bank_slice_route_01
    * - Clock insertion delay and skew, top registers
      - none set
-     - mean 437 ps and skew 49.6 ps slow, mean 239 ps and skew 29.0 ps
-       fast; 74.1 and 53.0 ps of skew over both levels
-     - gateway_route_04
+     - mean 434 ps and skew 17.5 ps slow, mean 236 ps and skew 18.8 ps
+       fast
+     - gateway_route_16
    * - Static IR drop, top, VDD
      - at most 2.0%
-     - 1.68% (estimate)
-     - gateway_signoff_08
+     - 1.64% (estimate)
+     - gateway_signoff_09
    * - Static IR drop, top, VDD_SW
      - at most 2.0%
      - 0.93% (estimate)
-     - gateway_signoff_08
+     - gateway_signoff_09
    * - Static IR drop, top, VSS
      - at most 2.0%
-     - 0.96% (estimate)
-     - gateway_signoff_08
+     - 1.00% (estimate)
+     - gateway_signoff_09
    * - Static IR drop, slice, VDD_SW
      - at most 0.4%
      - 0.27% (estimate)
-     - bank_slice_signoff_10
+     - bank_slice_signoff_11
    * - Peak power, SRAMs and logic
      - section 6.4 (estimate)
-     - 249.24 mW in all, 28.27 mW in each slice (estimate)
-     - gateway_signoff_08
+     - 248.60 mW in all, 28.27 mW in each slice (estimate)
+     - gateway_signoff_09
    * - Top port buffer and wire
      - 80 ps (estimate)
      - not measured

@@ -60,6 +60,8 @@ gateway_signoff_08     sign-off  +38.2   0     +11.6  -         0     6,229
 gateway_route_14       routed    +19.0   0     +10.0  0         0     -
 gateway_route_15       routed    +42.5   0     +11.3  0         0     6,246
 gateway_route_16       routed    +47.4   0     +11.2  0         0     6,193
+bank_slice_signoff_11  sign-off  +43.3   0     +5.3   -         0     4,959
+gateway_signoff_09     sign-off  +53.9   0     +5.6   -         0     6,193
 ====================== ========= ======= ===== ====== ========= ===== ======
 
 Before the clock tree is built, setup and hold are timed with ideal clocks,
@@ -159,4 +161,9 @@ release_09                 dfc9319      slice SIGNOFF PASS; top SIGNOFF FAIL on
                                         endpoints 1,180 against 1,186) and
                                         ``faults`` (a planted run ended by the
                                         run's stop); own checks not finished
+release_10                 f6ca46a      SIGNOFF PASS at both levels on layout
+                                        gateway_route_16, release 1.2; 18 of 19
+                                        own checks (``check-faults``: 41 of 42);
+                                        a first start at f9aa419 was stopped
+                                        before any verdict
 ========================== ============ ============================================
