@@ -607,8 +607,9 @@ Signal         Requirement
 ``clk``        1.0 GHz, entering at the centre of the north edge, and
                100 MHz for scan shift
 ``apb_clk``    100 MHz, asynchronous to ``clk``, also 100 MHz in shift. It
-               can stop between transfers with ``apb_psel`` low, and the
-               transfers before and after the stop are served.
+               can stop between transfers with ``apb_psel`` low, but must
+               run from the fall of ``rst_n`` until 90 ns after its
+               release.
 ``rst_n``      active low, any timing, held low for at least four ``clk``
                cycles with ``clk`` running
 ``apb_rst_n``  active low, any timing, synchronized to ``apb_clk`` by two
